@@ -1,0 +1,191 @@
+=======================
+Talca-WFS design review
+=======================
+
+The architecture was reviewed against the requirements before design work
+began. Each finding below was shown with a concrete failing case and changed
+the plan, and the block specification describes the design after the
+change. Findings 12 to 15 concern the unit interfaces and the register ring
+and were settled when those interfaces were fixed.
+
+Instances are counted from the west end of the row, 0 to 7. Testbench runs
+are named by their plusarg, and layout runs by the check they make.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Result-chain back-pressure. With back-to-back frames in a row of
+       eight, instance 7 must pass 1,792 upstream results before its own
+       find empty slots. Its output pass then holds the next frame's first
+       sweep for about 1,560 cycles, the three-entry batch queue overflows,
+       and pix_in cannot be stopped.
+     - high
+     - A minimum gap between frames in a row of eight (frame rules of the
+       specification). A batch that finds the queue full is dropped and sets
+       the sticky overflow bit.
+     - ``+test=chain`` with 1,792 upstream results per frame and the gap
+       (results exact). ``+test=overflow`` without the gap (overflow bit set,
+       no other corruption). ``+test=workload`` keeps back-to-back frames on
+       a single instance.
+   * - 2
+     - Accumulator read parity. An output pass that trails the final sweep
+       by a fixed odd distance loses that distance as soon as it waits for
+       a late gain update, a full result queue or one cycle of table
+       arbitration. Half of the phases then put two reads on one bank's
+       single read port.
+     - medium
+     - One read arbiter per accumulator bank. The sweep wins, and the output
+       pass reads when the sweep reads the other bank or none.
+     - ``+test=stalls`` with late starts and random stalls of the output
+       pass during the final sweep. Assertion: never two reads of one bank
+       in one cycle.
+   * - 3
+     - Mode-table read-modify-write. The table macro has one port and no
+       write mask. A gain update reads entry 100, a ring write of a new
+       offset to entry 100 lands in the next cycle, and the update writes
+       the old offset back. The ring write is lost without a trace.
+     - medium
+     - Ring accesses to the table wait while a gain update or table init
+       runs. The interface specification gives the outcome.
+     - ``+test=gain`` with ring offset writes issued during gain updates.
+   * - 4
+     - Partial last batch. With N = 33 and back-to-back frames, each frame
+       needs nine sweeps (2,304 cycles) in 2,112 cycles of pixels. The
+       latency grows from 478 to 670 to 862 cycles, and the queue
+       overflows near frame 4.
+     - medium
+     - A minimum gap after a frame whose N is not a multiple of 4, sized
+       to the quads that its last batch lacks (frame rules).
+     - ``+test=n33`` with that gap, latency within the limit in every frame.
+   * - 5
+     - Mode-table word width. An exact offset for 5,000 to 16,384 quads needs
+       45 to 47 bits. Next to the 16-bit compensation no room is left for a
+       probe's filter state.
+     - medium
+     - The table word holds a 48-bit offset and the compensation. The
+       probes' filter state is kept in flops of the gain estimator, and the
+       specification records the departure from the requirement.
+     - ``+test=corners`` with offsets near plus and minus 2^46, checked
+       against the reference model.
+   * - 6
+     - Coefficient alignment after a core reset. With rst_core_n alone at
+       word 100 of a sweep, the block empties its banks while the
+       coefficient source carries on, and every later frame multiplies
+       shifted coefficients without any error. coef_ready, registered with a
+       synchronous reset, also accepts one word in the first cycle of reset.
+     - high
+     - New input coef_first on a frame's first word. After a core reset the
+       buffer drops words until coef_first and the pixel port waits for a
+       frame boundary (refined by finding 12). Handshake outputs are forced
+       low from the first cycle of reset.
+     - ``+test=core_reset`` with a reset in mid-sweep while both streams go
+       on, results exact from the first whole frame. ``+test=resets`` with
+       the assertion that no transfer is accepted in reset.
+   * - 7
+     - Reset through clock gates. With synchronous resets a gated unit
+       (output unit, gain estimator) sees no clock edge during reset and
+       keeps its power-up state. A netlist run from a random start can send
+       a junk result, and a four-state run shows X.
+     - medium
+     - Every clock-gate enable is ORed with the domain's reset. Each reset's
+       minimum length is given in edges of every clock that it clears.
+     - ``+test=resets`` at the minimum lengths from random start states, on
+       RTL with four-state simulation and on the netlist.
+   * - 8
+     - Ring handshake and one-domain resets. With a toggle handshake,
+       rst_ring_n alone returns req to 0 after an odd number of accesses,
+       and the core performs a spurious access with reset data. rst_core_n
+       alone makes the core repeat the last access, and a ring request
+       during a core reset is accepted.
+     - medium
+     - Four-phase handshake that returns to idle on both sides after either
+       reset. A synchronized core-in-reset flag lets the ring node answer
+       requests for the core with status 10.
+     - ``+test=resets`` with each reset alone in each cycle of a ring
+       transfer and an access in the first cycle after each reset ends.
+       ``+test=ring``.
+   * - 9
+     - Shortest frame. With N = 32 in a row of eight, the chain needs the
+       whole 2,048-cycle frame for its 2,048 results, so the gain update of
+       frame N cannot finish before the output pass of frame N+1.
+     - medium
+     - A lower bound on the frame length (frame rules).
+     - ``+test=gain`` at N = 64 with a window of one frame. Gains from frame
+       N apply to frame N+1.
+   * - 10
+     - Dot stage D2. Booth selection and 13 XOR levels from 72 rows to four
+       take about 1,010 ps at SS on LVT, with derate, setup and uncertainty,
+       while D3 leaves 240 ps unused. Closing D2 by threshold voltage would
+       put about 5,500 cells on SLVT for one stage.
+     - medium
+     - D2 stops at nine rows, D3 compresses to two rows, and the final adder
+       has its own stage, at the cost of one cycle of latency.
+     - Placed timing at SS of the trial netlist, with the SLVT share.
+   * - 11
+     - IR split. A block fed over its own top straps drops about 0.2%, while
+       a chip grid fed from bumps at a 50 um pitch drops 1.3% to 2.7%. The
+       first split (2.5% to the block, 0.5% to the pair) gave the margin to
+       the wrong level.
+     - medium
+     - Split reversed, with the pair's supplies fed at M9 source points on
+       the bump pitch (specification, Power).
+     - signoff ir at both levels, with the pair's power sources at the bump
+       pitch.
+   * - 12
+     - Core reset in the last 16 quads of frame K while the coefficient
+       buffer already holds the first sweep of frame K+1. The reset loses
+       that sweep, the pixel port runs frame K+1 after the boundary of frame
+       K, and the buffer, having dropped words up to the next coef_first,
+       pairs frame K+1 with the coefficients of frame K+2. Every later frame
+       stays shifted.
+     - high
+     - After a core reset the pixel port first waits until a coef_first word
+       has been accepted, then for the next frame boundary, and runs from the
+       frame after it.
+     - ``+test=core_reset`` with the reset in the last 16 quads of a frame
+       and the next frame's first sweep buffered.
+   * - 13
+     - One dropped batch. Its sweep stays in the coefficient buffer, so every
+       later batch, in this frame and in every later one, meets the sweep
+       meant for the batch before it.
+     - high
+     - The frame is abandoned (no output pass, no results). The dropped
+       batch's sweep is skipped through the skip count of the queue's tail
+       entry, and the dot unit pairs first batches with first sweeps,
+       discarding whichever is left over.
+     - ``+test=overflow`` (abandoned frame counted, later frames exact).
+       ``+test=pairing`` with streams that disagree in first flags and sweep
+       counts.
+   * - 14
+     - Ring addressing. The eight instances are identical, so no node can
+       hold an address of its own and the first node would take every
+       request.
+     - high
+     - Hop-count addressing. A request's hop field is decremented by each
+       node it passes and taken at 0. A response's hop field starts at 0 and
+       is incremented by each later node, which identifies the responder.
+     - ``+test=ring``. The pair bench, with both instances addressed through
+       one ring.
+   * - 15
+     - Ring request at a busy node. A request reaching a node whose previous
+       transfer is still outstanding had no stated outcome. It could be
+       lost, overwrite the held request or stall the ring.
+     - medium
+     - One outstanding request per node. A request at a busy node is turned
+       into a retry response in its own slot. A response that is not ready
+       in the request's slot takes the next free slot.
+     - ``+test=ring`` with requests at a busy node and responses waiting for
+       free slots.
+
+The review found no fault in the 8-MAC and 128-bit rates, the single-port
+coefficient banks, the widths of the product sum and the accumulator, the
+SRAM read stage, the 48-bit accumulate stage, the seven-stage output multiply,
+the port budgets with registered ports, the macro area and orientation, the
+pin counts per edge, or the single-frame latencies.

@@ -1,0 +1,855 @@
+==============================
+Talca-WFS block specification
+==============================
+
+Design
+======
+
+Talca-WFS is the slope, optical-gain and modal-reconstruction engine for the
+pyramid wavefront sensor of an adaptive-optics real-time controller. It is an
+ASAP7 hard macro of about 50,000 cells and seven SRAM macros. Eight identical
+instances abut in a row on the controller chip. Every instance sees every
+slope of the pupil and owns 256 of the 2,048 corrected modes.
+
+For each frame the block forms two slopes from every pixel quad, multiplies
+each slope into 256 modal accumulators, and at the end of the frame sends 256
+compensated modal values along the result chain. A gain estimator measures the
+optical gain of up to eight dithered probe modes and rewrites the per-mode
+compensation between frames. Software reaches the block over a register ring
+on its own clock.
+
+The core clock runs at 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C)
+with 5% OCV. Ports, registers and the ring protocol are defined in the
+Talca-WFS interface specification.
+
+Data flow
+---------
+
+Pixel quads enter on the west edge and are forwarded east unchanged. The
+slope unit turns each quad into an x and a y slope and packs the slopes of
+four quads into a batch of eight. The coefficient stream enters on the north
+edge and fills a buffer of four sweeps, where a sweep holds the 256 coefficient
+words that one batch needs. The dot unit multiplies a batch with its sweep,
+one mode per cycle, and the accumulator adds each product sum into the
+mode's accumulator. After the last batch of a frame the output unit reads the
+accumulators, removes the per-mode offset, applies the compensation and
+inserts the results into the result chain.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Function
+   * - Pixel port
+     - talca_pixel_port
+     - West pixel pins, east pass-through, realignment after a core reset
+   * - Slope unit
+     - talca_slope_unit
+     - Sums and differences, frame flux, scaling, rounding, batch packing,
+       batch queue of three entries
+   * - Reciprocal
+     - talca_reciprocal
+     - Iterative divider shared by the slope unit and the gain estimator
+   * - Coefficient buffer
+     - talca_coef_buffer
+     - North coefficient pins, four banks used as a FIFO of sweeps, stage D1
+   * - Dot unit
+     - talca_dot_unit
+     - Batch and sweep pairing, sweep control, stages D0 and D2 to D4
+   * - Accumulator
+     - talca_accumulator
+     - Read, add and write of 48-bit accumulators in stages D4 to D6
+   * - Output unit
+     - talca_output_unit
+     - Offset removal, compensation, rounding and saturation of each mode
+   * - Result chain
+     - talca_result_chain
+     - East pass-through of results and insertion of local results
+   * - Mode table
+     - talca_mode_table
+     - Offset and compensation of each mode, table arbiter, table init
+   * - Gain estimator
+     - talca_gain_estimator
+     - Probe demodulation, gain filter, compensation interpolation
+   * - Registers
+     - talca_regs
+     - Control and status registers in the core domain
+   * - Ring node
+     - talca_ring_node
+     - Ring pass-through and the clock-domain crossing to the registers
+
+Every macro and special cell sits behind a wrapper: talca_sram_256x128,
+talca_regfile_128x64, talca_sram_256x64, talca_clock_gate, talca_sync and
+talca_reset_sync.
+
+Rates and sizes
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Pixel quad
+     - one every 64 cycles
+     - pixel cadence of the sensor readout
+   * - Slopes
+     - one every 32 cycles
+     - an x and a y slope from each quad
+   * - Frame
+     - 5,000 quads, 320,000 cycles, 301 us
+     - a 3 kHz loop period of 333 us leaves about 32 us for the readout gap
+   * - MAC demand
+     - 8 per cycle
+     - 2 slopes x 256 modes every 64 cycles
+   * - Dot-product width
+     - 8 lanes
+     - equal to the demand
+   * - Batch
+     - 8 slopes, 4 quads, 256 cycles
+     - one sweep of 256 modes at one mode per cycle
+   * - Coefficient stream
+     - 128 bits per cycle
+     - 8 lanes x 16 bits, with no slack
+   * - Product sum
+     - 36 bits signed
+     - 8 products of at most 2^30 in magnitude need 35 bits
+   * - Accumulator
+     - 48 bits exact
+     - 32,768 slopes (16,384 quads) of at most 2^30 each stay within 2^45,
+       which needs 47 bits
+   * - Results
+     - 256 per frame per instance, 2,048 on the chain
+     - one per mode, 24-bit value with an 11-bit mode index
+
+Dot-product width
+-----------------
+
+The dot-product width is the parameter DOT_WIDTH, and it is 8. A sweep
+visits every mode once in 256 cycles whatever the width, so a width of W
+lanes consumes W/2 quads in 256 cycles. A width of 6 takes three quads per
+sweep while four arrive, so the block falls behind the pixel cadence and the
+batch queue overflows within a frame. A width of 10 keeps up but needs a
+160-bit coefficient word, which no longer matches the 128-bit coefficient
+stream or the 128-bit coefficient banks and their four macros. The trial
+synthesis counts cells at a width of 8, and a cell count far from 50,000
+changes the planned area, not the width.
+
+Because the width equals the demand, a sweep that starts late is never made
+up within a stream of frames. Only the gaps between frames absorb delay,
+which gives the frame rules below.
+
+Frame rules
+===========
+
+A frame is the sequence of quads up to and including a quad with
+pix_in_last = 1. Its length N is the number of quads. A gap is idle time added
+to the pixel cadence, so after a gap of G cycles the next frame's first quad
+arrives no earlier than 64 + G cycles after the previous frame's last quad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Rule
+     - Value
+     - Reason
+   * - Frame length N
+     - 64 to 16,384 quads
+     - The lower bound leaves the gain update a whole frame even in a row of
+       eight. The upper bound keeps the accumulators, the frame flux and the
+       quad count exact.
+   * - Gap after a frame whose N is not a multiple of 4
+     - at least 64 x (4 - N mod 4) cycles
+     - The partial last batch still takes a full 256-cycle sweep. The gap
+       gives back the quads that the batch lacks.
+   * - Gap between frames in a row of eight
+     - at least 2,048 cycles
+     - The chain carries 2,048 results per frame. The last instance of the
+       row can insert its own results only into slots that the upstream
+       instances leave empty, so its output pass lasts up to 2,048 cycles
+       and holds the next frame's first sweep for that long.
+   * - Single instance, idle chain, N a multiple of 4
+     - no gap
+     - Frames can follow back to back. This is the throughput workload.
+
+Both gap rules apply together, so in a row of eight the larger one governs.
+A frame that breaks the rules can overflow the batch queue. The outcome is
+defined in `Batch overflow`_.
+
+Units
+=====
+
+Pixel port
+----------
+
+The pixel port registers pix_in_valid, pix_in_last and pix_in_data at the pin
+and drives the east pins from a second register, exactly two cycles later.
+One cycle after the input register it hands the quad to the slope unit. In
+normal operation every quad goes to the slope unit. After a core reset the
+port withholds quads until both streams are aligned (see
+`Realignment after a core reset`_).
+
+Slope unit
+----------
+
+A quad holds four unsigned 12-bit pixels p0 to p3, one from each pupil image.
+The slope unit computes, for every quad::
+
+    sum = p0 + p1 + p2 + p3                  14 bits unsigned
+    dx  = (p1 + p3) - (p0 + p2)               15 bits signed
+    dy  = (p0 + p1) - (p2 + p3)               15 bits signed
+
+Over a frame it adds sum into the frame flux F (28 bits) and counts the quads
+in N (15 bits). Both are exact for every frame length within the rules. At the
+quad with pix_in_last = 1, with that quad included, the slope unit asks the
+reciprocal unit for R = recip(N, F), the reciprocal of the mean flux F/N as an
+unsigned Q0.24 value. R scales every quad of the next frame.
+
+Each of dx and dy (written d) is scaled and rounded as follows::
+
+    m     = |d| * R                          38 bits
+    q     = (m + 2^12) >> 13
+    slope = min(q, 32767)    for d >= 0
+    slope = -min(q, 32768)   for d < 0
+
+The slope is d / (F/N) in Q5.11, rounded to nearest with ties away from zero
+and saturated to signed 16 bits. R is 0 after a core reset, so the first
+frame after the reset has all-zero slopes.
+
+The next frame's first quad waits inside the slope unit until R is ready, and
+no quad is lost. At most one division of the gain estimator can be ahead of
+the request, so R is ready within 64 cycles.
+
+Quads of a frame are numbered i = 0 to N-1. Quad i goes to batch i/4
+(rounded down). Its x slope fills lane 2(i mod 4) and its y slope lane
+2(i mod 4) + 1. A batch is complete after its fourth quad or after the
+frame's last quad, and lanes without a quad hold zero. Each batch carries a
+first flag (batch 0 of the frame), a last flag (the batch holds the frame's
+last quad), an abandon flag and a skip count, which are described under
+`Batch overflow`_. A batch enters the three-entry batch queue at most 8 cycles
+after its last quad reaches the slope unit. The head of the queue goes to the
+dot unit, which pops it.
+
+Reciprocal
+----------
+
+The reciprocal unit divides by restoring division, one quotient bit per cycle.
+For a numerator n and a denominator d, both 28 bits, it returns a 24-bit
+result::
+
+    result = 2^24 - 1                 if n >= d (this includes d = 0)
+    result = floor(n * 2^24 / d)      otherwise
+
+A division takes 24 cycles and at most 26 cycles from the start to the done
+pulse. The result is held until the next division starts. The slope unit
+(requester 0) and the gain estimator (requester 1) share the unit. When it is
+idle and both request, the slope unit goes first. A division that has started
+is never pre-empted.
+
+Coefficient buffer
+------------------
+
+The coefficient buffer holds four banks of 256 words of 128 bits, used as a
+FIFO of four sweeps and written in the order 0, 1, 2, 3, 0 and so on. Each
+bank is empty, filling or full, and carries a first flag.
+
+Word j of a sweep is written at address j of the write bank, and after word
+255 the bank is full. A word with coef_first = 1 always starts a new sweep at
+address 0 of the write bank and sets that bank's first flag. A partly filled
+write bank is restarted, which discards its earlier words. The oldest full
+bank is the head, which the dot unit reads. A bank is never read and written
+in the same cycle, because the head is full and the write bank is not.
+
+coef_ready falls when a word could not be stored, that is when every bank is
+full or the last free address is already claimed by a word in flight between
+the pin and the bank. The buffer also owns stage D1: the read data of the head
+bank is selected and registered into a 128-bit word for the dot unit.
+
+Four sweeps cover 16 quads of the pixel stream. This is how far the
+coefficient stream can run ahead of the pixels.
+
+Dot unit
+--------
+
+The dot unit pairs the head batch with the head sweep. In normal operation the
+two first flags agree and the sweep runs. Other combinations occur only after
+a reset or a dropped batch, and are described under
+`Batch and sweep pairing`_.
+
+A sweep issues modes 0 to 255 at stage D0, one per cycle. Bubbles are
+inserted only at D0, when no sweep is available or when a first sweep is
+held. Stages D1 to D6 never stall. A sweep of a batch with the first flag set
+is a first sweep. It writes the accumulators without adding, and it issues
+mode m only when no output pass is pending or the output pass has already
+read mode m. This keeps the previous frame's values until they are read. A
+sweep of a batch with the last flag set and the abandon flag clear is a final
+sweep. When it issues mode 0 it starts the frame's output pass.
+
+When a sweep completes, the dot unit pops the batch and the sweep, then
+discards as many further sweeps as the batch's skip count, whatever their
+flags, one per cycle as they become available.
+
+Dot product
+~~~~~~~~~~~
+
+Each lane multiplies a signed 16-bit slope with a signed 16-bit coefficient.
+The eight products are not formed separately. One operand of each lane is
+recoded in radix-4 Booth form, which gives eight partial products and a row
+of sign and negation corrections per lane, 72 rows in all. These rows are
+merged into one compressor tree and a single carry-propagate adder that
+produces the 36-bit signed product sum::
+
+    P = sum over k = 0..7 of slope[k] * coef[k]
+
+The final adder is matched to the arrival profile of the tree's output bits
+rather than built for uniform arrival. This follows the treatment of the tree
+and its final adder in the review record of MUL-GPT, an
+internal-timing-structure-aware generative optimization framework for
+multiplier circuits (sections "Paper summary" and "Critical strengths").
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Stage
+     - Unit
+     - Work
+   * - D0
+     - dot unit
+     - Sweep control issues mode m and registers the bank read address.
+   * - D1
+     - coefficient buffer
+     - The head bank returns word m, which is selected and registered.
+   * - D2
+     - dot unit
+     - Booth recoding and selection of the eight lanes, compression from
+       72 rows to nine.
+   * - D3
+     - dot unit
+     - Compression from nine rows to two.
+   * - D4
+     - dot unit, accumulator
+     - Final adder into P. The accumulator read of mode m is issued.
+   * - D5
+     - accumulator
+     - Accumulator data plus the sign-extended P, 48 bits.
+   * - D6
+     - accumulator
+     - Write of the sum.
+
+The tree from 72 rows to four with the Booth selection in front did not fit
+one period on LVT at SS, while the next stage had time to spare. Closing it
+with SLVT would have spent a large part of the SLVT allowance on one stage
+(finding 10 of the design review). D2 therefore stops at nine rows, the
+height after three levels of 4:2 compressors (72, 36, 18, 9). D3 takes the
+nine rows to two, and the final adder has a stage of its own. The split costs
+one cycle of latency and about 300 flops.
+
+The timing of D1, D5 and D6 rests on the SRAM macros' Liberty models, which
+exist at the typical corner only. Those paths are timed with the macro
+timing derated by 10%, and their slack figures are estimates.
+
+Accumulator
+-----------
+
+Modes are split into an even and an odd bank of 128 words of 64 bits. Mode m
+lives at address m >> 1 of its bank, in bits 47:0, and bits 63:48 are
+written as zero. For a sweep that is not a first sweep the read is issued at
+D4, the data arrives at D5, and the sum acc + sext(P) modulo 2^48 is written
+at D6. A first sweep writes sext(P) without a read. Each mode is visited once
+every 256 cycles, so the two cycles between a mode's read and its write never
+meet another access to that mode.
+
+The sweep's reads alternate between the two banks. Each bank has a read
+arbiter in which the sweep wins, and the output pass gets a read in a cycle
+when the sweep does not read that bank. The accumulator also reports how many
+modes the current or last sweep has written since its mode 0, so that the
+output pass can follow the final sweep.
+
+Output unit
+-----------
+
+The output pass of a frame starts after the frame's final sweep has started,
+and not while a gain update or a table init runs. It reads modes m = 0 to 255
+in order. Mode m is read only after the final sweep has written it, and only
+in a cycle in which both the accumulator read and the mode-table read are
+granted. For each mode::
+
+    diff  = acc - offset                     49 bits signed
+    prod  = diff * comp                      65 bits signed
+    value = round_half_even(prod / 2^14)
+    value = saturate(value, -2^23, 2^23 - 1)
+
+The offset is signed 48 bits and comp is an unsigned Q2.14 compensation. The
+result goes through seven pipeline stages into the four-entry local queue of
+the result chain. A full queue stalls the output unit without loss. The unit
+also sends each mode's diff, saturated to signed 32 bits, to the gain
+estimator, reports its read pointer to the dot unit, and signals the end of
+the pass. The unit's clock is gated while no pass runs.
+
+Result chain
+------------
+
+Results from upstream enter res_in, are registered, and leave res_out from a
+second register exactly two cycles later. An upstream result always passes.
+A slot that is empty at the first register carries the head of the local
+queue instead, with the global mode index (mode_base + m) mod 2,048. The
+output of one instance therefore leaves in ascending mode order, interleaved
+with upstream results.
+
+Mode table
+----------
+
+The mode table is one 256 x 64 SRAM. Entry m holds the signed 48-bit offset
+of mode m in bits 63:16 and its Q2.14 compensation in bits 15:0. An offset
+that removes the reference slopes exactly needs 45 to 47 bits for 5,000 to
+16,384 quads, which leaves no room in the word for anything else. The eight
+probes' filter state is therefore kept in flops of the gain estimator. This
+departs from the requirement, which places the filter state in the table.
+
+The table contents are unknown after power-up. Software writes every entry
+through the registers or starts a table init, which writes offset 0 and
+compensation 0x4000 (1.0) into all 256 entries in 256 cycles. The table
+serves one access per cycle with the output pass first, the gain estimator
+second and register accesses last. Register accesses wait while a gain
+update or a table init runs, because a register write that fell between the
+update's read and write of an entry would be lost.
+
+Gain estimator
+--------------
+
+The estimator demodulates up to eight probe modes over a window of W frames
+and turns each probe's gain into a compensation. Its settings are registers:
+the probe count (0 disables the estimator), each probe's local mode and
+16-bit scale, the window length W (1 to 24), a 24-bit dither pattern, the
+filter shift a and the gain shift s. The register fields are given in the
+interface specification.
+
+Only frames with an output pass count. Frame n of the window (n = 0 to
+W-1) uses the dither sign sign[n] = +1 when bit n of the dither pattern is 1
+and -1 otherwise. The algorithm for every probe p below the probe count:
+
+1. Capture. During each output pass, y[p] is the diff of mode
+   probe_mode[p], saturated to signed 32 bits.
+2. Demodulation. D[p], signed 40 bits and cleared at the start of the
+   window, accumulates sign[n] * y[p].
+3. At the end of the window's last output pass, the raw gain is
+   ``g[p] = clamp(floor(D[p] * probe_scale[p] / 2^s), 0, 65535)``, an
+   unsigned Q2.14 value.
+4. The filter state G[p] is unsigned Q2.22 in 24 bits and is 2^22 (1.0)
+   after reset. It is updated as
+   ``G[p] = clamp(G[p] + (((g[p] << 8) - G[p]) >>> a), 0, 2^24 - 1)``,
+   where the difference is signed 26 bits and ``>>>`` is an arithmetic
+   shift.
+5. The compensation is ``c[p] = min(65535, recip(2^12, G[p]))``, an unsigned
+   Q2.14 value close to 1/G[p], taken from the shared reciprocal unit.
+6. The table is rewritten for m = 0 to 255 in ascending order. Each entry is
+   read, its compensation replaced and its offset kept, and written back.
+
+With K probes, the compensation of mode m is chosen by the first rule that
+applies::
+
+    m <= probe_mode[0]                 c[0]
+    m >= probe_mode[K-1]               c[K-1]
+    probe_mode[p] <= m < probe_mode[p+1], lowest such p:
+        c[p] + floor((c[p+1] - c[p]) * (m - probe_mode[p])
+                     / (probe_mode[p+1] - probe_mode[p]))
+
+The division rounds toward minus infinity. With strictly ascending probe
+modes exactly one rule applies. Probes at or above the probe count keep their
+filter state and compensation.
+
+The update takes about 1,200 cycles. The output pass of the next frame waits
+for it, and the wait is counted in the gain_late register. Gains measured in
+a window apply from the next output pass, so with W = 1 the compensations
+computed from the pass of frame N are used by the pass of frame N+1. Every
+update rewrites all 256 compensations, including any that software wrote.
+
+Frame-end latency
+=================
+
+The latency runs from a frame's last quad at the west pins to the instance's
+last result at the east pins, with no upstream results on the chain. The last
+batch of a frame holds r quads (r = 1 to 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Step
+     - Full batch (r = 4)
+     - Partial batch (r = 1)
+   * - Pixel port to slope unit
+     - 1
+     - 1
+   * - Slope unit to batch queue
+     - up to 8
+     - up to 8
+   * - Wait for the previous sweep, 256 - 64r cycles
+     - 0
+     - 192
+   * - Final sweep, modes 0 to 255
+     - 256
+     - 256
+   * - D0 to D6
+     - 7
+     - 7
+   * - Output pass behind the final sweep
+     - about 9
+     - about 9
+   * - Output unit
+     - 7
+     - 7
+   * - Chain insertion and east register
+     - 2
+     - 2
+   * - Total
+     - about 290
+     - about 482
+
+Both figures stay within the 560-cycle limit, provided that the last batch's
+sweep is already in the coefficient buffer when the batch enters the queue.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 16 22 22
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+     - Orientation
+   * - u_coef_bank0 to u_coef_bank3
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - one sweep each
+     - R180 and MX in mirrored pairs, pins facing the shared channel, clock
+       pin to the south
+   * - u_acc_even, u_acc_odd
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - accumulators of the even and odd modes
+     - MX or R180, pins toward the accumulate logic
+   * - u_mode_table
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - offset and compensation
+     - pins toward the output unit
+
+The wrappers are talca_sram_256x128, talca_regfile_128x64 and
+talca_sram_256x64. Every macro has a read latency of one cycle. The register
+file is one-read, one-write with both ports on the core clock and the write
+mask tied to all ones. The SRAMs are single-port. Every macro has its pins on
+one edge on M4 and blocks M1 to M4 over its whole area. The macros are found
+by instance name in the flow, so the wrapper instance names must keep the
+names above.
+
+The shipped Verilog model of fakeram_256x128 ORs a write into the old word,
+and the shipped register-file model does not match its LEF pins. The
+testbench uses the project's own write-replace models.
+
+Floorplan
+=========
+
+The macros take 6,882 um2. At an estimated 0.13 um2 per cell, 50,000 cells
+take about 6,500 um2. Utilization is defined as cells plus macros over the
+core area, so 54% gives about 24,800 um2, or a core of about 180 x 138 um at
+an aspect ratio of 1.3 (width to height). The trial synthesis replaces these
+figures.
+
+The four coefficient banks stand along the north edge as two mirrored pairs.
+Each pair faces a 15 um channel that carries its pins. A channel is either
+at least 14 um wide, because shorter rows beside a macro get no tap cells, or
+kept free of cells. The coef pins sit above the two channels, with their
+input registers in a strip under the north edge. The accumulator banks and
+the mode table fill the east part of the north band.
+
+The south band carries the datapath from west to east: pixel port, slope unit
+and reciprocal, the dot unit under the two channels, the accumulate logic,
+the output unit and the result insertion. The ring node and the reset
+synchronizers sit in the south-west corner next to the clock pins. Halos
+around the macros are 2 um.
+
+The west and east pins use M4 and M6 and the north pins M5 and M7. Every
+west pin has its east twin on the same track and layer, so that abutted
+instances connect directly.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 22 22 41
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain
+   * - clk_core
+     - 941 ps
+     - 10 ns
+     - every unit except the ring node
+   * - clk_ring
+     - 5 ns
+     - 10 ns
+     - ring node and the ring side of the crossing
+
+The two clocks are asynchronous. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps on both clocks in both modes. Setup is checked at SS and hold
+at SS and FF.
+
+clk_core enters at the south-west corner, where the chip's tree taps the row.
+The tree must reach every sink, including the far macros and the east port
+registers, within 350 ps of the pin, with a skew of at most 80 ps. Registers
+on port paths are kept near the mean arrival, because a pass-through path
+meets the neighbour instance's registers across the abutment. The macros are
+turned so that their clock pins face south.
+
+Clock gates (talca_clock_gate, built on ICGx2_ASAP7_75t_L) stop the output
+unit, the gain estimator and idle stages of the dot pipeline. Every gate
+enable is ORed with the domain's reset, so that gated flops see clock edges
+while the reset is asserted. The gate's test enable is scan_mode.
+
+The ring node reaches the core registers through a four-phase handshake. The
+ring side raises req with the address, write flag and write data held. The
+core side sees req through two flops, performs the access (which can wait
+for the mode table) and raises ack with the read data held. The ring side
+sees ack, captures the read data and drops req. The core drops ack when it
+sees req low, and the ring side returns to idle when it sees ack low. Only
+req, ack and a core-in-reset flag cross, each through talca_sync (two flops).
+The held data is qualified by the synchronized req or ack and never
+synchronized bit by bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Signal
+     - Direction
+     - Reset value at the receiver
+     - Meaning
+   * - req
+     - ring to core
+     - 0
+     - a transfer is requested
+   * - ack
+     - core to ring
+     - 0
+     - the core has performed the access
+   * - core-in-reset flag
+     - core to ring
+     - 1
+     - the core reset synchronizer's output
+
+Operating modes and scan
+========================
+
+The block has two operating modes: functional (scan_mode = 0, scan_en = 0) and
+shift (scan_mode = 1, scan_en = 1). In shift mode scan_mode bypasses the reset
+synchronizers, so each domain's reset follows its pin directly, and it forces
+every clock gate on.
+
+Scan uses mux-D scan flops (SDFHx). The ASAP7 scan flops have no reset pin,
+which is why every flop uses a synchronous reset. The flow's own scan
+replacement does not work with this kit, so the project's scan stage swaps
+the flops after synthesis. Eight chains run on clk_core (scan_in and scan_out
+bits 0 to 7) and one on clk_ring (bit 8). The chains are restitched in
+placement order after global placement, and no chain ends on the first stage
+of a synchronizer. In the RTL the scan outputs are tied to 0.
+
+Power
+=====
+
+Rails run on M1 and M2. Straps on M5 and M6 cross the macros' M4 power pins.
+M8 and M9 carry the straps that meet the chip grid, and the block's supply
+pins are on M9. Signals stay on M1 to M7. Cells are LVT, and SLVT is used
+only where timing repair needs it, for at most 25% of the cells.
+
+For IR analysis each fakeram_256x128 draws 5 mW, each fakeregfile_128x64
+3 mW and the fakeram_256x64 2 mW. The static IR limit of 3% per rail is
+shared between two levels, because their drops add. The block gets 0.5%,
+analysed with its supply fed over its own M9 pins. The pair level
+(talca_wfs_pair, two instances abutted west to east with their own clock tap
+and grid) gets 2.5% and stands for the chip grid. Its supplies are fed at M9
+source points on a 50 um bump pitch for each rail. A block fed over its own
+top straps drops very little, while a grid fed from bumps drops most of the
+budget, so the larger share goes to the pair (finding 11 of the design
+review).
+
+Registers
+=========
+
+Software controls the block through registers in the core domain, reached
+over the register ring. There are identification, control and status
+registers, event counters, the gain estimator's settings and results, and a
+window onto the mode table (address, data and command registers). The map,
+fields, reset values and access rules are given in the Registers section of
+the interface specification. A core reset returns every register to its
+reset value.
+
+Resets
+======
+
+Each domain has an active-low reset pin (rst_core_n, rst_ring_n) and a
+talca_reset_sync. The synchronizer asserts its output asynchronously and
+releases it after two rising edges of its own clock. Every flop of the domain
+uses that output as a synchronous reset, except the synchronizer's own two
+flops, which have an asynchronous reset. With scan_mode = 1 the output is the
+inverted pin.
+
+Handshake outputs (coef_ready, pix_out_valid, res_out_valid and
+ring_out_valid) are forced low by the domain's reset from the first cycle, and
+every input register is cleared by it. No port therefore accepts or offers a
+transfer while the logic behind it is in reset. After the pin rises, the
+input registers take their first transfer at the third rising edge, or the
+fourth when the synchronizer's first flop resolves late.
+
+Minimum lengths
+---------------
+
+A reset pin must stay low for at least the number of rising edges of each
+clock given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Reset
+     - clk_core edges
+     - clk_ring edges
+     - Reason
+   * - rst_core_n
+     - 16
+     - 4
+     - The ring node must see the core-in-reset flag through its two flops
+       while the core is still in reset. The 16 core edges clear the core's
+       pipelines and its side of the crossing with margin.
+   * - rst_ring_n
+     - 8
+     - 4
+     - The core must see req fall through its two flops and return to idle
+       before the ring side leaves reset.
+
+The two resets can be asserted alone or together, in any order.
+
+Core reset
+----------
+
+A core reset clears every core flop, so all registers return to their reset
+values and software must write the settings again. The batch queue, the
+coefficient buffer and the result queue are emptied, R returns to 0, and the
+gain estimator's filter states return to 1.0. The mode table keeps its
+contents. A gain update or table init cut short by the reset leaves the
+entries it had not yet reached unchanged. The accumulators need no clearing,
+because the first sweep of a frame writes without adding.
+
+While the core is in reset the pixel and result pass-through registers are
+cleared, so every instance east of this one sees no pixels and no upstream
+results for that time. The ring node keeps running and answers requests for
+the core with the core-in-reset status. A transfer that was outstanding is
+abandoned on the ring side (req falls) and answered with the same status.
+After the reset ends, requests still get that status until the flag has
+crossed its two flops, which takes up to three ring cycles.
+
+Realignment after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither stream stops during a core reset, so the block finds the next frame
+that both streams deliver whole. The coefficient buffer drops words until it
+accepts one with coef_first = 1, and from then on coef_seen is 1. The pixel
+port goes through three states:
+
+1. Wait for coefficients. Quads are dropped until coef_seen is 1. A quad
+   with pix_in_last = 1 in this state does not count as a frame boundary.
+2. Wait for a boundary. Quads are dropped up to and including the next quad
+   with pix_in_last = 1.
+3. Run. Every quad goes to the slope unit.
+
+coef_seen is sampled in the same cycle as the quad. Waiting for coef_seen
+first matters when the reset falls in the last 16 quads of a frame while the
+buffer already holds the next frame's first sweep. That sweep is lost with
+the reset, so the next frame cannot be processed, and the port skips it.
+
+The rule relies on the coefficient stream leading the pixel stream: the first
+word of frame K+1 must be accepted before the last quad of frame K reaches
+the pins. A stream that keeps the buffer ahead of the pixels, as the latency
+bound already requires, satisfies this. The first processed frame has
+all-zero slopes (R = 0), and every later frame is exact. Status bits
+coef_seen and pixel_running show the progress.
+
+Ring reset
+----------
+
+A ring reset clears the ring node and the ring side of the crossing. A request
+that the node had taken is lost with its response. The core side completes
+the handshake. If it had already performed the access, the write stands,
+otherwise it drops the access (including one that waits for the mode table)
+and returns to idle. The core's registers are not affected. While the ring is
+in reset its pass-through registers are cleared, so the slots of the ring
+east of this node are empty.
+
+The ring side restarts with the core-in-reset flag set, so for up to two ring
+cycles after a ring reset ends, requests addressed to the node get the
+core-in-reset status.
+
+Batch overflow
+==============
+
+pix_in has no ready signal, so a complete batch that finds the three-entry
+queue full cannot wait and is dropped. The slope unit then:
+
+1. sets the sticky overflow status bit,
+2. marks the frame abandoned and, on its first drop in that frame, counts
+   it in abandoned_frames,
+3. adds one to the skip count of the entry at the tail of the queue
+   (saturating at 8,191), so that the dropped batch's sweep is discarded
+   after the tail's own sweep.
+
+Later batches of an abandoned frame are still queued when there is room,
+which keeps every later batch paired with its own sweep. The frame's last
+batch, if it is queued, carries the abandon flag, so its sweep is not a final
+sweep and the frame has no output pass and no results. Every later frame is
+exact, because its first sweep writes the accumulators without adding.
+
+Batch and sweep pairing
+=======================
+
+The dot unit compares the first flags of the head batch and the head sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Batch first flag
+     - Sweep first flag
+     - Action
+   * - 0
+     - 0
+     - The sweep runs with the batch.
+   * - 1
+     - 1
+     - The sweep runs with the batch as a first sweep.
+   * - 1
+     - 0
+     - The sweep is left over from an earlier frame. It is popped and
+       discarded, and the batch stays.
+   * - 0
+     - 1
+     - The batch belongs to a frame whose first sweep is gone. It is popped
+       and discarded with its skip count, and the sweep stays.
+
+A first batch therefore always meets a first sweep. A frame whose streams
+disagree after a reset, or whose coefficient stream has a different number of
+sweeps than the frame has batches, loses at most itself, and the next frame
+starts aligned.
