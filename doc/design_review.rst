@@ -9,7 +9,10 @@ change. Findings 12 to 15 concern the unit interfaces and the register ring
 and were settled when those interfaces were fixed.
 
 Instances are counted from the west end of the row, 0 to 7. Testbench runs
-are named by their plusarg, and layout runs by the check they make.
+are named by their plusarg, and runs of the pair testbench are marked as
+such. Sign-off checks are named by the check they make. Every testbench run
+checks the ports in reset and the two-cycle pass-through of every chain, with
+the RTL's assertions active.
 
 .. list-table::
    :header-rows: 1
@@ -30,10 +33,11 @@ are named by their plusarg, and layout runs by the check they make.
      - A minimum gap between frames in a row of eight (frame rules of the
        specification). A batch that finds the queue full is dropped and sets
        the sticky overflow bit.
-     - ``+test=chain`` with 1,792 upstream results per frame and the gap
-       (results exact). ``+test=overflow`` without the gap (overflow bit set,
-       no other corruption). ``+test=workload`` keeps back-to-back frames on
-       a single instance.
+     - ``+test=upstream`` with 1,792 upstream results per frame, first with
+       the gap (results exact), then without it (overflow bit set, every
+       frame exact or absent, abandoned_frames equal to the missing frames),
+       then a recovery frame. ``+test=workload`` keeps back-to-back frames
+       on a single instance.
    * - 2
      - Accumulator read parity. An output pass that trails the final sweep
        by a fixed odd distance loses that distance as soon as it waits for
@@ -43,9 +47,10 @@ are named by their plusarg, and layout runs by the check they make.
      - medium
      - One read arbiter per accumulator bank. The sweep wins, and the output
        pass reads when the sweep reads the other bank or none.
-     - ``+test=stalls`` with late starts and random stalls of the output
-       pass during the final sweep. Assertion: never two reads of one bank
-       in one cycle.
+     - ``+test=stalls`` with upstream bursts at random phases during the
+       final sweep and near the end of the output pass. ``+test=ring`` with
+       a table init just before a final sweep, which delays the pass. The
+       assertion that no bank gets two reads in one cycle.
    * - 3
      - Mode-table read-modify-write. The table macro has one port and no
        write mask. A gain update reads entry 100, a ring write of a new
@@ -54,7 +59,8 @@ are named by their plusarg, and layout runs by the check they make.
      - medium
      - Ring accesses to the table wait while a gain update or table init
        runs. The interface specification gives the outcome.
-     - ``+test=gain`` with ring offset writes issued during gain updates.
+     - ``+test=ring`` with table writes during two gain updates, read back
+       and used by the next frame.
    * - 4
      - Partial last batch. With N = 33 and back-to-back frames, each frame
        needs nine sweeps (2,304 cycles) in 2,112 cycles of pixels. The
@@ -63,7 +69,8 @@ are named by their plusarg, and layout runs by the check they make.
      - medium
      - A minimum gap after a frame whose N is not a multiple of 4, sized
        to the quads that its last batch lacks (frame rules).
-     - ``+test=n33`` with that gap, latency within the limit in every frame.
+     - ``+test=cases`` (case n33) with that gap, latency within the limit in
+       every frame. ``+test=stalls`` with N = 64 to 67.
    * - 5
      - Mode-table word width. An exact offset for 5,000 to 16,384 quads needs
        45 to 47 bits. Next to the 16-bit compensation no room is left for a
@@ -72,8 +79,8 @@ are named by their plusarg, and layout runs by the check they make.
      - The table word holds a 48-bit offset and the compensation. The
        probes' filter state is kept in flops of the gain estimator, and the
        specification records the departure from the requirement.
-     - ``+test=corners`` with offsets near plus and minus 2^46, checked
-       against the reference model.
+     - ``+test=corners`` (case offsets) with offsets near plus and minus
+       2^46, checked against the reference model.
    * - 6
      - Coefficient alignment after a core reset. With rst_core_n alone at
        word 100 of a sweep, the block empties its banks while the
@@ -85,9 +92,11 @@ are named by their plusarg, and layout runs by the check they make.
        buffer drops words until coef_first and the pixel port waits for a
        frame boundary (refined by finding 12). Handshake outputs are forced
        low from the first cycle of reset.
-     - ``+test=core_reset`` with a reset in mid-sweep while both streams go
-       on, results exact from the first whole frame. ``+test=resets`` with
-       the assertion that no transfer is accepted in reset.
+     - ``+test=realign`` with a core reset in mid-sweep while both streams
+       go on, zero slopes in the first processed frame and every later frame
+       exact. ``+test=resets`` with a quad, an upstream result and a ring
+       request in the first cycle after each reset. The port checks of every
+       run (no transfer in reset).
    * - 7
      - Reset through clock gates. With synchronous resets a gated unit
        (output unit, gain estimator) sees no clock edge during reset and
@@ -96,8 +105,9 @@ are named by their plusarg, and layout runs by the check they make.
      - medium
      - Every clock-gate enable is ORed with the domain's reset. Each reset's
        minimum length is given in edges of every clock that it clears.
-     - ``+test=resets`` at the minimum lengths from random start states, on
-       RTL with four-state simulation and on the netlist.
+     - ``+test=resets`` with both resets at their minimum lengths. signoff
+       gatesim, which runs the testbench on the netlists from random start
+       states.
    * - 8
      - Ring handshake and one-domain resets. With a toggle handshake,
        rst_ring_n alone returns req to 0 after an odd number of accesses,
@@ -108,26 +118,31 @@ are named by their plusarg, and layout runs by the check they make.
      - Four-phase handshake that returns to idle on both sides after either
        reset. A synchronized core-in-reset flag lets the ring node answer
        requests for the core with status 10.
-     - ``+test=resets`` with each reset alone in each cycle of a ring
-       transfer and an access in the first cycle after each reset ends.
-       ``+test=ring``.
+     - ``+test=resets`` with each reset alone and both together in every
+       ring cycle (0 to 17) of a transfer, and a ring request in the first
+       cycle after each reset ends. ``+test=ring`` with a core reset during
+       an outstanding transfer and a request during a core reset (status
+       10), and a ring reset that drops a waiting table write.
    * - 9
      - Shortest frame. With N = 32 in a row of eight, the chain needs the
        whole 2,048-cycle frame for its 2,048 results, so the gain update of
        frame N cannot finish before the output pass of frame N+1.
      - medium
      - A lower bound on the frame length (frame rules).
-     - ``+test=gain`` at N = 64 with a window of one frame. Gains from frame
-       N apply to frame N+1.
+     - ``+test=gain`` (cases gain and gain_window2) at N = 64, with windows
+       of one and two frames. Gains from frame N apply to frame N+1.
    * - 10
      - Dot stage D2. Booth selection and 13 XOR levels from 72 rows to four
        take about 1,010 ps at SS on LVT, with derate, setup and uncertainty,
        while D3 leaves 240 ps unused. Closing D2 by threshold voltage would
        put about 5,500 cells on SLVT for one stage.
      - medium
-     - D2 stops at nine rows, D3 compresses to two rows, and the final adder
-       has its own stage, at the cost of one cycle of latency.
-     - Placed timing at SS of the trial netlist, with the SLVT share.
+     - The Booth digits of the slopes are recoded once per sweep and their
+       negation increments summed into a ninth row, so D2 holds only the
+       selection and three levels of 4:2 compressors down to eight rows. D3
+       compresses the nine rows to two, and the final adder has its own
+       stage, at the cost of one cycle of latency.
+     - signoff slack at SS, with the SLVT share.
    * - 11
      - IR split. A block fed over its own top straps drops about 0.2%, while
        a chip grid fed from bumps at a 50 um pitch drops 1.3% to 2.7%. The
@@ -149,8 +164,8 @@ are named by their plusarg, and layout runs by the check they make.
      - After a core reset the pixel port first waits until a coef_first word
        has been accepted, then for the next frame boundary, and runs from the
        frame after it.
-     - ``+test=core_reset`` with the reset in the last 16 quads of a frame
-       and the next frame's first sweep buffered.
+     - ``+test=realign`` with the reset in the last 16 quads of a frame and
+       the next frame's first word buffered, later frames exact.
    * - 13
      - One dropped batch. Its sweep stays in the coefficient buffer, so every
        later batch, in this frame and in every later one, meets the sweep
@@ -159,10 +174,13 @@ are named by their plusarg, and layout runs by the check they make.
      - The frame is abandoned (no output pass, no results). The dropped
        batch's sweep is skipped through the skip count of the queue's tail
        entry, and the dot unit pairs first batches with first sweeps,
-       discarding whichever is left over.
-     - ``+test=overflow`` (abandoned frame counted, later frames exact).
-       ``+test=pairing`` with streams that disagree in first flags and sweep
-       counts.
+       discarding whichever is left over. Every sweep but a final one trails
+       a pending output pass, so a sweep that follows a dropped first batch
+       cannot add into modes that the pass has not read.
+     - ``+test=overflow`` with the first, a middle and the last batch of a
+       frame dropped (overflow bit, abandoned_frames, later frames exact).
+       ``+test=pairing`` with an extra sweep, a missing sweep and both in
+       one frame (later frames exact).
    * - 14
      - Ring addressing. The eight instances are identical, so no node can
        hold an address of its own and the first node would take every
@@ -171,8 +189,9 @@ are named by their plusarg, and layout runs by the check they make.
      - Hop-count addressing. A request's hop field is decremented by each
        node it passes and taken at 0. A response's hop field starts at 0 and
        is incremented by each later node, which identifies the responder.
-     - ``+test=ring``. The pair bench, with both instances addressed through
-       one ring.
+     - ``+test=ring`` with forwarded traffic whose hop fields change. The
+       pair testbench's ``+test=workload``, with both instances addressed
+       through one ring.
    * - 15
      - Ring request at a busy node. A request reaching a node whose previous
        transfer is still outstanding had no stated outcome. It could be
@@ -181,8 +200,8 @@ are named by their plusarg, and layout runs by the check they make.
      - One outstanding request per node. A request at a busy node is turned
        into a retry response in its own slot. A response that is not ready
        in the request's slot takes the next free slot.
-     - ``+test=ring`` with requests at a busy node and responses waiting for
-       free slots.
+     - ``+test=ring`` with requests at a busy node, answered with a retry in
+       their own slot.
 
 The review found no fault in the 8-MAC and 128-bit rates, the single-port
 coefficient banks, the widths of the product sum and the accumulator, the

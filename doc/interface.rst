@@ -212,6 +212,17 @@ cycles after it was on the west pins, whatever the state of the block apart
 from reset. pix_out_last and pix_out_data are meaningful only while
 pix_out_valid is 1.
 
+After a core reset the block drops quads until it has accepted a coefficient
+word with coef_first = 1, then drops quads up to and including the next quad
+with pix_in_last = 1, and processes every quad after that. A quad with
+pix_in_last = 1 that is on the pins after the edge that accepts the
+coef_first word ends the dropped frame. One on the pins at that same edge may
+or may not end it. When the pixel stream starts after the reset, as at
+power-up, the source must send an alignment quad (a single quad with
+pix_in_last = 1) after status bit coef_seen reads 1 and before the first
+frame, so that the first frame is processed. The first processed frame has
+all-zero slopes.
+
 Coefficient stream
 ==================
 
@@ -238,10 +249,14 @@ The buffer holds four sweeps. The stream must lead the pixel stream:
   complete, or the frame-end latency grows by the delay,
 - the first word of frame K+1 must be transferred before the last quad of
   frame K is on the west pins, which realignment after a core reset relies
-  on.
+  on,
+- the lead must be longer than a core reset, because a reset in the last 16
+  quads of a frame takes its own length off the lead (see Realignment after
+  a core reset in the block specification).
 
 After a core reset the block accepts words and drops them until the first
-word with coef_first = 1.
+word with coef_first = 1. coef_ready is 1 from the first cycle after the
+reset, and a dropped word never lowers it.
 
 Result chain
 ============
@@ -254,10 +269,10 @@ after it was on the west pins.
 The block inserts its own results into the slots that arrive empty. For each
 frame with an output pass it sends 256 results, one per local mode m in
 ascending order, with res_out_mode = (mode_base + m) mod 2,048 and
-res_out_value a signed 24-bit value. A frame that is abandoned after a batch
-overflow sends no results. The block never changes or reorders upstream
-results. res_out_mode and res_out_value are meaningful only while
-res_out_valid is 1.
+res_out_value a signed 24-bit value. mode_base is added when the result is
+inserted. A frame that is abandoned after a batch overflow sends no results.
+The block never changes or reorders upstream results. res_out_mode and
+res_out_value are meaningful only while res_out_valid is 1.
 
 Register ring
 =============
@@ -293,8 +308,8 @@ Ring word
      - write data (not used by a read)
      - read data, or for a write the written data
 
-Kind 11 is reserved and forwarded unchanged. Requests with bits 37:36 other
-than 00 are outside this specification.
+Kind 11 is reserved and forwarded unchanged. A request with bits 37:36 other
+than 00 is handled as a request.
 
 Addressing
 ----------
@@ -338,18 +353,21 @@ The node acts on the word in its input register.
    * - Free slot, no response waiting
      - Free
 
-The node is busy from the moment it takes a request until its response has
-left in a free slot. It holds at most one request. The response to a taken
-request always comes back, with status 00 once the core has performed the
-access, or with status 10 when the core enters reset before that. A response
-with status 01 or 10 carries no data and the request can be sent again.
+A taken request leaves as a free slot (ring_out_valid = 0) that still carries
+the old data bits. The node is busy from the moment it takes a request until
+its response has left in a free slot. It holds at most one request. The
+response to a taken request always comes back, with status 00 once the core
+has performed the access, or with status 10 when the node saw the core in
+reset before it made the response. A write may already have taken effect
+when status 10 is given. The data field of a response with status 01 or 10
+is not defined, and the request can be sent again.
 
 A taken request is performed in the core by a four-phase handshake between
 the clock domains. A read returns the register's value at the time of the
 access. A write takes effect when the core performs it, before the response
-is made. Access to the mode table through table_cmd completes only when the
-table access is done, so its response can wait for a gain update or a table
-init.
+is made. A register access keeps the node busy for about 12 ring cycles.
+Access to the mode table through table_cmd completes only when the table
+access is done, so its response can wait for a gain update or a table init.
 
 Registers
 =========
@@ -387,7 +405,8 @@ outside the listed fields read 0 and ignore writes.
      - mixed
      - 0
      - [0] overflow, W1C, set when a batch is dropped.
-       [1] gain_busy, RO, a gain update runs.
+       [1] gain_busy, RO, the gain estimator demodulates (up to 8 cycles
+       after every output pass) or runs an update.
        [2] coef_seen, RO, a word with coef_first = 1 was accepted since the
        last core reset.
        [3] pixel_running, RO, the pixel port passes quads to the slope unit.
@@ -400,7 +419,8 @@ outside the listed fields read 0 and ignore writes.
      - gain_late
      - RO, WC
      - 0
-     - [15:0] output passes that waited for a gain update, saturating
+     - [15:0] output passes whose start was held by gain_busy or a table
+       init after the final sweep had written mode 0, saturating
    * - 0x06
      - frame_count
      - RO
@@ -417,7 +437,7 @@ outside the listed fields read 0 and ignore writes.
      - RW
      - 1
      - [4:0] window length W in frames, 1 to 24. A write of 0 is stored
-       as 1. Values above 24 are outside this specification.
+       as 1. Values 25 to 31 read back as written and act as 24.
    * - 0x0A
      - dither_pattern
      - RW
@@ -506,6 +526,10 @@ must accept both.
      - Requests
      - Outcome
    * - Mode table
+     - Requests in one cycle
+     - The output pass is served first, then the table init, then the gain
+       update, and ring accesses last.
+   * - Mode table
      - Output pass and gain update
      - They never overlap. The update starts after the output pass that ends
        its window, and the next output pass waits until the update has
@@ -518,8 +542,8 @@ must accept both.
        either the old entry or the initialized one.
    * - Mode table
      - Gain update and table init
-     - They never overlap. The one that is requested second waits until the
-       first has finished.
+     - They never overlap. A table init starts only when gain_busy is 0, and
+       the gain update gets no table access while an init runs.
    * - Mode table
      - Ring access and output pass
      - The output pass wins the cycle and the ring access waits for a cycle
@@ -539,8 +563,9 @@ must accept both.
    * - Accumulator entry
      - Final-sweep write and output-pass read of one mode
      - The output pass reads a mode no earlier than the cycle after the
-       final sweep has written it. The next first sweep writes a mode only
-       after the output pass has read it.
+       final sweep has written it. While the pass is pending, every later
+       sweep other than a final one writes a mode only after the pass has
+       read it, and a final sweep starts only when no pass is pending.
    * - Reciprocal
      - Slope unit and gain estimator
      - A division that has started finishes first. When both wait, the slope
@@ -559,10 +584,11 @@ must accept both.
        reads 1.
    * - Estimator settings, mode_base
      - Register write while frames are processed
-     - The order is free. mode_base applies to results inserted after the
-       write. Estimator settings written during a window give results that
-       depend on the cycle of the write, so software changes them with
-       probe_count = 0 or between windows.
+     - mode_base applies to results inserted after the write. A write to
+       addresses 0x08 to 0x1F waits while gain_busy is 1, and its response
+       is delayed accordingly. Estimator settings written during a window
+       give results that depend on the cycle of the write, so software
+       changes them with probe_count = 0 or between windows.
    * - Ring node
      - Request with hop = 0 at a busy node
      - Retry response (status 01) in the request's own slot. The node's own
@@ -573,22 +599,24 @@ must accept both.
    * - Core reset alone
      - Reset during traffic on any port
      - Transfers on pix, res and coef are not accepted while the core is in
-       reset. A ring transfer in progress is answered with status 10.
-       Realignment and the reset's other effects are given in the block
-       specification.
+       reset. A ring transfer in progress is answered with status 10, and a
+       write may already have taken effect. Realignment and the reset's
+       other effects are given in the block specification.
    * - Ring reset alone
      - Reset during a ring transfer
      - The taken request and its response are lost. The order is free for a
-       write: it stands if the core had performed it before it saw req fall,
-       and is dropped otherwise. Core traffic on pix, res and coef goes on.
+       write. It stands if the core had performed it before it saw req fall,
+       and is dropped otherwise, also while it waits for the mode table.
+       Core traffic on pix, res and coef goes on.
 
 Resets at the ports
 ===================
 
-No port accepts a transfer while the logic behind it is in reset. Every input
-register is cleared by its domain's reset, so pix, res and ring words on the
-pins during reset are lost, and coef_ready is low. The handshake outputs are
-forced low from the first cycle of reset.
+No port accepts a transfer while the logic behind it is in reset. The valid
+bit of every input register is cleared by its domain's reset, so pix, res
+and ring words on the pins during reset are lost, and coef_ready is low. The
+data and flag bits of the input registers are not reset. The handshake
+outputs are forced low from the first cycle of reset.
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +627,8 @@ forced low from the first cycle of reset.
      - In reset
    * - coef_ready
      - core reset
-     - Low. It rises once the buffer can take words after the reset ends.
+     - Low. It is 1 in the first cycle after the reset ends, so a word can
+       be taken in that cycle.
    * - pix_out_valid
      - core reset
      - Low. Quads that enter after the reset ends leave two cycles later.

@@ -37,52 +37,66 @@ inserts the results into the result chain.
 
 .. list-table:: Units
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 16 20 18 46
 
    * - Unit
      - Module
+     - Instance
      - Function
    * - Pixel port
      - talca_pixel_port
+     - u_pixel_port
      - West pixel pins, east pass-through, realignment after a core reset
    * - Slope unit
      - talca_slope_unit
+     - u_slope_unit
      - Sums and differences, frame flux, scaling, rounding, batch packing,
        batch queue of three entries
    * - Reciprocal
      - talca_reciprocal
+     - u_reciprocal
      - Iterative divider shared by the slope unit and the gain estimator
    * - Coefficient buffer
      - talca_coef_buffer
+     - u_coef_buffer
      - North coefficient pins, four banks used as a FIFO of sweeps, stage D1
    * - Dot unit
      - talca_dot_unit
+     - u_dot_unit
      - Batch and sweep pairing, sweep control, stages D0 and D2 to D4
    * - Accumulator
      - talca_accumulator
+     - u_accumulator
      - Read, add and write of 48-bit accumulators in stages D4 to D6
    * - Output unit
      - talca_output_unit
+     - u_output_unit
      - Offset removal, compensation, rounding and saturation of each mode
    * - Result chain
      - talca_result_chain
+     - u_result_chain
      - East pass-through of results and insertion of local results
    * - Mode table
      - talca_mode_table
+     - u_table
      - Offset and compensation of each mode, table arbiter, table init
    * - Gain estimator
      - talca_gain_estimator
+     - u_gain_estimator
      - Probe demodulation, gain filter, compensation interpolation
    * - Registers
      - talca_regs
+     - u_regs
      - Control and status registers in the core domain
    * - Ring node
      - talca_ring_node
+     - u_ring_node
      - Ring pass-through and the clock-domain crossing to the registers
 
 Every macro and special cell sits behind a wrapper: talca_sram_256x128,
 talca_regfile_128x64, talca_sram_256x64, talca_clock_gate, talca_sync and
-talca_reset_sync.
+talca_reset_sync. The two reset synchronizers are u_core_reset_sync and
+u_ring_reset_sync.
 
 Rates and sizes
 ===============
@@ -135,9 +149,14 @@ lanes consumes W/2 quads in 256 cycles. A width of 6 takes three quads per
 sweep while four arrive, so the block falls behind the pixel cadence and the
 batch queue overflows within a frame. A width of 10 keeps up but needs a
 160-bit coefficient word, which no longer matches the 128-bit coefficient
-stream or the 128-bit coefficient banks and their four macros. The trial
-synthesis counts cells at a width of 8, and a cell count far from 50,000
-changes the planned area, not the width.
+stream or the 128-bit coefficient banks and their four macros.
+
+The trial synthesis (OpenROAD-flow-scripts synthesis, hierarchical, before
+scan insertion, timing repair and clock tree synthesis) gives 38,760 cells at
+a width of 8. This is 22% below the planned 50,000, within the 25% band
+around the plan, so DOT_WIDTH stays 8 and only the planned area changes (see
+`Floorplan`_). The
+cell count of each unit is given in the trial synthesis run record.
 
 Because the width equals the demand, a sweep that starts late is never made
 up within a stream of frames. Only the gaps between frames absorb delay,
@@ -201,8 +220,8 @@ A quad holds four unsigned 12-bit pixels p0 to p3, one from each pupil image.
 The slope unit computes, for every quad::
 
     sum = p0 + p1 + p2 + p3                  14 bits unsigned
-    dx  = (p1 + p3) - (p0 + p2)               15 bits signed
-    dy  = (p0 + p1) - (p2 + p3)               15 bits signed
+    dx  = (p1 + p3) - (p0 + p2)               -8190 to 8190
+    dy  = (p0 + p1) - (p2 + p3)               -8190 to 8190
 
 Over a frame it adds sum into the frame flux F (28 bits) and counts the quads
 in N (15 bits). Both are exact for every frame length within the rules. At the
@@ -218,12 +237,18 @@ Each of dx and dy (written d) is scaled and rounded as follows::
     slope = -min(q, 32768)   for d < 0
 
 The slope is d / (F/N) in Q5.11, rounded to nearest with ties away from zero
-and saturated to signed 16 bits. R is 0 after a core reset, so the first
-frame after the reset has all-zero slopes.
+and saturated to signed 16 bits. The unit forms the signed product d * R,
+adds 2^12 (2^12 - 1 when d < 0) and shifts right arithmetically by 13 bits,
+which gives the same result. R is 0 after a core reset, so the first frame
+after the reset has all-zero slopes.
 
-The next frame's first quad waits inside the slope unit until R is ready, and
-no quad is lost. At most one division of the gain estimator can be ahead of
-the request, so R is ready within 64 cycles.
+One multiplier scales x and then y, so quads must be at least two cycles
+apart. The next frame's first quad waits inside the slope unit until R is
+ready, which takes at most 54 cycles from the previous frame's last quad when
+a division of the gain estimator holds the reciprocal unit. The unit holds
+only one waiting quad, and a second quad that arrives while it waits is
+dropped and flagged by an assertion. Quads at the pixel cadence of one in 64
+cycles never meet either limit.
 
 Quads of a frame are numbered i = 0 to N-1. Quad i goes to batch i/4
 (rounded down). Its x slope fills lane 2(i mod 4) and its y slope lane
@@ -231,9 +256,9 @@ Quads of a frame are numbered i = 0 to N-1. Quad i goes to batch i/4
 frame's last quad, and lanes without a quad hold zero. Each batch carries a
 first flag (batch 0 of the frame), a last flag (the batch holds the frame's
 last quad), an abandon flag and a skip count, which are described under
-`Batch overflow`_. A batch enters the three-entry batch queue at most 8 cycles
-after its last quad reaches the slope unit. The head of the queue goes to the
-dot unit, which pops it.
+`Batch overflow`_. A batch enters the three-entry batch queue 5 cycles after
+its last quad reaches the slope unit. The head of the queue goes to the dot
+unit, which pops it with a one-cycle pulse.
 
 Reciprocal
 ----------
@@ -245,11 +270,11 @@ result::
     result = 2^24 - 1                 if n >= d (this includes d = 0)
     result = floor(n * 2^24 / d)      otherwise
 
-A division takes 24 cycles and at most 26 cycles from the start to the done
-pulse. The result is held until the next division starts. The slope unit
-(requester 0) and the gain estimator (requester 1) share the unit. When it is
-idle and both request, the slope unit goes first. A division that has started
-is never pre-empted.
+The operands are sampled at the grant, and the done pulse comes 25 cycles
+after it. The result is valid from the done pulse until the cycle after the
+next grant. The slope unit (requester 0) and the gain estimator (requester 1)
+share the unit. When both wait, the slope unit goes first. A division that has
+started is never pre-empted.
 
 Coefficient buffer
 ------------------
@@ -282,33 +307,51 @@ a reset or a dropped batch, and are described under
 `Batch and sweep pairing`_.
 
 A sweep issues modes 0 to 255 at stage D0, one per cycle. Bubbles are
-inserted only at D0, when no sweep is available or when a first sweep is
-held. Stages D1 to D6 never stall. A sweep of a batch with the first flag set
-is a first sweep. It writes the accumulators without adding, and it issues
-mode m only when no output pass is pending or the output pass has already
-read mode m. This keeps the previous frame's values until they are read. A
-sweep of a batch with the last flag set and the abandon flag clear is a final
-sweep. When it issues mode 0 it starts the frame's output pass.
+inserted only at D0, when no sweep is available or when a sweep is held.
+Stages D1 to D6 never stall. A sweep of a batch with the first flag set is a
+first sweep and writes the accumulators without adding. A sweep of a batch
+with the last flag set and the abandon flag clear is a final sweep.
 
-When a sweep completes, the dot unit pops the batch and the sweep, then
-discards as many further sweeps as the batch's skip count, whatever their
-flags, one per cycle as they become available.
+While an output pass is pending, every sweep other than a final one issues
+mode m only after the pass has read mode m. This keeps the previous frame's
+values until they are read, also when a sweep that adds follows a final
+sweep because the next frame's first batch was dropped. A final sweep issues
+its mode 0 only when no output pass is pending and then runs without a hold,
+since its own pass follows behind it. For frames of 16 or more batches the
+earlier pass has always ended by then. In the cycle after the final sweep's
+mode 0 reaches D4, the dot unit raises final_start for one cycle, which
+requests the frame's output pass.
+
+When a sweep completes, the dot unit pops the batch and the sweep with
+one-cycle pulses and takes the batch's skip count. It then discards as many
+further sweeps as that count, whatever their flags, one per cycle as they
+become available.
 
 Dot product
 ~~~~~~~~~~~
 
 Each lane multiplies a signed 16-bit slope with a signed 16-bit coefficient.
-The eight products are not formed separately. One operand of each lane is
-recoded in radix-4 Booth form, which gives eight partial products and a row
-of sign and negation corrections per lane, 72 rows in all. These rows are
-merged into one compressor tree and a single carry-propagate adder that
-produces the 36-bit signed product sum::
+The eight products are not formed separately. They are merged into one
+compressor tree and a single carry-propagate adder that produces the 36-bit
+signed product sum::
 
     P = sum over k = 0..7 of slope[k] * coef[k]
 
+The slope is the multiplier in radix-4 Booth form. Its eight digits per lane
+are recoded once per sweep, when the sweep's mode 0 leaves D1, into 192 flops
+(8 lanes, 8 digits, 3 bits each), which keeps the encoder out of D2. The batch
+stays at the head of the queue until the sweep issues mode 255. Each digit
+selects 0, 1 or 2 times the coefficient, inverted for a negative digit, which
+gives 64 partial-product rows. The sign extension of those rows is folded
+into one constant. The negation increments depend on the slopes alone, so
+they are summed once per sweep into an 18-bit register, which is merged with
+the constant into a ninth row.
+
 The final adder is matched to the arrival profile of the tree's output bits
-rather than built for uniform arrival. This follows the treatment of the tree
-and its final adder in the review record of MUL-GPT, an
+rather than built for uniform arrival. The low 8 bits settle early and are
+added in D3, and the high 28 bits are added in D4 by a Sklansky prefix adder
+that takes the low part's carry. This follows the treatment of the tree and
+its final adder in the review record of MUL-GPT, an
 internal-timing-structure-aware generative optimization framework for
 multiplier circuits (sections "Paper summary" and "Critical strengths").
 
@@ -330,14 +373,17 @@ Pipeline
      - The head bank returns word m, which is selected and registered.
    * - D2
      - dot unit
-     - Booth recoding and selection of the eight lanes, compression from
-       72 rows to nine.
+     - Booth selection of the 64 rows, three levels of 4:2 compressors down
+       to eight rows (64, 32, 16, 8).
    * - D3
      - dot unit
-     - Compression from nine rows to two.
+     - The eight rows and the correction row, nine in all, go to two rows
+       through two levels of 3:2 compressors and one of 4:2 (9, 6, 4, 2).
+       The low 8 bits of the final adder.
    * - D4
      - dot unit, accumulator
-     - Final adder into P. The accumulator read of mode m is issued.
+     - The high 28 bits of the final adder into P. The accumulator read of
+       mode m is issued.
    * - D5
      - accumulator
      - Accumulator data plus the sign-extended P, 48 bits.
@@ -345,17 +391,19 @@ Pipeline
      - accumulator
      - Write of the sum.
 
-The tree from 72 rows to four with the Booth selection in front did not fit
+A tree from 72 rows to four with the Booth selection in front did not fit
 one period on LVT at SS, while the next stage had time to spare. Closing it
 with SLVT would have spent a large part of the SLVT allowance on one stage
-(finding 10 of the design review). D2 therefore stops at nine rows, the
-height after three levels of 4:2 compressors (72, 36, 18, 9). D3 takes the
-nine rows to two, and the final adder has a stage of its own. The split costs
-one cycle of latency and about 300 flops.
+(finding 10 of the design review). D2 therefore stops at eight rows after
+three levels of 4:2 compressors, and the recoding and the negation increments,
+which change only once per sweep, are kept out of it. D3 takes the nine rows
+to two, and the final adder has a stage of its own. The split costs one cycle
+of latency.
 
 The timing of D1, D5 and D6 rests on the SRAM macros' Liberty models, which
 exist at the typical corner only. Those paths are timed with the macro
-timing derated by 10%, and their slack figures are estimates.
+timing derated by 10%, and their slack figures are estimates. At the trial
+synthesis D5 is the tightest stage, at about 750 ps.
 
 Accumulator
 -----------
@@ -370,40 +418,53 @@ meet another access to that mode.
 
 The sweep's reads alternate between the two banks. Each bank has a read
 arbiter in which the sweep wins, and the output pass gets a read in a cycle
-when the sweep does not read that bank. The accumulator also reports how many
-modes the current or last sweep has written since its mode 0, so that the
-output pass can follow the final sweep.
+when the sweep does not read that bank. The output pass follows the final
+sweep through written_ptr, the count of modes written by the most recent
+final sweep. The count is cleared when that sweep writes mode 0 and holds 256
+after it completes.
 
 Output unit
 -----------
 
-The output pass of a frame starts after the frame's final sweep has started,
-and not while a gain update or a table init runs. It reads modes m = 0 to 255
-in order. Mode m is read only after the final sweep has written it, and only
-in a cycle in which both the accumulator read and the mode-table read are
-granted. For each mode::
+The output pass of a frame is requested by final_start. It starts when
+neither gain_busy nor the table's init busy is set, and no earlier than one
+cycle after the previous pass_done, so that a gain update raised by that
+pass already shows on gain_busy. A pass counts once in gain_late when the
+final sweep had written mode 0 while either busy signal held the start.
+
+The pass reads modes m = 0 to 255 in order. Mode m is read only after the
+final sweep has written it, and only in a cycle in which the accumulator read
+and the mode-table read are both granted. Read data that finds the first
+stage held by a full result queue is dropped, and the mode is read again.
+out_ptr counts the modes captured in the first stage, and pass_done follows
+one cycle after the capture of mode 255. A table init or a ring write to an
+entry during a pass is seen by the pass if it lands before the pass reads
+that entry. For each mode::
 
     diff  = acc - offset                     49 bits signed
-    prod  = diff * comp                      65 bits signed
+    diff  = clamp(diff, -2^37, 2^37 - 1)     38 bits signed
+    prod  = diff * comp                      54 bits signed
     value = round_half_even(prod / 2^14)
     value = saturate(value, -2^23, 2^23 - 1)
 
 The offset is signed 48 bits and comp is an unsigned Q2.14 compensation. The
-result goes through seven pipeline stages into the four-entry local queue of
-the result chain. A full queue stalls the output unit without loss. The unit
-also sends each mode's diff, saturated to signed 32 bits, to the gain
-estimator, reports its read pointer to the dot unit, and signals the end of
-the pass. The unit's clock is gated while no pass runs.
+clamp does not change any result, because a difference beyond 38 bits
+saturates the value for every nonzero compensation. The result goes through
+seven pipeline stages into the four-entry local queue of the result chain. A
+full queue stalls the output unit without loss. The unit also sends each
+mode's unclamped diff, saturated to signed 32 bits, to the gain estimator.
+Each stage's registers are clocked only when a result moves into them.
 
 Result chain
 ------------
 
 Results from upstream enter res_in, are registered, and leave res_out from a
 second register exactly two cycles later. An upstream result always passes.
-A slot that is empty at the first register carries the head of the local
-queue instead, with the global mode index (mode_base + m) mod 2,048. The
-output of one instance therefore leaves in ascending mode order, interleaved
-with upstream results.
+The head of the local queue goes out in the first cycle whose input slot is
+empty, with the global mode index (mode_base + m) mod 2,048. mode_base is
+added when the result is inserted. The output of one instance therefore
+leaves in ascending mode order, interleaved with upstream results. res_full
+is registered and set while the queue holds four results.
 
 Mode table
 ----------
@@ -418,8 +479,10 @@ departs from the requirement, which places the filter state in the table.
 The table contents are unknown after power-up. Software writes every entry
 through the registers or starts a table init, which writes offset 0 and
 compensation 0x4000 (1.0) into all 256 entries in 256 cycles. The table
-serves one access per cycle with the output pass first, the gain estimator
-second and register accesses last. Register accesses wait while a gain
+serves one access per cycle. The output pass comes first, then the table
+init, then the gain estimator, and register accesses last. A table init
+starts only when gain_busy is 0, and the gain estimator gets no grant while
+an init runs, so the two never overlap. Register accesses wait while a gain
 update or a table init runs, because a register write that fell between the
 update's read and write of an entry would be lost.
 
@@ -465,13 +528,20 @@ applies::
 
 The division rounds toward minus infinity. With strictly ascending probe
 modes exactly one rule applies. Probes at or above the probe count keep their
-filter state and compensation.
+filter state and compensation. The clamp in step 4 never acts, because the
+new G[p] lies between the old G[p] and g[p] << 8.
 
-The update takes about 1,200 cycles. The output pass of the next frame waits
-for it, and the wait is counted in the gain_late register. Gains measured in
-a window apply from the next output pass, so with W = 1 the compensations
-computed from the pass of frame N are used by the pass of frame N+1. Every
-update rewrites all 256 compensations, including any that software wrote.
+gain_busy is set while the estimator demodulates, for up to 8 cycles after
+every output pass, and while an update runs. An update takes at most 1,072
+cycles with eight probes in ascending modes. Probe modes that are not
+ascending make it longer, by up to about 7 x 254 cycles. The output pass of
+the next frame waits for the update. Ring writes to the estimator's settings
+(addresses 0x08 to 0x1F) wait while gain_busy is set.
+
+Gains measured in a window apply from the next output pass, so with W = 1 the
+compensations computed from the pass of frame N are used by the pass of frame
+N+1. Every update rewrites all 256 compensations, including any that software
+wrote.
 
 Frame-end latency
 =================
@@ -487,36 +557,35 @@ batch of a frame holds r quads (r = 1 to 4).
    * - Step
      - Full batch (r = 4)
      - Partial batch (r = 1)
-   * - Pixel port to slope unit
-     - 1
-     - 1
-   * - Slope unit to batch queue
-     - up to 8
-     - up to 8
+   * - West pins to the slope unit
+     - 2
+     - 2
+   * - Slope unit to the batch queue
+     - 5
+     - 5
    * - Wait for the previous sweep, 256 - 64r cycles
      - 0
      - 192
-   * - Final sweep, modes 0 to 255
-     - 256
-     - 256
-   * - D0 to D6
+   * - Batch queue to the write of mode 0 at D6
      - 7
      - 7
-   * - Output pass behind the final sweep
-     - about 9
-     - about 9
-   * - Output unit
-     - 7
-     - 7
-   * - Chain insertion and east register
+   * - Final sweep, write of mode 0 to write of mode 255
+     - 255
+     - 255
+   * - Write of mode 255 to the result queue (output pass and its seven
+       stages)
+     - 11
+     - 11
+   * - Result chain to the east pins
      - 2
      - 2
    * - Total
-     - about 290
-     - about 482
+     - 282
+     - 474
 
 Both figures stay within the 560-cycle limit, provided that the last batch's
-sweep is already in the coefficient buffer when the batch enters the queue.
+sweep is already in the coefficient buffer when the batch enters the queue
+and that no table init holds the output pass.
 
 Memories
 ========
@@ -551,22 +620,27 @@ The wrappers are talca_sram_256x128, talca_regfile_128x64 and
 talca_sram_256x64. Every macro has a read latency of one cycle. The register
 file is one-read, one-write with both ports on the core clock and the write
 mask tied to all ones. The SRAMs are single-port. Every macro has its pins on
-one edge on M4 and blocks M1 to M4 over its whole area. The macros are found
-by instance name in the flow, so the wrapper instance names must keep the
-names above.
+one edge on M4 and blocks M1 to M4 over its whole area. The macro instances
+are u_coef_buffer/u_coef_bankN/u_macro (N = 0 to 3),
+u_accumulator/u_acc_even/u_macro, u_accumulator/u_acc_odd/u_macro and
+u_table/u_mode_table/u_macro. The flow finds them by these names, so the
+wrapper instance names must keep them.
 
 The shipped Verilog model of fakeram_256x128 ORs a write into the old word,
 and the shipped register-file model does not match its LEF pins. The
-testbench uses the project's own write-replace models.
+testbench uses the project's own write-replace models. In the register-file
+model a read on the same edge as a write to the same word returns the old
+word. The accumulator never does this, and an assertion checks it.
 
 Floorplan
 =========
 
-The macros take 6,882 um2. At an estimated 0.13 um2 per cell, 50,000 cells
-take about 6,500 um2. Utilization is defined as cells plus macros over the
-core area, so 54% gives about 24,800 um2, or a core of about 180 x 138 um at
-an aspect ratio of 1.3 (width to height). The trial synthesis replaces these
-figures.
+The trial synthesis gives about 4,730 um2 of standard cells, and the macros
+take 6,882 um2. Utilization is defined as cells plus macros over the core
+area, so 54% gives a core of about 21,500 um2. With a margin of 1.08 um
+around the core and an outline aspect ratio of 1.3 (width to height), the
+block is about 170 x 130 um. The floorplan derives these sizes from the
+synthesized netlist.
 
 The four coefficient banks stand along the north edge as two mirrored pairs.
 Each pair faces a 15 um channel that carries its pins. A channel is either
@@ -616,20 +690,27 @@ on port paths are kept near the mean arrival, because a pass-through path
 meets the neighbour instance's registers across the abutment. The macros are
 turned so that their clock pins face south.
 
-Clock gates (talca_clock_gate, built on ICGx2_ASAP7_75t_L) stop the output
-unit, the gain estimator and idle stages of the dot pipeline. Every gate
-enable is ORed with the domain's reset, so that gated flops see clock edges
-while the reset is asserted. The gate's test enable is scan_mode.
+Clock gates (talca_clock_gate, built on ICGx2_ASAP7_75t_L) are placed per
+register group in the slope unit, the coefficient buffer's D1 register, the
+dot pipeline, the accumulate stages, the output unit and the gain estimator.
+Control flops run on the free clock. Every gate enable is ORed with the
+domain's reset, so that gated flops see clock edges while the reset is
+asserted. The gate's test enable is scan_mode, so with scan_mode = 1 every
+gated register loads in every cycle.
 
 The ring node reaches the core registers through a four-phase handshake. The
 ring side raises req with the address, write flag and write data held. The
-core side sees req through two flops, performs the access (which can wait
-for the mode table) and raises ack with the read data held. The ring side
-sees ack, captures the read data and drops req. The core drops ack when it
-sees req low, and the ring side returns to idle when it sees ack low. Only
-req, ack and a core-in-reset flag cross, each through talca_sync (two flops).
-The held data is qualified by the synchronized req or ack and never
-synchronized bit by bit.
+core side sees req through two flops and latches the address, write flag and
+data when req rises. It performs the access (which can wait for the mode
+table) and raises ack with the read data held, but only while req is still
+high. If req falls first, the core abandons the access, including one that
+waits for the mode table. The ring side sees ack, captures the read data and
+drops req. The core drops ack when it sees req low. The ring side waits one
+more ring cycle after it sees ack low and then makes the response, so a
+register read takes about 12 ring cycles from the taken request to the
+response. Only req, ack and a core-in-reset flag cross, each through
+talca_sync (two flops). The held data is qualified by the synchronized req
+or ack and never synchronized bit by bit.
 
 .. list-table::
    :header-rows: 1
@@ -710,10 +791,13 @@ inverted pin.
 
 Handshake outputs (coef_ready, pix_out_valid, res_out_valid and
 ring_out_valid) are forced low by the domain's reset from the first cycle, and
-every input register is cleared by it. No port therefore accepts or offers a
-transfer while the logic behind it is in reset. After the pin rises, the
-input registers take their first transfer at the third rising edge, or the
-fourth when the synchronizer's first flop resolves late.
+the valid bit of every input register is cleared by it. The data and flag
+bits of the input registers are not reset. No port therefore accepts or
+offers a transfer while the logic behind it is in reset. After the pin rises,
+the input registers take their first transfer at the third rising edge, or
+the fourth when the synchronizer's first flop resolves late. coef_ready
+resets to 1 behind the gate, so a coefficient word can be accepted in the
+first cycle after the reset ends.
 
 Minimum lengths
 ---------------
@@ -746,19 +830,20 @@ The two resets can be asserted alone or together, in any order.
 Core reset
 ----------
 
-A core reset clears every core flop, so all registers return to their reset
-values and software must write the settings again. The batch queue, the
-coefficient buffer and the result queue are emptied, R returns to 0, and the
-gain estimator's filter states return to 1.0. The mode table keeps its
-contents. A gain update or table init cut short by the reset leaves the
-entries it had not yet reached unchanged. The accumulators need no clearing,
-because the first sweep of a frame writes without adding.
+A core reset clears the control state of every core unit, and all registers
+return to their reset values, so software must write the settings again. The
+batch queue, the coefficient buffer and the result queue are emptied, R
+returns to 0, and the gain estimator's filter states return to 1.0. The mode
+table keeps its contents. A gain update or table init cut short by the reset
+leaves the entries it had not yet reached unchanged. The accumulators need no
+clearing, because the first sweep of a frame writes without adding.
 
-While the core is in reset the pixel and result pass-through registers are
-cleared, so every instance east of this one sees no pixels and no upstream
-results for that time. The ring node keeps running and answers requests for
-the core with the core-in-reset status. A transfer that was outstanding is
-abandoned on the ring side (req falls) and answered with the same status.
+While the core is in reset the valid bits of the pixel and result pass-through
+registers are cleared, so every instance east of this one sees no pixels and
+no upstream results for that time. The ring node keeps running and answers
+requests for the core with the core-in-reset status. A transfer that was
+outstanding is abandoned on the ring side (req falls) and answered with the
+same status. A write may already have taken effect when that status is given.
 After the reset ends, requests still get that status until the flag has
 crossed its two flops, which takes up to three ring cycles.
 
@@ -776,28 +861,40 @@ port goes through three states:
    with pix_in_last = 1.
 3. Run. Every quad goes to the slope unit.
 
-coef_seen is sampled in the same cycle as the quad. Waiting for coef_seen
-first matters when the reset falls in the last 16 quads of a frame while the
-buffer already holds the next frame's first sweep. That sweep is lost with
-the reset, so the next frame cannot be processed, and the port skips it.
+A quad with pix_in_last = 1 that is on the pins after the edge that accepts
+the coef_first word counts as the boundary. One on the pins at that same edge
+may or may not count. When the pixel stream starts after the reset, as at
+power-up, no frame ends between the coef_first word and the first frame. The
+source must then send an alignment quad, a single quad with pix_in_last = 1,
+after coef_seen reads 1 and before the first frame. The port drops it and
+runs from the next quad.
 
-The rule relies on the coefficient stream leading the pixel stream: the first
-word of frame K+1 must be accepted before the last quad of frame K reaches
-the pins. A stream that keeps the buffer ahead of the pixels, as the latency
-bound already requires, satisfies this. The first processed frame has
-all-zero slopes (R = 0), and every later frame is exact. Status bits
-coef_seen and pixel_running show the progress.
+The rule relies on the coefficient stream leading the pixel stream, as the
+interface specification requires. Waiting for coef_seen first matters when
+the reset falls in the last 16 quads of frame K while the buffer already
+holds the first sweep of frame K+1. That sweep is lost with the reset, so
+frame K+1 cannot be processed, and the port skips it. The first word of frame
+K+2 must then be accepted before the last quad of frame K+1 reaches the pins.
+After the reset the buffer drops words as fast as the source offers them, at
+most one per cycle, which is the rate at which back-to-back frames use
+coefficient words. The stream therefore keeps the lead it had at the reset,
+less the cycles that the reset held coef_ready low, and the lead must be
+longer than the reset. A stream that keeps the buffer full, about four sweeps
+ahead of the pixels, meets this for resets near the minimum length.
+
+The first processed frame has all-zero slopes (R = 0), and every later frame
+is exact. Status bits coef_seen and pixel_running show the progress.
 
 Ring reset
 ----------
 
 A ring reset clears the ring node and the ring side of the crossing. A request
 that the node had taken is lost with its response. The core side completes
-the handshake. If it had already performed the access, the write stands,
-otherwise it drops the access (including one that waits for the mode table)
-and returns to idle. The core's registers are not affected. While the ring is
-in reset its pass-through registers are cleared, so the slots of the ring
-east of this node are empty.
+the handshake. If it had already performed the access, the write stands.
+Otherwise it sees req fall, drops the access (including one that waits for
+the mode table) and returns to idle. The core's registers are not affected.
+While the ring is in reset the valid bits of its pass-through registers are
+cleared, so the slots of the ring east of this node are empty.
 
 The ring side restarts with the core-in-reset flag set, so for up to two ring
 cycles after a ring reset ends, requests addressed to the node get the
@@ -806,8 +903,9 @@ core-in-reset status.
 Batch overflow
 ==============
 
-pix_in has no ready signal, so a complete batch that finds the three-entry
-queue full cannot wait and is dropped. The slope unit then:
+pix_in has no ready signal, so a complete batch cannot wait. It is dropped
+when the queue holds three batches and none is popped in the same cycle.
+The slope unit then:
 
 1. sets the sticky overflow status bit,
 2. marks the frame abandoned and, on its first drop in that frame, counts
@@ -819,8 +917,10 @@ queue full cannot wait and is dropped. The slope unit then:
 Later batches of an abandoned frame are still queued when there is room,
 which keeps every later batch paired with its own sweep. The frame's last
 batch, if it is queued, carries the abandon flag, so its sweep is not a final
-sweep and the frame has no output pass and no results. Every later frame is
-exact, because its first sweep writes the accumulators without adding.
+sweep and the frame has no output pass and no results. A frame whose last
+batch is dropped has no batch with the last flag, and so no final sweep
+either. Every later frame is exact, because its first sweep writes the
+accumulators without adding.
 
 Batch and sweep pairing
 =======================

@@ -1,0 +1,229 @@
+======================
+Talca-WFS verification
+======================
+
+Testbench
+=========
+
+The block is verified by a self-checking top-level testbench, talca_wfs_tb,
+written from the block specification and the interface specification. It
+drives one instance through the pixel stream, the coefficient stream, the
+result chain and the register ring. clk_core runs at 941 ps and clk_ring at
+5 ns, with a random phase between them. A run is selected with +test=NAME,
+and +seed=N sets the random stream. Every run ends with BENCH PASS or BENCH
+FAIL.
+
+The testbench computes the results of every frame from the pixels,
+coefficients and table entries that it sent, including the gain estimator's
+updates, and compares every local result exactly and in order. Frames of a
+directed case are also compared with the results that the reference model
+wrote for the case. Each frame is marked as required (complete and exact),
+optional (exact or absent, in runs that overflow on purpose) or forbidden
+(no results).
+
+Every run also checks the following:
+
+- coef_ready, pix_out_valid and res_out_valid stay low while the core is in
+  reset, and ring_out_valid while the ring is in reset,
+- every quad, upstream result and ring slot leaves the east pins exactly two
+  cycles of its own clock after it entered the west pins,
+- the assertions of the RTL hold, among them that no accumulator bank gets
+  two reads in one cycle.
+
+When it starts the pixel stream after a reset, the testbench waits until
+coef_seen reads 1 and then sends an alignment quad (a single quad with
+pix_in_last = 1). The first frame follows about 1,100 cycles after the first
+coefficient word, so the coefficient stream leads by about four sweeps. With
+this lead the buffer holds the next frame's first sweep at a core reset
+anywhere in the last 16 quads of a frame, which +test=realign needs.
+
+The pair testbench, talca_wfs_pair_tb, drives talca_wfs_pair, two instances
+abutted west to east, with one pixel stream, one result chain and one ring
+through both and a coefficient stream for each.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``+test=workload``
+     - Case workload, 8 back-to-back frames of N = 64 with coef_valid held
+       at 1. The result chain is idle apart from four upstream results
+       before the first output pass, which measure its pass-through.
+     - Results exact, frame-end latency within 560 cycles in every frame,
+       the three workload figures. The run also gives the switching activity
+       for power analysis.
+   * - ``+test=upstream``
+     - 1,792 upstream results a frame. Frames with the 2,048-cycle gap, then
+       frames without it, then a recovery frame.
+     - With the gap, results exact. Without it, the overflow bit is set,
+       every frame is exact or absent, and abandoned_frames equals the
+       missing frames. The recovery frame is exact.
+   * - ``+test=stalls``
+     - Frames of N = 64 to 67 with gaps of 1,024 cycles plus the
+       partial-batch gap. Upstream bursts at random phases during the final
+       sweep and near the end of the output pass.
+     - Results exact, overflow bit clear.
+   * - ``+test=ring``
+     - Register map. Eight probes with gains updated from the frames. Table
+       writes during two gain updates. Requests at a busy node. Table init
+       during an output pass and just before a final sweep. Ring reset while
+       a table write waits for a table init. Core reset with a transfer
+       outstanding and a request during a core reset. Forwarded traffic with
+       changing hop fields.
+     - Reset values, field widths, read-only and unlisted addresses. Table
+       writes read back and used by the next frame. Retry in the request's
+       own slot. gain_late counted when the init holds the pass. The waiting
+       write lost with the ring reset. Status 10 for the outstanding transfer
+       and for the request in reset. Probe gains and compensations read
+       back.
+   * - ``+test=cases``
+     - Cases n33 (with the partial-batch gap) and basic.
+     - Results exact, latency within 560 cycles in every frame, mode_base
+       wrap (basic).
+   * - ``+test=corners``
+     - Cases offsets and slope_corners.
+     - Offsets near plus and minus 2^46, output ties and saturation, slope
+       ties and saturation.
+   * - ``+test=realign``
+     - Core reset in mid-sweep. Core reset within the last 16 quads of a
+       frame with the next frame's first word buffered. Both streams run on.
+     - First processed frame with zero slopes, every later frame exact,
+       coef_seen and pixel_running set.
+   * - ``+test=resets``
+     - Ring reset alone, core reset alone and both, at their minimum
+       lengths, in every ring cycle (0 to 17) of a transfer, with both
+       streams running. A quad, an upstream result and a ring request in the
+       first cycle after each reset.
+     - Port checks (no transfer in reset), outcome of the cut transfer,
+       register contents after each reset, realignment after the last core
+       reset.
+   * - ``+test=gain``
+     - Cases gain and gain_window2.
+     - Gains from frame N applied in frame N+1, probe_gain and probe_comp
+       read back.
+   * - ``+test=overflow``
+     - Coefficient pauses that drop the first, a middle and the last batch
+       of a frame.
+     - Overflow bit, abandoned_frames, clearing of both, later frames
+       exact.
+   * - ``+test=pairing``
+     - A frame with an extra sweep, one with a missing sweep and one with
+       both.
+     - Later frames exact, overflow bit clear.
+   * - Pair testbench ``+test=workload``
+     - Both resets at their minimum lengths. Each instance addressed through
+       the one ring (hop 0 west, hop 1 east) with its own mode_base and table
+       entries. Three frames of N = 64, upstream results in about 10% of the
+       slots.
+     - Every frame of both instances exact, frame_count of both, upstream
+       results and ring words passed through both.
+
+Directed cases
+==============
+
+The directed cases are generated from the reference model with fixed seeds.
+Each holds the register writes, the quads, the coefficient stream of one
+frame (repeated for every frame), the expected results and the register
+reads that follow the last frame. The testbench adds its own timing, which
+must not change any result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Case
+     - Run
+     - Content
+   * - workload
+     - ``+test=workload``
+     - N = 64, 8 frames, random data, table init only, no probes
+   * - n33
+     - ``+test=cases``
+     - N = 33, a last batch of one quad with nonzero coefficients in its
+       unused lanes
+   * - basic
+     - ``+test=cases``
+     - N = 64, random data, six table entries, mode_base 0x780 so that local
+       modes 128 to 255 wrap to global modes 0 to 127
+   * - offsets
+     - ``+test=corners``
+     - Offsets near plus and minus 2^46 and at -2^47, compensations from 0
+       to 0xFFFF, both 24-bit limits, round-half-to-even ties
+   * - slope_corners
+     - ``+test=corners``
+     - Slope ties and limits, a dark frame, frame flux below and equal to N
+   * - gain
+     - ``+test=gain``
+     - 5 probes, window of one frame, alpha_shift 1
+   * - gain_window2
+     - ``+test=gain``
+     - 6 probes, window of two frames, alpha_shift 2, a gain clamped at 0
+       and captures saturated to 32 bits
+
+Workload figures
+================
+
+``+test=workload`` prints three figures. N is the frame length (64) and F
+the number of frames (8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 54 10 12
+
+   * - Figure
+     - Definition
+     - Limit
+     - Value
+   * - macs_per_cycle
+     - 512 x N x (F - 1) multiply-accumulates, divided by the cycles from
+       the last result of the first frame to the last result of the last
+       frame
+     - 8 (the run fails below 7.99)
+     - 8.000
+   * - frame_latency_cycles
+     - The largest number of core cycles from a frame's last quad on the
+       west pins to its last local result on the east pins
+     - 560
+     - 282
+   * - passthrough_cycles
+     - The largest delay from the west to the east pins of a quad, an
+       upstream result or a ring slot, in cycles of its own clock
+     - 3
+     - 2
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Result
+     - Sign-off bar
+   * - Top-level testbench runs
+     - 11 of 11 pass
+     - every run passes
+   * - Line coverage
+     - 99.1%
+     - 90%
+   * - Branch coverage
+     - 97.7%
+     - 90%
+   * - Mutants over all modules
+     - 28 of 30 caught
+     - 85%
+   * - Mutants in control logic
+     - 20 of 20 caught
+     - 70%
+
+These figures come from sign-off's bench, coverage and mutant checks on the
+RTL, with the mutants that sign-off draws. The workload figures above come
+from the same bench runs. The run that produced them is named in the README's
+results table.
