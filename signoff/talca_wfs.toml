@@ -29,3 +29,31 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"
+
+# the specification gives no budget for the test, reset and clock pins, nor for the
+# shift mode: these budgets are the project's own
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3.0
+
+[[timing.port]]
+name = ["clk_core", "clk_ring", "rst_core_n", "rst_ring_n", "scan_mode", "scan_en"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "coef_ready"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3.0

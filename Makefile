@@ -1,0 +1,117 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW := flow/talca_wfs
+include $(FLOW)/config.mk
+
+BUILD_DIR ?= build/talca_wfs
+RESULTS := $(BUILD_DIR)/results
+LOGS := $(BUILD_DIR)/logs
+REPORTS := $(BUILD_DIR)/reports
+export BUILD_DIR RESULTS REPORTS
+export FLOW_SCRIPTS := $(abspath $(FLOW))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(FLOW)/config.mk) \
+	WORK_HOME=$(abspath $(BUILD_DIR)) \
+	RESULTS_DIR=$(abspath $(RESULTS)) \
+	LOG_DIR=$(abspath $(LOGS)) \
+	REPORTS_DIR=$(abspath $(REPORTS)) \
+	OBJECTS_DIR=$(abspath $(BUILD_DIR)/objects)
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+STAGE = scripts/run_stage.sh $(BUILD_DIR)/stamps
+COMMON = $(FLOW)/config.mk $(FLOW)/load.tcl $(SDC_FILE)
+
+# run an own stage: name, script, input database, output database
+define own_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@$(STAGE) $(1) $(RESULTS)/$(4) $(COMMON) $(FLOW)/$(2) $(RESULTS)/$(3) $(5) -- \
+	  "INPUT_DB=$(RESULTS)/$(3) OUTPUT_DB=$(RESULTS)/$(4) $(OPENROAD) $(FLOW)/$(2) 2>&1 | tee $(LOGS)/$(1).log"
+endef
+
+.PHONY: ci synth floorplan scan_swap macros pins tapcell pdn global_place scan_stitch repair detail_place place place_report pair-synth slvt-share ci-flow check-floorplan check-floorplan-test clean
+
+synth:
+	@mkdir -p $(LOGS) $(REPORTS)
+	@$(STAGE) synth $(RESULTS)/1_synth.odb $(VERILOG_FILES) $(FLOW)/config.mk $(SDC_FILE) -- \
+	  "$(ORFS) clean_synth && $(ORFS) synth"
+
+floorplan: synth
+	$(call own_stage,2_1_floorplan,floorplan.tcl,1_synth.odb,2_1_floorplan.odb)
+
+scan_swap: floorplan
+	$(call own_stage,2_2_scan_swap,scan_swap.tcl,2_1_floorplan.odb,2_2_scan_swap.odb)
+
+macros: scan_swap
+	$(call own_stage,2_3_macros,macros.tcl,2_2_scan_swap.odb,2_3_macros.odb)
+
+pins: macros
+	$(call own_stage,2_4_pins,pins.tcl,2_3_macros.odb,2_4_pins.odb)
+
+tapcell: pins
+	$(call own_stage,2_5_tapcell,tapcell.tcl,2_4_pins.odb,2_5_tapcell.odb)
+
+pdn: tapcell
+	$(call own_stage,2_6_pdn,pdn.tcl,2_5_tapcell.odb,2_6_pdn.odb)
+
+global_place: pdn
+	$(call own_stage,3_1_global_place,global_place.tcl,2_6_pdn.odb,3_1_global_place.odb)
+
+scan_stitch: global_place
+	$(call own_stage,3_2_scan_stitch,scan_stitch.tcl,3_1_global_place.odb,3_2_scan_stitch.odb,$(FLOW)/synchronizers.tcl $(RESULTS)/1_2_yosys.v)
+
+repair: scan_stitch
+	$(call own_stage,3_3_repair,repair.tcl,3_2_scan_stitch.odb,3_3_repair.odb)
+
+detail_place: repair
+	$(call own_stage,3_4_detail_place,detail_place.tcl,3_3_repair.odb,3_4_detail_place.odb)
+
+place_report: detail_place
+	@$(STAGE) 3_5_place_report $(REPORTS)/3_5_place_report.txt $(COMMON) $(FLOW)/place_report.tcl scripts/slvt_share.tcl scripts/layout_image.py $(RESULTS)/3_4_detail_place.odb -- \
+	  "INPUT_DB=$(RESULTS)/3_4_detail_place.odb $(OPENROAD) $(FLOW)/place_report.tcl 2>&1 | tee $(LOGS)/3_5_place_report.log && \
+	   klayout -zz -r scripts/layout_image.py -rd boxes=$(REPORTS)/place_boxes.txt -rd png=$(REPORTS)/place.png"
+
+place: place_report
+
+slvt-share: detail_place
+	SLVT_DB=$(RESULTS)/3_4_detail_place.odb openroad -exit -no_init -threads 1 scripts/slvt_share.tcl
+
+check-floorplan: detail_place
+	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+check-floorplan-test: detail_place
+	LOGS=$(LOGS) scripts/check_floorplan_test.sh
+
+# the pair level, synthesized around the block's ports
+PAIR_RESULTS := build/talca_wfs_pair/results
+
+pair-synth:
+	@mkdir -p $(PAIR_RESULTS)
+	@$(STAGE) pair_synth $(PAIR_RESULTS)/1_synth.v $(VERILOG_FILES) flow/talca_wfs_pair/synth.tcl -- \
+	  "PAIR_RESULTS=$(PAIR_RESULTS) yosys -c flow/talca_wfs_pair/synth.tcl > $(PAIR_RESULTS)/1_synth.log 2>&1"
+
+# one mode's constraints on a database: every name matched, every endpoint constrained
+define check_mode
+	INPUT_DB=$(1) MODE_SDC=$(2) $(OPENROAD) $(FLOW)/check_constraints.tcl 2>&1 | tee $(LOGS)/check_$(notdir $(2)).log
+endef
+
+# CI: the flow through global placement and scan stitching, its constraints in both
+# modes, the early sign-off of both levels, and the floorplan rules with their own test
+ci-flow: scan_stitch pair-synth
+	$(call check_mode,$(RESULTS)/3_2_scan_stitch.odb,$(SDC_FILE))
+	$(call check_mode,$(RESULTS)/3_2_scan_stitch.odb,$(SHIFT_SDC_FILE))
+	signoff run signoff/talca_wfs.toml --early $(RESULTS)/3_2_scan_stitch.odb
+	signoff run signoff/talca_wfs_pair.toml --early $(PAIR_RESULTS)/1_synth.v
+	CHECK_DB=$(RESULTS)/3_2_scan_stitch.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	CHECK_DB=$(RESULTS)/3_2_scan_stitch.odb LOGS=$(LOGS) scripts/check_floorplan_test.sh
+
+# the README's test command: model and cases, bench and mutants of both levels, then the flow
+ci:
+	python3 -m pytest -q model
+	python3 tests/gen_cases.py --check
+	signoff run signoff/talca_wfs.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_talca_wfs
+	signoff run signoff/talca_wfs_pair.toml --only lock,design,bench -j 8 --out build/signoff/ci_talca_wfs_pair
+	$(MAKE) ci-flow
+
+clean:
+	rm -rf $(BUILD_DIR)

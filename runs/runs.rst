@@ -1,0 +1,31 @@
+Runs of talca_wfs
+=================
+
+Each row is one run of the flow from synthesis. Timing is at SS for setup and FF for
+hold, in the functional mode, with ideal clocks before the tree. Overflow is the
+global router's total on M2 to M7 for the placed cells. Area is the standard-cell
+area, taps included, without the 6,882 um2 of macros.
+
+===  ===================================  ==================  ========  ========  =========  ========  ==========  ==========  =====  ==============================
+run  record                               stage reached       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC         area (um2)  SLVT   note
+===  ===================================  ==================  ========  ========  =========  ========  ==========  ==========  =====  ==============================
+1    place_r1_test_pins.rst               detailed placement  +2.3      0.0       -9.9       0         not routed  5,261.5     0.15%  scan_en timed at 941 ps
+2    place_r1_test_pins.rst               detailed placement  +1.5      0.0       -7.1       0         not routed  5,192.1     0.00%  test pins released for repair
+3    place_r3_first_placement.rst         detailed placement  +4.9      0.0       -7.7       0         not routed  5,199.7     0.00%  first report of the full flow
+4    pdn_r4_strap_pitch.rst               detailed placement  +4.9      0.0       -7.7       0         not routed  5,199.3     0.00%  scan flops free to size
+5    pdn_r4_strap_pitch.rst               detailed placement  +18.7     0.0       -7.5       0         not routed  5,198.3     0.00%  denser M5, M7, M8 and M9 straps
+6    place_r6_hold.rst                    detailed placement  +18.7     0.0       +0.1       0         not routed  5,201.2     0.00%  hold repair at FF
+7    place_r6_hold.rst                    detailed placement  +18.7     0.0       +0.1       0         not routed  5,201.2     0.00%  supplies joined at every stage
+===  ===================================  ==================  ========  ========  =========  ========  ==========  ==========  =====  ==============================
+
+The placement of run 7 (``make place``), with macros in grey and cells coloured by
+unit: dot unit magenta, coefficient buffer pink, slope unit cyan, pixel port navy,
+gain estimator blue, registers orange, accumulator red, output unit teal, result
+chain olive, ring node purple, reciprocal brown, mode-table logic maroon, taps pale
+green.
+
+.. image:: place_talca_wfs.png
+
+The RTL changed between runs 1, 2 and 3 while its units were being finished, so the
+rows compare flows only roughly. The cell counts of the first synthesis are in
+``trial_synthesis.rst``.
