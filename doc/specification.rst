@@ -643,11 +643,13 @@ block is about 170 x 130 um. The floorplan derives these sizes from the
 synthesized netlist.
 
 The four coefficient banks stand along the north edge as two mirrored pairs.
-Each pair faces a 15 um channel that carries its pins. A channel is either
-at least 14 um wide, because shorter rows beside a macro get no tap cells, or
-kept free of cells. The coef pins sit above the two channels, with their
-input registers in a strip under the north edge. The accumulator banks and
-the mode table fill the east part of the north band.
+Each pair faces an 18.4 um channel that carries its pins, which leaves rows of
+at least 14 um beside the macros after the 2 um halos, because shorter rows
+get no tap cells. The coef pins sit above the two channels, with their input
+registers in a strip under the north edge. The accumulator banks fill the
+north-east corner across a third channel of the same width, the even bank to
+the west with its pins east and the odd bank to the east with its pins west,
+and the mode table stands under the odd bank with its pins west.
 
 The south band carries the datapath from west to east: pixel port, slope unit
 and reciprocal, the dot unit under the two channels, the accumulate logic,

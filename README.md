@@ -12,7 +12,7 @@ holds two of them.
 
 ![Placed talca_wfs](runs/place_talca_wfs.png)
 
-The placed block (run 5 below): coefficient banks along the north edge as two mirrored
+The placed block (placement run 7): coefficient banks along the north edge as two mirrored
 pairs, accumulator banks and mode table to the east, the dot unit in the bank channels.
 
 ## State
@@ -26,21 +26,26 @@ still open. The RTL is not frozen.
 
 | target | specification | measured | where (commit, run) | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 941 ps, slack >= 0 | FILL | FILL | open (placed, ideal clocks; no tree, no parasitics) |
-| hold at FF | slack >= 0 | FILL | FILL | open (not repaired before the tree) |
-| placed slack milestone | no worse than -47 ps | FILL | FILL | met |
-| SLVT share | at most 25% of cells | FILL | FILL | met at placement |
-| cells | about 50,000 | 38,753 at first synthesis; FILL placed | trial synthesis run record | 22% below plan, within 25% |
-| utilization at the floorplan | 54% | FILL | FILL | met |
-| outline | 1.3:1 | FILL | FILL | met |
-| MACs per cycle | at least 7.99 | 8.000 | FILL, sign-off bench | met |
-| frame latency | at most 560 cycles | 282 | FILL, sign-off bench | met |
-| pass-through | at most 3 cycles, same in every instance | 2 (pixel, result, ring) | FILL, sign-off bench | met |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; 99.1% lines, 97.7% branches; 28 of 30 and 20 of 20 | FILL | met |
+| core clock, setup at SS | 941 ps, slack >= 0 | +18.7 ps placed, ideal clocks | 31baa32, placement run 7 | open (no tree, no routing, no parasitics yet) |
+| hold at FF | slack >= 0 | +0.1 ps placed, ideal clocks | 31baa32, placement run 7 | open (repaired again after the tree) |
+| placed slack milestone, scan flops and clock gates in | no worse than -47 ps | +18.7 ps | 31baa32, placement run 7 | met |
+| SLVT share | at most 25% of cells | 0.00% (1 of 37,258 cells) | 31baa32, placement run 7 | met at placement |
+| cells | about 50,000 | 38,753 at first synthesis; 37,258 placed (taps aside) | trial synthesis run record; 31baa32, placement run 7 | 22% below plan, within the 25% band |
+| utilization at the floorplan | 54% | 54.1% (55.8% placed) | 31baa32, placement run 7 | met |
+| outline | 1.3:1 | 170.3 x 131.0 um (1.300:1) | 31baa32, placement run 7 | met |
+| MACs per cycle | at least 7.99 | 8.000 | ac65605, sign-off run of bench, coverage and mutants | met |
+| frame latency | at most 560 cycles | 282 | ac65605, same run | met |
+| pass-through | at most 3 cycles, same in every instance | 2 (pixel, result, ring) | ac65605, same run | met |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; 99.1% lines, 97.7% branches; 28 of 30 and 20 of 20 | ac65605, same run | met |
 | clock insertion and skew | at most 350 ps, 80 ps | not measured | | open (no tree yet) |
 | static IR drop | 0.5% block, 2.5% pair | not measured with sign-off's workload | | open |
 | Liberty views against the routed macro | within 10 ps | not built | | open |
 | two abutted instances close timing | slack >= 0 | not built | | open |
+
+The RTL and bench have not changed since ac65605. Placement runs are recorded in
+runs/runs.rst; run 7 was made from the flow inputs of 31baa32. The early sign-off
+(`signoff run --early`) passes lock, placement taps, sdc, constrained and exceptions on
+the stitched database of talca_wfs and on the pair's synthesized netlist.
 
 ## Known weaknesses
 
