@@ -86,8 +86,11 @@ redone only when the content of its inputs changes. `build/` holds every result.
 
     make ci
 
-It runs the model's unit tests, `signoff run signoff/talca_wfs.toml --only
-lock,design,bench,mutants`, the flow of talca_wfs through global placement and scan
-stitching (failing on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply), `signoff run --early` on both levels, and the
-floorplan and scan check with its own bad-input test.
+It runs the model's unit tests, regenerates the directed cases and compares them with
+the committed ones, runs `signoff run signoff/talca_wfs.toml --only
+lock,design,bench,mutants` and `signoff run signoff/talca_wfs_pair.toml --only
+lock,design,bench`, takes talca_wfs through global placement and scan stitching
+(failing on an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply), runs `signoff run --early` on both levels, and holds
+the stitched design to the floorplan and scan targets with the check's own bad-input
+test. From a clean clone it took 20 minutes on this machine (commit 31baa32).
