@@ -3,6 +3,8 @@ SHELL := /bin/bash
 
 FLOW := flow/talca_wfs
 include $(FLOW)/config.mk
+include $(FLOW)/route.mk
+include mk/verification.mk
 
 BUILD_DIR ?= build/talca_wfs
 RESULTS := $(BUILD_DIR)/results
@@ -21,6 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 STAGE = scripts/run_stage.sh $(BUILD_DIR)/stamps
 COMMON = $(FLOW)/config.mk $(FLOW)/load.tcl $(SDC_FILE)
+ROUTED = $(FLOW)/route.mk $(FLOW)/routed_load.tcl
 
 # run an own stage: name, script, input database, output database
 define own_stage
@@ -29,6 +32,7 @@ define own_stage
 	  "INPUT_DB=$(RESULTS)/$(3) OUTPUT_DB=$(RESULTS)/$(4) $(OPENROAD) $(FLOW)/$(2) 2>&1 | tee $(LOGS)/$(1).log"
 endef
 
+.PHONY: cts global_route detail_route fill eco final gds route
 .PHONY: ci synth floorplan scan_swap macros pins tapcell pdn global_place scan_stitch repair detail_place place place_report pair-synth slvt-share ci-flow check-floorplan check-floorplan-test clean
 
 synth:
@@ -73,6 +77,32 @@ place_report: detail_place
 
 place: place_report
 
+cts: detail_place
+	$(call own_stage,4_1_cts,cts.tcl,3_4_detail_place.odb,4_1_cts.odb,$(ROUTED))
+
+global_route: cts
+	$(call own_stage,5_1_global_route,global_route.tcl,4_1_cts.odb,5_1_global_route.odb,$(ROUTED))
+
+detail_route: global_route
+	$(call own_stage,5_2_detail_route,detail_route.tcl,5_1_global_route.odb,5_2_detail_route.odb,$(ROUTED))
+
+fill: detail_route
+	$(call own_stage,5_3_fill,fill.tcl,5_2_detail_route.odb,5_3_fill.odb,$(ROUTED))
+
+eco: fill
+	$(call own_stage,5_4_eco,eco.tcl,5_3_fill.odb,5_4_eco.odb,$(ROUTED))
+
+final: eco
+	@$(STAGE) 6_1_final $(RESULTS)/6_final.odb $(COMMON) $(ROUTED) $(FLOW)/final.tcl $(RESULTS)/5_4_eco.odb -- \
+	  "INPUT_DB=$(RESULTS)/5_4_eco.odb $(OPENROAD) $(FLOW)/final.tcl 2>&1 | tee $(LOGS)/6_1_final.log"
+
+# GDS: the flow's own stream-out merges the cells' and memories' layouts into the routed DEF
+gds: final
+	@$(STAGE) 6_2_gds $(RESULTS)/6_final.gds $(RESULTS)/6_final.def -- \
+	  "rm -f $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds && $(ORFS) do-gds 2>&1 | tee $(LOGS)/6_2_gds.log"
+
+route: gds
+
 slvt-share: detail_place
 	SLVT_DB=$(RESULTS)/3_4_detail_place.odb openroad -exit -no_init -threads 1 scripts/slvt_share.tcl
 
@@ -109,6 +139,7 @@ ci-flow: scan_stitch pair-synth
 ci:
 	python3 -m pytest -q model
 	python3 tests/gen_cases.py --check
+	$(MAKE) reset-xcheck reset-xcheck-test
 	signoff run signoff/talca_wfs.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_talca_wfs
 	signoff run signoff/talca_wfs_pair.toml --only lock,design,bench -j 8 --out build/signoff/ci_talca_wfs_pair
 	$(MAKE) ci-flow

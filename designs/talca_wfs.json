@@ -68,7 +68,8 @@
       "+test=resets +seed=8",
       "+test=gain +seed=9",
       "+test=overflow +seed=10",
-      "+test=pairing +seed=11"
+      "+test=pairing +seed=11",
+      "+test=capture +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -501,7 +501,9 @@ W-1) uses the dither sign sign[n] = +1 when bit n of the dither pattern is 1
 and -1 otherwise. The algorithm for every probe p below the probe count:
 
 1. Capture. During each output pass, y[p] is the diff of mode
-   probe_mode[p], saturated to signed 32 bits.
+   probe_mode[p], saturated to signed 32 bits. A probe whose mode the pass
+   does not meet, because its mode was rewritten during the pass to one
+   already read, keeps its previous capture, which is 0 after a core reset.
 2. Demodulation. D[p], signed 40 bits and cleared at the start of the
    window, accumulates sign[n] * y[p].
 3. At the end of the window's last output pass, the raw gain is

@@ -21,6 +21,14 @@ wrote for the case. Each frame is marked as required (complete and exact),
 optional (exact or absent, in runs that overflow on purpose) or forbidden
 (no results).
 
+The estimator model takes each probe's capture from the diff of its mode in
+the frame's output pass. A probe whose mode is rewritten during a pass, to a
+mode that the pass has already read, meets neither mode in that pass and
+keeps its previous capture, as the specification's capture step states.
+Other settings written during a window give results that depend on the
+cycle of the write. ``+test=capture`` writes the probe mode in a window of
+cycles where the outcome does not depend on the cycle.
+
 Every run also checks the following:
 
 - coef_ready, pix_out_valid and res_out_valid stay low while the core is in
@@ -116,6 +124,16 @@ Runs
      - A frame with an extra sweep, one with a missing sweep and one with
        both.
      - Later frames exact, overflow bit clear.
+   * - ``+test=capture``
+     - Six probes, window of one frame. Probe 5 starts on mode 255 and is
+       moved to mode 84 during the first output pass after reset, after the
+       pass has read mode 84 and before it reads mode 255. The output pass
+       of the second frame runs while upstream results fill three slots of
+       every four.
+     - Every frame exact. Probe 5 enters the first update with its reset
+       capture of 0. The second frame's last result leaves at least 900
+       cycles after its last quad, and the block is complete. Probe gains
+       and compensations read back.
    * - Pair testbench ``+test=workload``
      - Both resets at their minimum lengths. Each instance addressed through
        the one ring (hop 0 west, hop 1 east) with its own mode_base and table
@@ -197,6 +215,60 @@ the number of frames (8).
      - 3
      - 2
 
+Four-state reset check
+======================
+
+The reset check simulates the RTL of talca_wfs and of talca_wfs_pair in
+Icarus Verilog 13, where every flop and memory word starts unknown and
+nothing is initialized. The testbench reset_xcheck_tb pulls both reset pins
+low before the first clock edge, holds them for their minimum lengths (16
+clk_core and 4 clk_ring rising edges) with both clocks running, releases
+them and runs 2,000 more core cycles. Data pins stay unknown throughout,
+pix_in_last is held at 0 and no valid is raised. The pair level is built
+from the same file with the macro PAIR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Output
+     - During reset
+     - After reset
+   * - pix_out_valid, res_out_valid, coef_ready (coef_w_ready and
+       coef_e_ready of the pair)
+     - 0 while rst_core_n is low
+     - 0 or 1
+   * - ring_out_valid
+     - 0 while rst_ring_n is low
+     - 0 or 1
+   * - scan_out (scan_out_w and scan_out_e of the pair)
+     - 0
+     - 0 or 1
+   * - pix_out_last
+     - not checked
+     - 0 or 1
+
+The check fails, and names the port, when an output is unknown or high
+impedance, or when it is not 0 while its reset pin is low. It also fails
+when an assertion of the RTL fails, because an assertion on an unknown value
+fails in Icarus.
+
+``make reset-xcheck`` runs scripts/reset_xcheck.sh. ``make
+reset-xcheck-test`` runs scripts/reset_xcheck_test.sh, which removes the
+reset of the coefficient buffer's bank-full flags in a copy under
+build/verif/ and passes only when the check then fails on coef_ready at both
+levels.
+
+The RTL is read unchanged with -g2012. Icarus 12 rejects the labelled
+immediate assertions of the RTL, so the script requires version 13 or later.
+Icarus warns that the always_comb blocks with constant part-selects in
+talca_gain_estimator and talca_regs become sensitive to the whole vector,
+which changes no result. The kit's models of fakeram_256x128 and
+fakeram_256x64 hold an edge-sensitive path in their specify blocks that
+Icarus cannot parse. The script therefore reads copies made under build/
+with the specify block removed and with the write corrected to replace the
+old word.
+
 Results
 =======
 
@@ -208,22 +280,29 @@ Results
      - Result
      - Sign-off bar
    * - Top-level testbench runs
-     - 11 of 11 pass
+     - 12 of 12 pass
      - every run passes
    * - Line coverage
-     - 99.1%
+     - 99.1% (898 of 906)
      - 90%
    * - Branch coverage
-     - 97.7%
+     - 97.7% (386 of 395)
      - 90%
    * - Mutants over all modules
-     - 28 of 30 caught
+     - 30 of 30 caught
      - 85%
    * - Mutants in control logic
      - 20 of 20 caught
      - 70%
+   * - Four-state reset check, block and pair
+     - pass
+     - every listed output known
+   * - Reset check on the copy without the bank-full reset
+     - fails on coef_ready at both levels
+     - the check fails
 
 These figures come from sign-off's bench, coverage and mutant checks on the
-RTL, with the mutants that sign-off draws. The workload figures above come
-from the same bench runs. The run that produced them is named in the README's
-results table.
+RTL, with the mutants that sign-off draws, and from the two reset-check
+targets. No line or branch is excluded from coverage. The workload figures
+above come from the same bench runs. The run that produced them is named in
+the README's results table.

@@ -1,9 +1,13 @@
 include = "signoff/talca_wfs.limits.toml"
 design = "designs/talca_wfs.json"
 
+# the database to judge; an earlier stage can be named while the layout is built
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/talca_wfs/results/1_2_yosys.v"
-odb = "build/talca_wfs/results/6_final.odb"
+odb = "build/talca_wfs/results/$stage.odb"
 gds = "build/talca_wfs/results/6_final.gds"
 
 [[macro]]
@@ -57,3 +61,39 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3.0
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage ring reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset state enters the ring domain through the ring node's own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.bus_req", "u_regs.bus_ack"]
+reason = "four-phase request and acknowledge of the register bus, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.bus_addr", "u_ring_node.bus_we", "u_ring_node.bus_wdata"]
+reason = "held by the ring node from the request until the acknowledge returns; captured in the core domain only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bus_rdata"]
+reason = "held by the register block while the acknowledge is asserted; captured in the ring domain only on the synchronized acknowledge"

@@ -220,6 +220,8 @@ module talca_wfs_tb;
   logic [23:0] gain_state [8];
   logic [15:0] gain_comp_value [8];
   longint      gain_demod [8];
+  longint      gain_capture [8];
+  bit          gain_capture_held [8];
   int          gain_window_pos = 0;
   int          gain_updates = 0;
 
@@ -342,6 +344,9 @@ module talca_wfs_tb;
   int upstream_hole_pct = 0;
   int upstream_background_pct = 0;
   longint inject_result_cycle = -1;
+  // a steady pattern that leaves every fourth slot free
+  longint pattern_from = -1;
+  longint pattern_to = -1;
 
   always @(posedge clk_core) begin : upstream_driver
     int remaining;
@@ -358,6 +363,9 @@ module talca_wfs_tb;
       send = 1'b1;
       remaining--;
     end else if (inject_result_cycle == core_cycle + 1) begin
+      send = 1'b1;
+    end else if (core_cycle + 1 >= pattern_from && core_cycle + 1 < pattern_to &&
+                 (core_cycle + 1) % 4 != 0) begin
       send = 1'b1;
     end else if (upstream_background_pct > 0 && random_range(0, 99) < upstream_background_pct) begin
       send = 1'b1;
@@ -970,6 +978,10 @@ module talca_wfs_tb;
       capture = expect_diff[shadow_probe_mode[p]];
       if (capture > 64'sh7FFFFFFF) capture = 64'sh7FFFFFFF;
       if (capture < -64'sh80000000) capture = -64'sh80000000;
+      // a probe whose mode the pass did not meet keeps its last capture
+      if (gain_capture_held[p]) capture = gain_capture[p];
+      gain_capture[p] = capture;
+      gain_capture_held[p] = 1'b0;
       if (!shadow_dither[gain_window_pos]) capture = -capture;
       gain_demod[p] = longint'($signed(40'(gain_demod[p] + capture)));
     end
@@ -1095,6 +1107,8 @@ module talca_wfs_tb;
       gain_state[p] = 24'h400000;
       gain_comp_value[p] = 16'h4000;
       gain_demod[p] = 0;
+      gain_capture[p] = 0;
+      gain_capture_held[p] = 1'b0;
     end
     gain_window_pos = 0;
     gain_updates = 0;
@@ -2191,6 +2205,61 @@ module talca_wfs_tb;
     check_counters(0);
   endtask
 
+  // probe 5 moved during the first output pass to a mode that the pass has
+  // already read, then an output pass that advances only in one slot of four
+  task automatic run_capture();
+    int first;
+    int f;
+    int results;
+    logic [7:0] probe_modes [6];
+    logic [47:0] offset;
+    ring_traffic_pct = 10;
+    own_setup(16, 6);
+
+    // probes on modes with small coefficients, so that the offsets set their captures
+    probe_modes = '{8'd14, 8'd28, 8'd42, 8'd56, 8'd70, 8'd84};
+    for (int p = 0; p < 6; p++) begin
+      offset = -((48'd1 << 22) + 48'(random32() % 32'h00100000));
+      write_entry(probe_modes[p], offset, 16'(random_range(16'h3000, 16'h5000)));
+      reg_write(REG_PROBE_MODE + 8'(p), p == 5 ? 24'd255 : {16'd0, probe_modes[p]});
+      reg_write(REG_PROBE_SCALE + 8'(p), 24'(random_range(16'h3000, 16'h5000)));
+    end
+    reg_write(REG_DITHER, {random32()} | 24'd1);
+    reg_write(REG_ALPHA_SHIFT, 24'd1);
+    reg_write(REG_GAIN_SHIFT, 24'd22);
+    reg_write(REG_PROBE_COUNT, 24'd6);
+
+    coef_enable = 1'b1;
+    void'(add_boundary_frame());
+    first = frames_total;
+    for (int i = 0; i < 3; i++) void'(add_frame(64, 2048, REQUIRED));
+    realign_requests++;
+    start_pixels();
+
+    // the first pass after reset meets neither mode of probe 5, so the update takes its reset capture
+    while (block_pos < 90 && complete_blocks == 0) @(posedge clk_core);
+    if (complete_blocks != 0) fail("capture: the first output pass ended before probe 5 was moved");
+    reg_write(REG_PROBE_MODE + 8'd5, {16'd0, probe_modes[5]});
+    results = block_pos;
+    if (complete_blocks != 0 || results > 240)
+      fail($sformatf("capture: probe 5 was moved after %0d results of the first pass, too late", results));
+    gain_capture_held[5] = 1'b1;
+    note($sformatf("capture: probe 5 moved after %0d results of the first pass", results));
+
+    // upstream results in three slots of four through the whole pass of the second frame
+    f = first + 1;
+    wait_quad(f, frame_len[f] - 1);
+    pattern_from = core_cycle + 16;
+    pattern_to = core_cycle + 2400;
+    wait_frames_done(20000);
+    if (frame_full[f] && frame_result_end[f] - frame_last_time(f) < 900)
+      fail($sformatf("capture: the upstream pattern held the output pass for only %0d cycles",
+                     frame_result_end[f] - frame_last_time(f)));
+    wait_gain_idle();
+    check_gain_registers();
+    check_counters(0);
+  endtask
+
   // watchdog
   initial begin : watchdog
     wait (settings_ready);
@@ -2232,7 +2301,7 @@ module talca_wfs_tb;
     $display("run %s, seed %0d, clk_core %0d ps, clk_ring 5000 ps", test_name, seed, core_low_ps + core_high_ps);
 
     if (!(test_name inside {"workload", "upstream", "stalls", "ring", "cases", "corners", "gain", "realign",
-                            "resets", "overflow", "pairing"})) begin
+                            "resets", "overflow", "pairing", "capture"})) begin
       fail({"unknown test ", test_name});
       end_run();
     end
@@ -2330,6 +2399,14 @@ module talca_wfs_tb;
     wait (settings_ready);
     if (test_name == "pairing") begin
       run_pairing();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (settings_ready);
+    if (test_name == "capture") begin
+      run_capture();
       end_run();
     end
   end

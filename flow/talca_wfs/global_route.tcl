@@ -1,0 +1,41 @@
+source $::env(FLOW_SCRIPTS)/routed_load.tcl
+
+# signals on M2 to M7, the tree on M4 and above; M8 and M9 carry the grid alone
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+pin_access
+global_route -congestion_iterations 100 \
+  -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# slew and capacitance, then setup and hold, on the routed estimate
+set_dont_use $slvt_cells
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_repaired.rpt
+
+repair_antennas -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS)/5_1_antennas.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_stage_db
