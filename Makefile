@@ -5,6 +5,7 @@ FLOW := flow/talca_wfs
 include $(FLOW)/config.mk
 include $(FLOW)/route.mk
 include mk/verification.mk
+include mk/checks.mk
 
 BUILD_DIR ?= build/talca_wfs
 RESULTS := $(BUILD_DIR)/results

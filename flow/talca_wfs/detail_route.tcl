@@ -8,8 +8,6 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
   -output_drc $::env(REPORTS)/5_2_route_drc.rpt \
   -output_maze $::env(RESULTS)/5_2_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -or_seed 1 \
   -drc_report_iter_step 10 \
@@ -21,8 +19,6 @@ while {[check_antennas] && $rounds < 3} {
   repair_antennas -ratio_margin 10
   detailed_route \
     -output_drc $::env(REPORTS)/5_2_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -or_seed 1 \
     -verbose 1

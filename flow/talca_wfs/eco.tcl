@@ -52,11 +52,10 @@ detailed_placement
 global_route -end_incremental
 puts "eco: [expr {[llength [$block getInsts]] - $before_insts}] cells added"
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
   -output_drc $::env(REPORTS)/5_4_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -or_seed 1 \
   -verbose 1

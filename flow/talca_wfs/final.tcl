@@ -3,7 +3,15 @@ source $::env(FLOW_SCRIPTS)/routed_load.tcl
 global_connect
 write_db $::env(RESULTS)/6_final.odb
 write_def $::env(RESULTS)/6_final.def
-write_verilog $::env(RESULTS)/6_final.v -remove_cells [find_physical_only_masters]
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog $::env(RESULTS)/6_final.v -remove_cells $physical_only
 write_sdc -no_timestamp $::env(RESULTS)/6_final.sdc
 
 # extracted parasitics, one file for each corner

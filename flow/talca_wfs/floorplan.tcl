@@ -24,10 +24,15 @@ set b [expr {-2.0 * $margin * ($ratio + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
 set height [expr {(-$b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
 
+# The width is a whole number of 1.728 um, the least common multiple of the site and
+# of the M1 to M7 pitches, so that an abutted copy lands on the same sites and tracks.
+# On that grid the ratio can't be exact: the width nearest to the core area is taken,
+# which keeps the utilization and moves the ratio by at most half a step.
 set row_height 0.27
-set site_width 0.054
+set abutment_step 1.728
 set height [expr {round($height / $row_height) * $row_height}]
-set width [expr {round($height * $ratio / $site_width) * $site_width}]
+set width [expr {$core_area / ($height - 2.0 * $margin) + 2.0 * $margin}]
+set width [expr {round($width / $abutment_step) * $abutment_step}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2, die %.3f x %.3f um" \
   $cell_area $macro_area $core_area $width $height]
 

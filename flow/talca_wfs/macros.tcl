@@ -28,7 +28,22 @@ proc macro_size {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# lower-left corner on the site and row grid of the core
+# The offset of the macro's M4 pins from the M4 tracks, in database units.
+proc pin_track_offset {inst} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer M4]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] ok x y
+    return [expr {(round($y) - $origin) % $step}]
+  }
+  error "macros: [$inst getName] has no connected signal pin"
+}
+
+# Lower-left corner on the site and row grid of the core, moved down by whole rows
+# until the M4 pins sit on M4 tracks. Off-track pins of mirrored banks left the
+# detailed router without a path to them.
 proc put_macro {inst x y orientation} {
   set core [[ord::get_db_block] getCoreArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -36,9 +51,16 @@ proc put_macro {inst x y orientation} {
   set y0 [expr {[$core yMin] / double($dbu)}]
   set x [expr {$x0 + round(($x - $x0) / 0.054) * 0.054}]
   set y [expr {$y0 + floor(($y - $y0) / 0.27 + 1e-6) * 0.27}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  for {set rows 0} {$rows < 8} {incr rows} {
+    set y_row [expr {$y - $rows * 0.27}]
+    place_macro -macro_name [$inst getName] -location [list $x $y_row] -orientation $orientation -exact
+    if {[pin_track_offset $inst] == 0} break
+  }
+  if {$rows == 8} {
+    error "macros: no row puts the pins of [$inst getName] on M4 tracks"
+  }
   $inst setPlacementStatus FIRM
-  puts [format "macros: %-45s %-5s at %8.3f %8.3f" [$inst getName] $orientation $x $y]
+  puts [format "macros: %-45s %-5s at %8.3f %8.3f, %d rows down for the tracks" [$inst getName] $orientation $x $y_row $rows]
 }
 
 # East block, flush with the north-east corner of the core: the mode table (pins west)
