@@ -141,7 +141,7 @@ ci:
 	python3 -m pytest -q model
 	python3 tests/gen_cases.py --check
 	$(MAKE) reset-xcheck reset-xcheck-test
-	signoff run signoff/talca_wfs.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_talca_wfs
+	signoff run signoff/talca_wfs.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_talca_wfs
 	signoff run signoff/talca_wfs_pair.toml --only lock,design,bench -j 8 --out build/signoff/ci_talca_wfs_pair
 	$(MAKE) ci-flow
 

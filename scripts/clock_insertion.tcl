@@ -65,34 +65,9 @@ foreach inst [$block getInsts] {
 
 # Latency of each sink: the late arrival of the rising edge at the slow corner,
 # derates applied.
-# The insertion delay counts from the corner pin, so the arrival at the port, which
-# holds the external driver's delay, is taken off.
+# The latency counts from the clock's edge at the pin, through the driver that the
+# constraints give the clock port.
 sta::find_timing_cmd 1
-proc late_rise_arrival {pin} {
-  set latest {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ slow \^max (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
-      set time [expr {[$path arrival] * 1e12}]
-      if {![dict exists $latest $clock] || $time > [dict get $latest $clock]} {
-        dict set latest $clock $time
-      }
-    }
-  }
-  $paths finish
-  return $latest
-}
-set port_arrival {}
-foreach port {clk_core clk_ring} {
-  set arrival [late_rise_arrival [get_ports $port]]
-  if {![dict exists $arrival $port]} {
-    puts "clock_insertion: FAIL no clock arrival at the port $port"
-    exit 1
-  }
-  dict set port_arrival $port [dict get $arrival $port]
-  puts [format "clock_insertion: %s arrives at its pin at %.1f ps" $port [dict get $arrival $port]]
-}
 set latencies {}
 set unclocked {}
 dict for {name pin} $sinks {
@@ -101,7 +76,7 @@ dict for {name pin} $sinks {
   while {[$paths has_next]} {
     set path [$paths next]
     if {[regexp {^\S+ slow \^max (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
-      set time [expr {[$path arrival] * 1e12 - [dict get $port_arrival $clock]}]
+      set time [expr {[$path arrival] * 1e12}]
       if {![dict exists $found $clock] || $time > [dict get $found $clock]} {
         dict set found $clock $time
       }

@@ -63,7 +63,14 @@ check_antennas -report_file $::env(REPORTS)/5_4_antennas.rpt
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fill of both flavours, since the placer matches the implant of the gap's neighbours
+set fillers {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 
 extract_parasitics -ext_model_file $rules

@@ -23,8 +23,8 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS)/6_final.spef
 }
 
-report_worst_slack -max -corner slow -digits 1
-report_worst_slack -min -corner fast -digits 1
+puts [format "final: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew -setup -corner slow -digits 1
