@@ -6,6 +6,9 @@ include $(FLOW)/config.mk
 include $(FLOW)/route.mk
 include mk/verification.mk
 include mk/checks.mk
+include mk/views.mk
+include mk/pair.mk
+include mk/timing.mk
 
 BUILD_DIR ?= build/talca_wfs
 RESULTS := $(BUILD_DIR)/results
@@ -13,6 +16,8 @@ LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 export BUILD_DIR RESULTS REPORTS
 export FLOW_SCRIPTS := $(abspath $(FLOW))
+
+PYTHON_EXE ?= python3
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW)/config.mk) \
@@ -33,7 +38,7 @@ define own_stage
 	  "INPUT_DB=$(RESULTS)/$(3) OUTPUT_DB=$(RESULTS)/$(4) $(OPENROAD) $(FLOW)/$(2) 2>&1 | tee $(LOGS)/$(1).log"
 endef
 
-.PHONY: cts global_route detail_route fill eco final gds route
+.PHONY: cts global_route detail_route fill eco final gds route signoff signoff-block signoff-pair checks
 .PHONY: ci synth floorplan scan_swap macros pins tapcell pdn global_place scan_stitch repair detail_place place place_report pair-synth slvt-share ci-flow check-floorplan check-floorplan-test clean
 
 synth:
@@ -91,7 +96,9 @@ fill: detail_route
 	$(call own_stage,5_3_fill,fill.tcl,5_2_detail_route.odb,5_3_fill.odb,$(ROUTED))
 
 eco: fill
-	$(call own_stage,5_4_eco,eco.tcl,5_3_fill.odb,5_4_eco.odb,$(ROUTED))
+	@$(STAGE) 5_4_eco $(RESULTS)/5_4_eco.odb $(COMMON) $(ROUTED) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(RESULTS)/5_3_fill.odb -- \
+	  "INPUT_DB=$(RESULTS)/5_3_fill.odb OUTPUT_SPEF=$(RESULTS)/5_4_eco_before.spef $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log && \
+	   INPUT_DB=$(RESULTS)/5_3_fill.odb OUTPUT_DB=$(RESULTS)/5_4_eco.odb ECO_SPEF=$(RESULTS)/5_4_eco_before.spef $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log"
 
 final: eco
 	@$(STAGE) 6_1_final $(RESULTS)/6_final.odb $(COMMON) $(ROUTED) $(FLOW)/final.tcl $(RESULTS)/5_4_eco.odb -- \
@@ -99,8 +106,10 @@ final: eco
 
 # GDS: the flow's own stream-out merges the cells' and memories' layouts into the routed DEF
 gds: final
-	@$(STAGE) 6_2_gds $(RESULTS)/6_final.gds $(RESULTS)/6_final.def -- \
-	  "rm -f $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds && $(ORFS) do-gds 2>&1 | tee $(LOGS)/6_2_gds.log"
+	@$(STAGE) 6_2_gds $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.odb scripts/wire_shapes.py scripts/gds_wire_patch.py -- \
+	  "rm -f $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds && $(ORFS) do-gds 2>&1 | tee $(LOGS)/6_2_gds.log && \
+	   openroad -python -exit scripts/wire_shapes.py $(RESULTS)/6_final.odb $(RESULTS)/6_final_wires.txt 2>&1 | tee -a $(LOGS)/6_2_gds.log && \
+	   $(PYTHON_EXE) scripts/gds_wire_patch.py $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final_wires.txt $(RESULTS)/6_final.gds 2>&1 | tee -a $(LOGS)/6_2_gds.log"
 
 route: gds
 
@@ -144,6 +153,31 @@ ci:
 	signoff run signoff/talca_wfs.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_talca_wfs
 	signoff run signoff/talca_wfs_pair.toml --only lock,design,bench -j 8 --out build/signoff/ci_talca_wfs_pair
 	$(MAKE) ci-flow
+
+# Sign-off of both levels from the committed files: the block to GDS and its views,
+# the pair to GDS, the sign-off command on each, then the project's own checks and
+# their bad-input tests. Every step runs, and the target fails if any failed.
+signoff-block: gds
+	signoff run signoff/talca_wfs.toml -j 6
+
+signoff-pair: pair signoff-block
+	signoff run signoff/talca_wfs_pair.toml -j 6
+
+checks: gds views pair
+	@failed=0; \
+	for target in check-scan check-clock check-outline check-pins check-slvt liberty-check flat-timing reset-xcheck \
+	              check-scan-test check-clock-test check-outline-test check-pins-test check-slvt-test \
+	              liberty-check-test flat-timing-test reset-xcheck-test; do \
+	  $(MAKE) --no-print-directory $$target || { echo "checks: $$target failed"; failed=1; }; \
+	done; \
+	exit $$failed
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-block || status=1; \
+	$(MAKE) --no-print-directory signoff-pair || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

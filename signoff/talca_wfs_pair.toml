@@ -1,10 +1,15 @@
 include = "signoff/talca_wfs_pair.limits.toml"
 design = "design.json"
 
+# the block's views and the pair's results; another build is judged with -D
+[vars]
+views = "build/talca_wfs/views"
+results = "build/talca_wfs_pair/results"
+
 [files]
 synth = "build/talca_wfs_pair/results/1_synth.v"
-odb = "build/talca_wfs_pair/results/6_final.odb"
-gds = "build/talca_wfs_pair/results/6_final.gds"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -18,9 +23,16 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "talca_wfs"
-lef = "build/talca_wfs/views/talca_wfs.lef"
-gds = "build/talca_wfs/views/talca_wfs.gds"
-lib = { slow = "build/talca_wfs/views/talca_wfs_slow.lib", typical = "build/talca_wfs/views/talca_wfs_typical.lib", fast = "build/talca_wfs/views/talca_wfs_fast.lib" }
+lef = "$views/talca_wfs.lef"
+gds = "$views/talca_wfs.gds"
+lib = { slow = "$views/talca_wfs_slow.lib", typical = "$views/talca_wfs_typical.lib", fast = "$views/talca_wfs_fast.lib" }
+
+# The chip's bumps feed each rail on a 50 um grid, VSS a half pitch east of VDD, each bump
+# on the nearest M9 strap of its net. Written by flow/talca_wfs_pair/bumps.tcl from the
+# routed database.
+[power]
+sources.VDD = [["M9", 16.920, 25.000], ["M9", 60.120, 25.000], ["M9", 114.120, 25.000], ["M9", 157.320, 25.000], ["M9", 207.864, 25.000], ["M9", 261.864, 25.000], ["M9", 315.864, 25.000], ["M9", 16.920, 75.000], ["M9", 60.120, 75.000], ["M9", 114.120, 75.000], ["M9", 157.320, 75.000], ["M9", 207.864, 75.000], ["M9", 261.864, 75.000], ["M9", 315.864, 75.000], ["M9", 16.920, 125.000], ["M9", 60.120, 125.000], ["M9", 114.120, 125.000], ["M9", 157.320, 125.000], ["M9", 207.864, 125.000], ["M9", 261.864, 125.000], ["M9", 315.864, 125.000]]
+sources.VSS = [["M9", 35.320, 25.000], ["M9", 89.320, 25.000], ["M9", 132.520, 25.000], ["M9", 183.064, 25.000], ["M9", 237.064, 25.000], ["M9", 291.064, 25.000], ["M9", 334.264, 25.000], ["M9", 35.320, 75.000], ["M9", 89.320, 75.000], ["M9", 132.520, 75.000], ["M9", 183.064, 75.000], ["M9", 237.064, 75.000], ["M9", 291.064, 75.000], ["M9", 334.264, 75.000], ["M9", 35.320, 125.000], ["M9", 89.320, 125.000], ["M9", 132.520, 125.000], ["M9", 183.064, 125.000], ["M9", 237.064, 125.000], ["M9", 291.064, 125.000], ["M9", 334.264, 125.000]]
 
 [[mode]]
 name = "func"
@@ -29,6 +41,14 @@ sdc = ["flow/talca_wfs_pair/constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/talca_wfs_pair/constraints/shift.sdc"]
+
+# The resets reach both instances through their port buffers alone. The reset
+# synchronizers that release them on each clock lie inside the hardened block, which the
+# reset scheme cannot see into at this level.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+reason = "asynchronous resets, synchronized inside each talca_wfs instance"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

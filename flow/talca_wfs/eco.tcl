@@ -2,15 +2,11 @@ source $::env(FLOW_SCRIPTS)/routed_load.tcl
 
 set block [ord::get_db_block]
 
-# Hold is repaired to a small margin only: each added cell costs a reroute around it.
+# hold margin that the swaps aim at
 set eco_hold_margin 2
 
-# parasitics of the routed database, at both corners
-set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-set spef $::env(RESULTS)/5_4_eco_before.spef
-write_spef $spef
+# parasitics of the routed database, extracted in a session of their own
+set spef $::env(ECO_SPEF)
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -26,57 +22,80 @@ if {$setup_before >= 0 && $hold_before >= $eco_hold_margin} {
   return
 }
 
-# Only cells that the repair adds or resizes may move, so that the rest of the
-# routing stands. Fillers make room first.
-remove_fillers
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
+# The routed database is changed only by swapping cells between the LVT and SLVT
+# flavours, which share their footprint and pins, so no wire moves. A detailed route
+# after an incremental global route rerouted every net over the old wires here
+# (over a million violations in its first iteration), so repairs that add cells wait
+# for a new run of the routing stages.
+proc twin {inst flavour} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|SL)$} $name "_ASAP7_75t_$flavour" twin_name] || $twin_name eq $name} {
+    return ""
+  }
+  return [[ord::get_db] findMaster $twin_name]
+}
+
+proc path_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [lsearch $cells $inst] < 0} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+set swaps 0
+for {set round 0} {$round < 20 && [worst_slack -max -corner slow] < 0} {incr round} {
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    foreach inst [path_cells $path_end] {
+      set master [twin $inst SL]
+      if {$master ne "" && [string match *_L [[$inst getMaster] getName]] && ![string match *DFF* [$master getName]] && ![string match SDF* [$master getName]]} {
+        $inst swapMaster $master
+        incr swaps
+      }
+    }
   }
 }
-set before_insts [llength [$block getInsts]]
+puts "eco: $swaps cells swapped to SLVT for setup"
 
-global_route -start_incremental
-if {$setup_before < 0} {
-  unset_dont_use $slvt_cells
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering
-  set_dont_use $slvt_cells
-}
-repair_timing -hold -hold_margin $eco_hold_margin
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
-detailed_placement
-global_route -end_incremental
-puts "eco: [expr {[llength [$block getInsts]] - $before_insts}] cells added"
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route \
-  -output_drc $::env(REPORTS)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -or_seed 1 \
-  -verbose 1
-check_antennas -report_file $::env(REPORTS)/5_4_antennas.rpt
-if {![design_is_routed]} {
-  error "eco: nets are left unrouted"
-}
-# fill of both flavours, since the placer matches the implant of the gap's neighbours
-set fillers {}
-foreach flavour {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
+# hold: SLVT cells on a failing hold path go back to LVT
+set swaps 0
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin -group_path_count 200 -endpoint_path_count 1] {
+  foreach inst [path_cells $path_end] {
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      $inst swapMaster [twin $inst L]
+      incr swaps
+    }
   }
 }
-filler_placement $fillers
-check_placement -verbose
+puts "eco: $swaps cells swapped back to LVT for hold"
 
-extract_parasitics -ext_model_file $rules
-write_spef $::env(RESULTS)/5_4_eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS)/5_4_eco_after.spef
+# A hold miss with no SLVT cell on its data path, such as an input port into its
+# first flop, gets its capture clock earlier: the leaf buffer that clocks the flop
+# becomes SLVT.
+set swaps 0
+for {set round 0} {$round < 5 && [worst_slack -min -corner fast] < 0} {incr round} {
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    set clock_pin {}
+    foreach pin [get_pins -of_objects [get_cells -of_objects [$path_end pin]]] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        set clock_pin $pin
+      }
+    }
+    if {$clock_pin eq ""} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
+    set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [twin $leaf SL]
+    if {$master ne "" && [string match BUF*_L [[$leaf getMaster] getName]]} {
+      $leaf swapMaster $master
+      incr swaps
+    }
+  }
 }
+puts "eco: $swaps clock leaf buffers swapped to SLVT for hold"
+
 puts [format "eco: after, setup %.1f ps at slow, hold %.1f ps at fast" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1
 write_stage_db

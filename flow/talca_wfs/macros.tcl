@@ -51,14 +51,17 @@ proc put_macro {inst x y orientation} {
   set y0 [expr {[$core yMin] / double($dbu)}]
   set x [expr {$x0 + round(($x - $x0) / 0.054) * 0.054}]
   set y [expr {$y0 + floor(($y - $y0) / 0.27 + 1e-6) * 0.27}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] x_dbu y_dbu
   for {set rows 0} {$rows < 8} {incr rows} {
-    set y_row [expr {$y - $rows * 0.27}]
-    place_macro -macro_name [$inst getName] -location [list $x $y_row] -orientation $orientation -exact
+    $inst setLocation $x_dbu [expr {$y_dbu - $rows * round(0.27 * $dbu)}]
     if {[pin_track_offset $inst] == 0} break
   }
   if {$rows == 8} {
     error "macros: no row puts the pins of [$inst getName] on M4 tracks"
   }
+  set y_row [expr {$y - $rows * 0.27}]
   $inst setPlacementStatus FIRM
   puts [format "macros: %-45s %-5s at %8.3f %8.3f, %d rows down for the tracks" [$inst getName] $orientation $x $y_row $rows]
 }

@@ -1,0 +1,42 @@
+set corner $::env(VIEW_CORNER)
+set tag [dict get {slow SS typical TT fast FF} $corner]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# cells at this corner alone
+suppress_message STA 1212
+suppress_message STA 1140
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
+      if {[string match *250407* $lib]} continue
+      read_liberty $lib
+    }
+  }
+}
+# The memories have a typical view only, which every corner reads.
+foreach name {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+  read_liberty $lib_dir/$name.lib
+}
+
+read_db $::env(VIEWS_DB)
+read_sdc $::env(VIEWS_SDC)
+
+# extracted parasitics of the routed block; a placed one is estimated
+if {$::env(VIEWS_SPEF) ne ""} {
+  read_spef $::env(VIEWS_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  puts "views: $corner parasitics estimated from placement"
+}
+set_propagated_clock [all_clocks]
+
+# The clock tree's insertion stays inside every arc, and the source latency is the caller's.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name talca_wfs_$corner -cell_name talca_wfs \
+  $::env(VIEWS_DIR)/talca_wfs_$corner.lib
+
+# clock pin latency at this corner, for the level that balances its tap
+foreach clock {clk_core clk_ring} {
+  report_clock_latency -clock $clock -digits 1
+}

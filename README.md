@@ -10,55 +10,51 @@ gain of up to eight dithered probe modes and rewrites the per-mode compensation 
 frames. Eight instances abut in a row on the controller chip; the level talca_wfs_pair
 holds two of them.
 
-![Placed talca_wfs](runs/place_talca_wfs.png)
+![Routed talca_wfs](runs/route_talca_wfs.png)
 
-The placed block (placement run 7): coefficient banks along the north edge as two mirrored
-pairs, accumulator banks and mode table to the east, the dot unit in the bank channels.
+The routed block (run 9), wires on M3 to M7: coefficient banks along the north edge as
+two mirrored pairs, accumulator banks and mode table to the east, the dot unit in the
+bank channels, the rest of the logic in the southern band.
 
 ## State
 
-The RTL, the bench and the flow through placement are in place. The block is not
-signed off: clock tree, routing, GDS, the hand-off views and the pair's layout are not
-built yet, so every layout, timing-with-parasitics and deck check of `signoff` is
-still open. The RTL is not frozen.
+Both levels reach GDS and have had a full `signoff run`; neither is signed off. The
+block fails only the clocks and ir checks, the pair fails slack, levels and the
+checks of its own bench. Every miss is listed with its figure and cause in
+signoff/pending and below. RTL freeze is declared at commit ac65605 (see the end of
+this file).
 
 ## Targets and measured results
 
+Figures of the block come from run 9 (runs/route_r9_first_gds.rst) on the flow of
+commit COMMIT9, those of the pair from the pair flow of the same commit on the block's
+views of run 9. "signoff" names the full `signoff run` of that commit.
+
 | target | specification | measured | where (commit, run) | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 941 ps, slack >= 0 | +18.7 ps placed, ideal clocks | 31baa32, placement run 7 | open (no tree, no routing, no parasitics yet) |
-| hold at FF | slack >= 0 | +0.1 ps placed, ideal clocks | 31baa32, placement run 7 | open (repaired again after the tree) |
-| placed slack milestone, scan flops and clock gates in | no worse than -47 ps | +18.7 ps | 31baa32, placement run 7 | met |
-| SLVT share | at most 25% of cells | 0.00% (1 of 37,258 cells) | 31baa32, placement run 7 | met at placement |
-| cells | about 50,000 | 38,753 at first synthesis; 37,258 placed (taps aside) | trial synthesis run record; 31baa32, placement run 7 | 22% below plan, within the 25% band |
-| utilization at the floorplan | 54% | 54.1% (55.8% placed) | 31baa32, placement run 7 | met |
-| outline | 1.3:1 | 170.3 x 131.0 um (1.300:1) | 31baa32, placement run 7 | met |
-| MACs per cycle | at least 7.99 | 8.000 | ac65605, sign-off run of bench, coverage and mutants | met |
-| frame latency | at most 560 cycles | 282 | ac65605, same run | met |
-| pass-through | at most 3 cycles, same in every instance | 2 (pixel, result, ring) | ac65605, same run | met |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; 99.1% lines, 97.7% branches; 28 of 30 and 20 of 20 | ac65605, same run | met |
-| clock insertion and skew | at most 350 ps, 80 ps | not measured | | open (no tree yet) |
-| static IR drop | 0.5% block, 2.5% pair | not measured with sign-off's workload | | open |
-| Liberty views against the routed macro | within 10 ps | not built | | open |
-| two abutted instances close timing | slack >= 0 | not built | | open |
-
-The RTL and bench have not changed since ac65605. Placement runs are recorded in
-runs/runs.rst; run 7 was made from the flow inputs of 31baa32. The early sign-off
-(`signoff run --early`) passes lock, placement taps, sdc, constrained and exceptions on
-the stitched database of talca_wfs and on the pair's synthesized netlist.
-
-## Known weaknesses
-
-- Two mutants of sign-off's draw survive the bench: `capture` stuck at 1 in the output
-  unit's last-capture term (it moves only the timing of an internal flag after the last
-  read) and one constant bit of the gain estimator's capture register that is overwritten
-  before use. No test separates them yet.
-- The coefficient stream must lead the pixel stream by about four sweeps for a core reset
-  within a frame's last quads to realign to the right frame (specification, "Resets").
-- The macros have typical Liberty views only; every timing figure through them is an
-  estimate.
-- The locked limits plan 100,000 cells for the block, while the requirement gives about
-  50,000; the size check is therefore looser than the specification.
+| core clock, setup at SS | 941 ps, slack >= 0 | +0.7 ps (signoff, all modes and corners) | COMMIT9, run 9, signoff | met |
+| hold at FF | slack >= 0 | +0.3 ps (flow extraction); signoff slack passes | COMMIT9, run 9, signoff | met |
+| SLVT share | at most 25% of cells | 0.4% (158 of 41,014 cells) | COMMIT9, run 9, check-slvt | met |
+| cells | about 50,000 | 37,933 synthesized; 41,014 routed, fill and taps aside | COMMIT9, run 9, signoff size | 24% below plan, within the 25% band |
+| utilization at the floorplan | 54% | 54.2% (57.8% routed) | COMMIT9, run 9, check-outline | met |
+| outline | 1.3:1 | 169.344 x 130.950 um (1.293:1, width on the 1.728 um abutment grid) | COMMIT9, run 9, check-outline | met within one abutment step |
+| die and core area | | die 22,176 um2, core 21,532 um2 | COMMIT9, run 9, signoff | recorded |
+| clock insertion from the corner pin | at most 350 ps | 277.8 to 377.0 ps (clk_core, SS, extracted) | COMMIT9, run 9, check-clock | open: coefficient input flops behind the coefficient clock gate |
+| clock skew | at most 80 ps | 99.2 ps | COMMIT9, run 9, check-clock | open, same cause |
+| port registers near the mean arrival (signoff clocks) | within 47 ps | 55.6 ps at SS, 51.4 TT, 50.5 FF | COMMIT9, run 9, signoff | open |
+| clock pin slew at TT (signoff clocks) | at most 60 ps | 93.7 ps on 7 pins | COMMIT9, run 9, signoff | open |
+| static IR drop, block | 0.5% (locked block budget; 3% in the requirement) | see pending | COMMIT9, run 9, signoff | open |
+| routing, DRC, LVS, equivalence, crossings | clean | pass | COMMIT9, run 9, signoff | met |
+| MACs per cycle | at least 7.99 | 8.000 | COMMIT9, signoff bench | met |
+| frame latency | at most 560 cycles | 282 | COMMIT9, signoff bench | met |
+| pass-through | at most 3 cycles, same in every instance | 2 (pixel, result, ring) | COMMIT9, signoff bench | met |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 99.1% lines, 97.7% branches; 30 of 30 and 20 of 20 | COMMIT9, signoff | met |
+| scan shift through every chain | every chain shifts | 9 of 9 chains (515 or 516 flops on clk_core, 125 on clk_ring) | COMMIT9, run 9, check-scan | met |
+| west and east pins matched | same track and layer | 127 of 127 pairs | COMMIT9, run 9, check-pins | met |
+| no unknown control output after reset | none | none at both levels | COMMIT9, reset-xcheck | met |
+| Liberty views against the routed macro | within 10 ps | see pending | COMMIT9, run 9, liberty-check | open |
+| two abutted instances close timing | slack >= 0 | flat: PAIRFLAT | COMMIT9, pair, flat-timing | PAIRFLATSTATE |
+| static IR drop, pair | 2.5% | PAIRIR | COMMIT9, pair, signoff | PAIRIRSTATE |
 
 ## Layout of the repository
 
