@@ -2,7 +2,8 @@ Runs of talca_wfs
 =================
 
 Each row is one run of the flow from synthesis. Timing is at SS for setup and FF for
-hold, in the functional mode, with ideal clocks before the tree. Overflow is the
+hold, in the functional mode, with ideal clocks before the tree, propagated clocks
+after it, and the flow's own extraction once routed. Overflow is the
 global router's total on M2 to M7 for the placed cells. Area is the standard-cell
 area, taps included, without the 6,882 um2 of macros.
 
@@ -16,6 +17,8 @@ run  record                               stage reached       WNS (ps)  TNS (ps)
 5    pdn_r4_strap_pitch.rst               detailed placement  +18.7     0.0       -7.5       0         not routed  5,198.3     0.00%  denser M5, M7, M8 and M9 straps
 6    place_r6_hold.rst                    detailed placement  +18.7     0.0       +0.1       0         not routed  5,201.2     0.00%  hold repair at FF
 7    place_r6_hold.rst                    detailed placement  +18.7     0.0       +0.1       0         not routed  5,201.2     0.00%  supplies joined at every stage
+8    route_r8_clock_tree.rst              global route        +0.8      0.0       +10.0      0         DRT-0255    not kept    0.20%  memory pins off the M4 tracks
+9    route_r9_first_gds.rst               GDS, sign-off       +0.7      0.0       +0.3       0         0           5,557.9     0.39%  first full sign-off of both levels
 ===  ===================================  ==================  ========  ========  =========  ========  ==========  ==========  =====  ==============================
 
 The placement of run 7 (``make place``), with macros in grey and cells coloured by
@@ -25,6 +28,13 @@ chain olive, ring node purple, reciprocal brown, mode-table logic maroon, taps p
 green.
 
 .. image:: place_talca_wfs.png
+
+The routed block of run 9 (wires on M3 to M7) and the routed pair on the block's
+views of run 9 (the pair's own wires and grid, instances outlined):
+
+.. image:: route_talca_wfs.png
+
+.. image:: route_talca_wfs_pair.png
 
 The RTL changed between runs 1, 2 and 3 while its units were being finished, so the
 rows compare flows only roughly. The cell counts of the first synthesis are in

@@ -118,7 +118,9 @@ foreach inst $macros {
   if {[$box xMin] % 1 || [$box yMin] % 1} {
     fail "[$inst getName] is off the manufacturing grid"
   }
-  if {[$box yMin] < [$core yMax] - round(84.0 * $dbu) - 540} {
+  # The band is the tallest bank plus eight rows: one for rounding to the row grid
+  # and up to seven by which the macro stage moves a memory to put its pins on track.
+  if {[$box yMin] < [$core yMax] - round(84.0 * $dbu) - 8 * round(0.27 * $dbu)} {
     fail "[$inst getName] is not in the north band"
   }
   foreach other $macros {

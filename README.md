@@ -34,13 +34,13 @@ views of run 9. "signoff" names the full `signoff run` of that commit.
 |---|---|---|---|---|
 | core clock, setup at SS | 941 ps, slack >= 0 | +0.7 ps (signoff, all modes and corners) | COMMIT9, run 9, signoff | met |
 | hold at FF | slack >= 0 | +0.3 ps (flow extraction); signoff slack passes | COMMIT9, run 9, signoff | met |
-| SLVT share | at most 25% of cells | 0.4% (158 of 41,014 cells) | COMMIT9, run 9, check-slvt | met |
+| SLVT share | at most 25% of cells | 0.4% (160 of 41,014 cells) | COMMIT9, run 9, check-slvt | met |
 | cells | about 50,000 | 37,933 synthesized; 41,014 routed, fill and taps aside | COMMIT9, run 9, signoff size | 24% below plan, within the 25% band |
 | utilization at the floorplan | 54% | 54.2% (57.8% routed) | COMMIT9, run 9, check-outline | met |
 | outline | 1.3:1 | 169.344 x 130.950 um (1.293:1, width on the 1.728 um abutment grid) | COMMIT9, run 9, check-outline | met within one abutment step |
 | die and core area | | die 22,176 um2, core 21,532 um2 | COMMIT9, run 9, signoff | recorded |
-| clock insertion from the corner pin | at most 350 ps | 277.8 to 377.0 ps (clk_core, SS, extracted) | COMMIT9, run 9, check-clock | open: coefficient input flops behind the coefficient clock gate |
-| clock skew | at most 80 ps | 99.2 ps | COMMIT9, run 9, check-clock | open, same cause |
+| clock insertion from the corner pin | at most 350 ps | 277.8 to 366.9 ps (clk_core, SS, extracted) | COMMIT9, run 9, check-clock | open: coefficient input flops behind the coefficient clock gate |
+| clock skew | at most 80 ps | 89.1 ps | COMMIT9, run 9, check-clock | open, same cause |
 | port registers near the mean arrival (signoff clocks) | within 47 ps | 55.6 ps at SS, 51.4 TT, 50.5 FF | COMMIT9, run 9, signoff | open |
 | clock pin slew at TT (signoff clocks) | at most 60 ps | 93.7 ps on 7 pins | COMMIT9, run 9, signoff | open |
 | static IR drop, block | 0.5% (locked block budget; 3% in the requirement) | see pending | COMMIT9, run 9, signoff | open |
@@ -56,6 +56,44 @@ views of run 9. "signoff" names the full `signoff run` of that commit.
 | two abutted instances close timing | slack >= 0 | flat: PAIRFLAT | COMMIT9, pair, flat-timing | PAIRFLATSTATE |
 | static IR drop, pair | 2.5% | PAIRIR | COMMIT9, pair, signoff | PAIRIRSTATE |
 
+The early sign-off (`signoff run --early`) of both levels runs in CI on the stitched
+database of talca_wfs and on the pair's synthesized netlist.
+
+## Known weaknesses
+
+- The clock tree misses the specification's insertion (366.9 ps against 350) and
+  skew (89.1 ps against 80) from the corner pin, and sign-off's port-register window
+  (55.6 ps against 47) and clock slew at TT (93.7 ps against 60). The late sinks are
+  the coefficient input flops behind the coefficient clock gate, whose subtree is the
+  deepest. Trials with other cluster sizes and larger tree buffers moved the latest
+  sink by less than 20 ps (runs/route_r8_clock_tree.rst), so the tree needs a
+  structural change.
+- Static IR drop in the block is 0.72% (VDD) and 0.92% (VSS) against the locked 0.5%,
+  at the even accumulator bank, whose M4 supply stripes meet M5 straps only every
+  2.7 um. A memory grid with denser M5 straps needs a new run from the power grid.
+- The ECO stage only swaps cells between LVT and SLVT. A detailed route after an
+  incremental global route rerouted every net over the existing wires, so repairs that
+  add cells go back to the routing stages.
+- The scan chains are stitched in placement order before the tree. 2,810 hold buffers
+  were needed, most of them on scan inputs between flops behind different clock gates.
+- The Liberty views hold one clock-to-output table an arc, taken from the late path.
+  Setup, hold and late clock-to-output agree with the routed block within 3 ps at SS,
+  TT and FF, but the early clock-to-output of the outputs behind the reset gating
+  differs by up to 183 ps (pix_out_valid at SS), so hold at the next level is
+  optimistic there. Flat timing of the pair is the check that stands in.
+- The pair has no registers of its own, so its port budgets count from the ideal clock
+  edge and the blocks' own clock insertion counts against them: sign-off's slack of
+  the pair fails at its ports. Flat timing through both instances is the project's
+  check of the abutment.
+- The pair's bench covers 80.8% of lines and 73.7% of branches; it runs the pair's
+  workload, while the block's own bench covers the same RTL at 99.1% and 97.7%.
+- The macros have typical Liberty views only; every timing figure through them is an
+  estimate.
+- The locked limits plan 100,000 cells for the block, while the requirement gives about
+  50,000; the size check is therefore looser than the specification.
+- The coefficient stream must lead the pixel stream by about four sweeps for a core reset
+  within a frame's last quads to realign to the right frame (specification, "Resets").
+
 ## Layout of the repository
 
 | folder | contents |
@@ -66,27 +104,48 @@ views of run 9. "signoff" names the full `signoff run` of that commit.
 | model/ | bit-exact Python reference model and its unit tests |
 | tests/ | generator of the directed cases and the cases (tests/cases/) |
 | flow/ | constraints by mode, synthesis settings and the Tcl stages of each level |
-| scripts/ | project checks (floorplan and scan targets, SLVT share) and stage runner |
+| scripts/ | the project's own checks and their bad-input tests, layout pictures, stage runner |
+| mk/ | make targets of the views, the pair, the checks and the verification scripts |
 | signoff/ | sign-off configuration and the specification's limits |
 | doc/ | specification, interface, verification and design review |
-| runs/ | run table, run records, layout picture |
+| runs/ | run table, run records, layout pictures, sign-off figures (signoff.csv) |
 
 ## Tools
 
-OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Python 3 with
-pytest, and the machine's `signoff` command, which is the project's sign-off. `make`
-runs every stage; each stage restarts from the previous stage's saved database and is
-redone only when the content of its inputs changes. `build/` holds every result.
+OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), KLayout, Icarus Verilog,
+Verilator, Python 3 with pytest, and the machine's `signoff` command, which is the
+project's sign-off. `make` runs every stage; each stage restarts from the previous
+stage's saved database and is redone only when the content of its inputs changes.
+`build/` holds every result.
+
+| target | what it builds or checks |
+|---|---|
+| `make gds` | talca_wfs from synthesis to GDS, ECO stage included |
+| `make views` | the block's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS |
+| `make pair` | talca_wfs_pair on the block's views, to GDS |
+| `make signoff` | both levels from a clean checkout, `signoff run` on each, then the project's own checks and their bad-input tests |
+
+The project's own checks (`make checks`) are the scan shift simulation, clock
+insertion and skew from the corner pin, outline and utilization, west and east pin
+matching, SLVT share, the four-state reset simulation, the Liberty views against the
+routed block, and flat timing of the pair. Each has a `-test` target that plants a
+fault and must see the check fail.
 
 ## Test command
 
     make ci
 
 It runs the model's unit tests, regenerates the directed cases and compares them with
-the committed ones, runs `signoff run signoff/talca_wfs.toml --only
-lock,design,bench,mutants` and `signoff run signoff/talca_wfs_pair.toml --only
-lock,design,bench`, takes talca_wfs through global placement and scan stitching
-(failing on an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply), runs `signoff run --early` on both levels, and holds
-the stitched design to the floorplan and scan targets with the check's own bad-input
-test. From a clean clone it took 20 minutes on this machine (commit 31baa32).
+the committed ones, runs the four-state reset check and its bad-input test, runs
+`signoff run signoff/talca_wfs.toml --only lock,design,bench,coverage,mutants` and
+`signoff run signoff/talca_wfs_pair.toml --only lock,design,bench`, takes talca_wfs
+through global placement and scan stitching (failing on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply), runs
+`signoff run --early` on both levels, and holds the stitched design to the floorplan
+and scan targets with the check's own bad-input test. CITIME
+
+## RTL freeze
+
+The RTL is frozen at commit ac65605, the last change to rtl/. The routed block of
+run 9 has a die of 169.344 x 130.950 um (22,176 um2) and a core of 21,532 um2. After
+the freeze an RTL change needs a reason from a report, a review row or a failing test.
