@@ -28,6 +28,22 @@ The figures are midpoints of early and late arrival and hold the external driver
 delay at the pin (about 30 ps at SS). Trial d is the stage's setting. None of the
 trials uses level balancing.
 
+Four more trees were built on the placement of run 9, measured by the project's clock
+check (late arrival at SS, placement parasitics, memories left out):
+
+=====  ======================================================  ==============  =======
+trial  settings                                                clk_core at SS  skew
+=====  ======================================================  ==============  =======
+e0     trial d on the run 9 placement                          315 to 358 ps   43 ps
+e32    e0, clock gates with more than 32 flops cloned           289 to 342 ps   52 ps
+f32    e32 with BUFx24, BUFx16f and BUFx12                      294 to 347 ps   53 ps
+h16    gates cloned to 16 flops as ICGx4, no trees behind them  261 to 347 ps   86 ps
+=====  ======================================================  ==============  =======
+
+Cloning gained 16 ps at the latest sink and cost setup at the gates' enables (down to
+-205 ps before repair), and larger buffers gained nothing, so the stage keeps trial d.
+On the routed block of run 9 the latest sink is at 367 ps.
+
 A leaf behind a clock gate would stop a memory's clock with the gate, so the memory
 buffers are fed only from ungated leaves of clk_core, from the input net of the
 nearest one, so that they arrive with that leaf's flops.

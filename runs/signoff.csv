@@ -15,3 +15,16 @@ talca_wfs,setup_slack_ns,0.000713
 talca_wfs,synth_cells,37933
 talca_wfs,timed_endpoints,18852
 talca_wfs,wire_length_um,275456
+talca_wfs_pair,cell_area_um2,42.457
+talca_wfs_pair,core_area_um2,52221.8
+talca_wfs_pair,die_area_um2,52765.1
+talca_wfs_pair,excepted_endpoints,16
+talca_wfs_pair,exceptions,8
+talca_wfs_pair,hold_slack_ns,-0.382443
+talca_wfs_pair,max_delays_ns,5.941
+talca_wfs_pair,period_ns,0.941
+talca_wfs_pair,power_mw,0.315183
+talca_wfs_pair,setup_slack_ns,-0.375392
+talca_wfs_pair,synth_cells,556
+talca_wfs_pair,timed_endpoints,1366
+talca_wfs_pair,wire_length_um,6135.81

@@ -19,42 +19,42 @@ bank channels, the rest of the logic in the southern band.
 ## State
 
 Both levels reach GDS and have had a full `signoff run`; neither is signed off. The
-block fails only the clocks and ir checks, the pair fails slack, levels and the
-checks of its own bench. Every miss is listed with its figure and cause in
+block passes 26 checks and fails clocks and ir (verdict OPEN with signoff/pending). The
+pair fails slack, levels, and the coverage and mutants of its own bench. Every miss is listed with its figure and cause in
 signoff/pending and below. RTL freeze is declared at commit ac65605 (see the end of
 this file).
 
 ## Targets and measured results
 
 Figures of the block come from run 9 (runs/route_r9_first_gds.rst) on the flow of
-commit COMMIT9, those of the pair from the pair flow of the same commit on the block's
+commit 0614047, those of the pair from the pair flow of the same commit on the block's
 views of run 9. "signoff" names the full `signoff run` of that commit.
 
 | target | specification | measured | where (commit, run) | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 941 ps, slack >= 0 | +0.7 ps (signoff, all modes and corners) | COMMIT9, run 9, signoff | met |
-| hold at FF | slack >= 0 | +0.3 ps (flow extraction); signoff slack passes | COMMIT9, run 9, signoff | met |
-| SLVT share | at most 25% of cells | 0.4% (160 of 41,014 cells) | COMMIT9, run 9, check-slvt | met |
-| cells | about 50,000 | 37,933 synthesized; 41,014 routed, fill and taps aside | COMMIT9, run 9, signoff size | 24% below plan, within the 25% band |
-| utilization at the floorplan | 54% | 54.2% (57.8% routed) | COMMIT9, run 9, check-outline | met |
-| outline | 1.3:1 | 169.344 x 130.950 um (1.293:1, width on the 1.728 um abutment grid) | COMMIT9, run 9, check-outline | met within one abutment step |
-| die and core area | | die 22,176 um2, core 21,532 um2 | COMMIT9, run 9, signoff | recorded |
-| clock insertion from the corner pin | at most 350 ps | 277.8 to 366.9 ps (clk_core, SS, extracted) | COMMIT9, run 9, check-clock | open: coefficient input flops behind the coefficient clock gate |
-| clock skew | at most 80 ps | 89.1 ps | COMMIT9, run 9, check-clock | open, same cause |
-| port registers near the mean arrival (signoff clocks) | within 47 ps | 55.6 ps at SS, 51.4 TT, 50.5 FF | COMMIT9, run 9, signoff | open |
-| clock pin slew at TT (signoff clocks) | at most 60 ps | 93.7 ps on 7 pins | COMMIT9, run 9, signoff | open |
-| static IR drop, block | 0.5% (locked block budget; 3% in the requirement) | see pending | COMMIT9, run 9, signoff | open |
-| routing, DRC, LVS, equivalence, crossings | clean | pass | COMMIT9, run 9, signoff | met |
-| MACs per cycle | at least 7.99 | 8.000 | COMMIT9, signoff bench | met |
-| frame latency | at most 560 cycles | 282 | COMMIT9, signoff bench | met |
-| pass-through | at most 3 cycles, same in every instance | 2 (pixel, result, ring) | COMMIT9, signoff bench | met |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 99.1% lines, 97.7% branches; 30 of 30 and 20 of 20 | COMMIT9, signoff | met |
-| scan shift through every chain | every chain shifts | 9 of 9 chains (515 or 516 flops on clk_core, 125 on clk_ring) | COMMIT9, run 9, check-scan | met |
-| west and east pins matched | same track and layer | 127 of 127 pairs | COMMIT9, run 9, check-pins | met |
-| no unknown control output after reset | none | none at both levels | COMMIT9, reset-xcheck | met |
-| Liberty views against the routed macro | within 10 ps | see pending | COMMIT9, run 9, liberty-check | open |
-| two abutted instances close timing | slack >= 0 | flat: PAIRFLAT | COMMIT9, pair, flat-timing | PAIRFLATSTATE |
-| static IR drop, pair | 2.5% | PAIRIR | COMMIT9, pair, signoff | PAIRIRSTATE |
+| core clock, setup at SS | 941 ps, slack >= 0 | +0.7 ps (signoff, all modes and corners) | 0614047, run 9, signoff | met |
+| hold at FF | slack >= 0 | +0.3 ps (flow extraction); signoff slack passes | 0614047, run 9, signoff | met |
+| SLVT share | at most 25% of cells | 0.4% (160 of 41,014 cells) | 0614047, run 9, check-slvt | met |
+| cells | about 50,000 | 37,933 synthesized; 41,014 routed, fill and taps aside | 0614047, run 9, signoff size | 24% below plan, within the 25% band |
+| utilization at the floorplan | 54% | 54.2% (57.8% routed) | 0614047, run 9, check-outline | met |
+| outline | 1.3:1 | 169.344 x 130.950 um (1.293:1, width on the 1.728 um abutment grid) | 0614047, run 9, check-outline | met within one abutment step |
+| die and core area | | die 22,176 um2, core 21,532 um2 | 0614047, run 9, signoff | recorded |
+| clock insertion from the corner pin | at most 350 ps | 277.8 to 366.9 ps (clk_core, SS, extracted) | 0614047, run 9, check-clock | open: coefficient input flops behind the coefficient clock gate |
+| clock skew | at most 80 ps | 89.1 ps | 0614047, run 9, check-clock | open, same cause |
+| port registers near the mean arrival (signoff clocks) | within 47 ps | 55.6 ps at SS, 51.4 TT, 50.5 FF | 0614047, run 9, signoff | open |
+| clock pin slew at TT (signoff clocks) | at most 60 ps | 93.7 ps on 7 pins | 0614047, run 9, signoff | open |
+| static IR drop, block | 0.5% (locked block budget; 3% in the requirement) | 0.72% VDD, 0.92% VSS | 0614047, run 9, signoff | open |
+| routing, DRC, LVS, equivalence, crossings | clean | pass | 0614047, run 9, signoff | met |
+| MACs per cycle | at least 7.99 | 8.000 | 0614047, signoff bench | met |
+| frame latency | at most 560 cycles | 282 | 0614047, signoff bench | met |
+| pass-through | at most 3 cycles, same in every instance | 2 (pixel, result, ring) | 0614047, signoff bench | met |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 99.1% lines, 97.7% branches; 30 of 30 and 20 of 20 | 0614047, signoff | met |
+| scan shift through every chain | every chain shifts | 9 of 9 chains (515 or 516 flops on clk_core, 125 on clk_ring) | 0614047, run 9, check-scan | met |
+| west and east pins matched | same track and layer | 127 of 127 pairs | 0614047, run 9, check-pins | met |
+| no unknown control output after reset | none | none at both levels | 0614047, reset-xcheck | met |
+| Liberty views against the routed macro | within 10 ps | setup, hold and late clock-to-output within 3 ps at SS, TT, FF; early clock-to-output up to 183 ps off | 0614047, run 9, liberty-check | open |
+| two abutted instances close timing | slack >= 0 | flat timing: west to east +322.9 ps setup at SS, +83.1 ps hold at FF; whole pair +0.8 ps setup, -3.1 ps hold at FF (scan_in_e[2] into u_east) | 0614047, pair, flat-timing | abutment met; hold at the pair's scan inputs open; signoff slack of the pair open (see Known weaknesses) |
+| static IR drop, pair | 2.5% | 0.12% VDD, 0.13% VSS with the pair's own cells only | 0614047, pair, signoff | open: the blocks' power is not counted while the block's own run is not PASS |
 
 The early sign-off (`signoff run --early`) of both levels runs in CI on the stitched
 database of talca_wfs and on the pair's synthesized netlist.
@@ -65,8 +65,8 @@ database of talca_wfs and on the pair's synthesized netlist.
   skew (89.1 ps against 80) from the corner pin, and sign-off's port-register window
   (55.6 ps against 47) and clock slew at TT (93.7 ps against 60). The late sinks are
   the coefficient input flops behind the coefficient clock gate, whose subtree is the
-  deepest. Trials with other cluster sizes and larger tree buffers moved the latest
-  sink by less than 20 ps (runs/route_r8_clock_tree.rst), so the tree needs a
+  deepest. Trials with cloned clock gates and larger tree buffers moved the latest
+  sink by 16 ps at most (runs/route_r8_clock_tree.rst), so the tree needs a
   structural change.
 - Static IR drop in the block is 0.72% (VDD) and 0.92% (VSS) against the locked 0.5%,
   at the even accumulator bank, whose M4 supply stripes meet M5 straps only every
@@ -142,7 +142,9 @@ the committed ones, runs the four-state reset check and its bad-input test, runs
 through global placement and scan stitching (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), runs
 `signoff run --early` on both levels, and holds the stitched design to the floorplan
-and scan targets with the check's own bad-input test. CITIME
+and scan targets with the check's own bad-input test. From a clean clone it took 19.5
+minutes on this machine (commit 0614047; its floorplan check failed and was mended in the
+next commit).
 
 ## RTL freeze
 
