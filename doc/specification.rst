@@ -642,7 +642,12 @@ take 6,882 um2. Utilization is defined as cells plus macros over the core
 area, so 54% gives a core of about 21,500 um2. With a margin of 1.08 um
 around the core and an outline aspect ratio of 1.3 (width to height), the
 block is about 170 x 130 um. The floorplan derives these sizes from the
-synthesized netlist.
+synthesized netlist. The width is a whole number of 1.728 um, the least common
+multiple of the site width and the M1 to M7 pitches, so that an instance
+abutted to the east lands on the same sites and tracks. The width nearest to
+the target core area is taken, which moves the aspect ratio by less than one
+step (169.344 x 130.950 um, 1.293, in run 9). Each memory is moved down by
+whole rows, at most seven, until its M4 pins lie on the M4 tracks.
 
 The four coefficient banks stand along the north edge as two mirrored pairs.
 Each pair faces an 18.4 um channel that carries its pins, which leaves rows of
@@ -693,6 +698,13 @@ registers, within 350 ps of the pin, with a skew of at most 80 ps. Registers
 on port paths are kept near the mean arrival, because a pass-through path
 meets the neighbour instance's registers across the abutment. The macros are
 turned so that their clock pins face south.
+
+The tree is built with BUFx12 alone, in clusters of up to 30 flops within
+30 um and without level balancing. The memory clock pins leave the net while
+the tree is built, and each then gets a BUFx12 of its own, fed from the input
+net of the nearest leaf of the ungated clk_core tree, so that it arrives with
+that leaf's flops. A leaf behind a clock gate is never used, because the
+memory's clock would stop with the gate.
 
 Clock gates (talca_clock_gate, built on ICGx2_ASAP7_75t_L) are placed per
 register group in the slope unit, the coefficient buffer's D1 register, the
