@@ -142,9 +142,8 @@ the committed ones, runs the four-state reset check and its bad-input test, runs
 through global placement and scan stitching (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), runs
 `signoff run --early` on both levels, and holds the stitched design to the floorplan
-and scan targets with the check's own bad-input test. From a clean clone it took 19.5
-minutes on this machine (commit 0614047; its floorplan check failed and was mended in the
-next commit).
+and scan targets with the check's own bad-input test. From a clean clone it passed in 25
+minutes on this machine (commit 87805be), while sign-off runs shared the machine.
 
 ## RTL freeze
 
