@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 78000
 
 [limits]
 ir_drop_pct = 0.5
@@ -66,3 +66,7 @@ max = 560
 [[goal]]
 figure = "bench_passthrough_cycles"
 max = 3
+
+[[goal]]
+figure = "die_area_um2"
+max = 22200

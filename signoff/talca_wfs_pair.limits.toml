@@ -26,26 +26,24 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
+# The pair has no registers of its own: its port registers sit inside the two
+# hardened instances, whose Liberty hides their clock arrival. The data ports'
+# budgets are those of talca_wfs, counted from the mean clock arrival at those
+# registers, and the project's configuration states them for this level.
 [[timing.port]]
 name = ["pix_*", "res_*"]
 modes = ["func"]
-input_ns = [0.0, 0.330]
-output_ns = [0.0, 0.330]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3.0
 
 [[timing.port]]
 name = "coef_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3.0
