@@ -612,11 +612,17 @@ must accept both.
 Resets at the ports
 ===================
 
-No port accepts a transfer while the logic behind it is in reset. The valid
-bit of every input register is cleared by its domain's reset, so pix, res
-and ring words on the pins during reset are lost, and coef_ready is low. The
-data and flag bits of the input registers are not reset. The handshake
-outputs are forced low from the first cycle of reset.
+Every output port is driven by one register through its port buffer, and
+the domain's reset clears the registers of the handshake outputs. The reset
+is asserted asynchronously inside the block, but these registers are cleared
+at the first rising edge of the domain's clock after the pin falls. Until
+that edge an output keeps the value of the cycle before, so coef_ready can
+still be high at that one edge. A coefficient word taken there is discarded,
+like every word before the next coef_first (see the coefficient stream
+above). From that edge on, every handshake output is low until the reset
+ends. The valid bit of every input register is cleared by its domain's
+reset, so pix, res and ring words on the pins during reset are lost. The data
+and flag bits of the input registers are not reset.
 
 .. list-table::
    :header-rows: 1
@@ -627,18 +633,21 @@ outputs are forced low from the first cycle of reset.
      - In reset
    * - coef_ready
      - core reset
-     - Low. It is 1 in the first cycle after the reset ends, so a word can
-       be taken in that cycle.
+     - Low from the first edge of reset. It rises in the second cycle after
+       the reset ends, so a word offered in the first cycle is taken one
+       cycle later.
    * - pix_out_valid
      - core reset
-     - Low. Quads that enter after the reset ends leave two cycles later.
+     - Low from the first edge of reset. Quads that enter after the reset
+       ends leave two cycles later.
    * - res_out_valid
      - core reset
-     - Low. Results that enter after the reset ends leave two cycles later.
+     - Low from the first edge of reset. Results that enter after the reset
+       ends leave two cycles later.
    * - ring_out_valid
      - ring reset
-     - Low. Slots that enter after the reset ends leave two ring cycles
-       later.
+     - Low from the first clk_ring edge of reset. Slots that enter after
+       the reset ends leave two ring cycles later.
 
 A reset of one instance therefore interrupts the pixel stream, the result
 chain or the ring for every instance east of it. The minimum reset lengths

@@ -805,15 +805,29 @@ uses that output as a synchronous reset, except the synchronizer's own two
 flops, which have an asynchronous reset. With scan_mode = 1 the output is the
 inverted pin.
 
-Handshake outputs (coef_ready, pix_out_valid, res_out_valid and
-ring_out_valid) are forced low by the domain's reset from the first cycle, and
-the valid bit of every input register is cleared by it. The data and flag
-bits of the input registers are not reset. No port therefore accepts or
-offers a transfer while the logic behind it is in reset. After the pin rises,
-the input registers take their first transfer at the third rising edge, or
-the fourth when the synchronizer's first flop resolves late. coef_ready
-resets to 1 behind the gate, so a coefficient word can be accepted in the
-first cycle after the reset ends.
+Every output port comes straight from a register through its port buffer.
+The handshake outputs (coef_ready, pix_out_valid, res_out_valid and
+ring_out_valid) are registers that the domain's reset clears, so they fall at
+the first rising edge of the domain's clock after the reset pin falls and
+stay low until the reset ends. No gate after the register combines them with
+the reset, because such a gate gives the output a second, faster launch path
+from the synchronizer, and the block's timing view, which keeps one
+clock-to-output arc a port, then hides that early arc from hold at the next
+instance. The valid bit of every input register is cleared by the reset.
+The data and flag bits of the input registers are not reset. After the pin
+rises, the input registers take their first transfer at the third rising
+edge, or the fourth when the synchronizer's first flop resolves late.
+coef_ready resets to 0 and rises one cycle after the reset ends.
+
+Between the falling pin and the first clock edge, a handshake output keeps
+the value of the cycle before. coef_ready can therefore be high at that one
+edge, and a word offered there completes its handshake. The buffer clears
+the word's valid bit at the same edge and discards it, as it discards every
+word up to the next coef_first after a core reset, so the word has no
+effect. This departs from the requirement that no port accepts a transfer
+while the logic behind it is in reset, for that one edge. The alternative, a
+register with an asynchronous clear, brings back a second launch path
+through the clear pin.
 
 Minimum lengths
 ---------------

@@ -24,7 +24,7 @@ module talca_coef_buffer (
   logic         word_first;
   logic [127:0] word_data;
 
-  assign coef_ready = ready_q & ~rst;
+  assign coef_ready = ready_q;
   assign accept = coef_valid & coef_ready;
 
   always_ff @(posedge clk) begin
@@ -66,7 +66,7 @@ module talca_coef_buffer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_q <= 1'b1;
+      ready_q <= 1'b0;
       coef_seen <= 1'b0;
       write_bank <= 2'd0;
       write_count <= 8'd0;

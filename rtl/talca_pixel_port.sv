@@ -23,7 +23,6 @@ module talca_pixel_port (
   logic         in_valid;
   logic         in_last;
   logic [47:0]  in_data;
-  logic         out_valid;
   align_state_t state;
   logic         seek_boundary;
 
@@ -43,9 +42,9 @@ module talca_pixel_port (
   // east output register
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
+      pix_out_valid <= 1'b0;
     end else begin
-      out_valid <= in_valid;
+      pix_out_valid <= in_valid;
     end
   end
 
@@ -54,7 +53,6 @@ module talca_pixel_port (
     pix_out_data <= in_data;
   end
 
-  assign pix_out_valid = out_valid && !rst;
 
   // realignment after reset
   // A quad that meets coef_seen = 1 in WAIT_COEF is judged as in WAIT_BOUNDARY.

@@ -75,13 +75,11 @@ module talca_result_chain (
   assign res_full = entry_valid[3];
 
   // output register, upstream results first
-  logic out_valid;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
+      res_out_valid <= 1'b0;
     end else begin
-      out_valid <= in_valid || entry_valid[0];
+      res_out_valid <= in_valid || entry_valid[0];
     end
   end
 
@@ -95,7 +93,6 @@ module talca_result_chain (
     end
   end
 
-  assign res_out_valid = out_valid && !rst;
 
   always @(posedge clk) begin
     if (!rst) begin

@@ -31,8 +31,6 @@ module talca_ring_node (
   state_t      state;
   logic        in_valid;
   logic [39:0] in_data;
-  logic        out_valid;
-  logic [39:0] out_data;
   logic        next_valid;
   logic [39:0] next_data;
 
@@ -108,16 +106,14 @@ module talca_ring_node (
   // output register
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
-      out_data <= 40'd0;
+      ring_out_valid <= 1'b0;
+      ring_out_data <= 40'd0;
     end else begin
-      out_valid <= next_valid;
-      out_data <= next_data;
+      ring_out_valid <= next_valid;
+      ring_out_data <= next_data;
     end
   end
 
-  assign ring_out_valid = out_valid & ~rst;
-  assign ring_out_data = out_data;
 
   // four-phase transfer to the core
   always_ff @(posedge clk) begin
