@@ -13,8 +13,7 @@ stream enters on the north edge. Clocks, resets and scan are on the south
 edge, with clk_core at the south-west corner.
 
 Every data input is registered in the first flop behind its pin, and every
-output comes from a flop. The handshake outputs pass one AND gate with the
-domain's reset after their flop.
+output comes straight from a flop through its port buffer.
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +254,10 @@ The buffer holds four sweeps. The stream must lead the pixel stream:
   a core reset in the block specification).
 
 After a core reset the block accepts words and drops them until the first
-word with coef_first = 1. coef_ready is 1 from the first cycle after the
-reset, and a dropped word never lowers it.
+word with coef_first = 1. coef_ready is 1 from the second cycle after the
+reset ends (the reset ends when the synchronizer releases the domain, see
+the Resets section of the block specification), and a dropped word never
+lowers it.
 
 Result chain
 ============

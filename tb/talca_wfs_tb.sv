@@ -308,12 +308,21 @@ module talca_wfs_tb;
     return 1'b0;
   endfunction
 
+  // the word offered in the first cycle after a core reset, and the edge that takes it
+  bit coef_offered_after_reset = 1'b0;
+  longint coef_taken_after_reset = -1;
+  int coef_offers_after_reset = 0;
+
   always @(posedge clk_core) begin : coef_driver
     longint position;
     position = coef_pos;
+    if (core_cycle == core_reset_end_cycle + 2 && !core_rst_internal) coef_offered_after_reset <= coef_valid;
+    if (coef_valid && coef_ready && !core_rst_internal && coef_taken_after_reset < 0)
+      coef_taken_after_reset <= core_cycle;
     if (coef_valid && coef_ready) begin
       if (coef_first) coef_first_total <= coef_first_total + 1;
-      if (coef_first && coef_watch_first) begin
+      // a word taken at the first edge of a reset is discarded with the reset
+      if (coef_first && coef_watch_first && !core_rst_internal) begin
         coef_first_index <= coef_first_total;
         coef_watch_first <= 1'b0;
         coef_first_seen <= 1'b1;
@@ -457,40 +466,44 @@ module talca_wfs_tb;
     core_low_core_edges <= rst_core_n ? 0 : core_low_core_edges + 1;
     ring_low_core_edges <= rst_ring_n ? 0 : ring_low_core_edges + 1;
 
-    if (rst_now && !core_reset_seen) begin
-      core_reset_seen = 1'b1;
-      cut_results();
-    end
-
-    // no transfer offered or accepted in core reset
-    if (rst_now && core_cycle > 0) begin
+    // The handshake registers are cleared at the first edge of a reset, so the
+    // outputs seen at that edge still hold the cycle before and are checked as usual.
+    if (h_rst1 && core_cycle > 0) begin
       if (coef_ready) fail("coef_ready high while the core is in reset");
       if (pix_out_valid) fail("pix_out_valid high while the core is in reset");
       if (res_out_valid) fail("res_out_valid high while the core is in reset");
     end
+    if (h_rst2 && !h_rst1 && !coef_ready) fail("coef_ready low in the second cycle after a core reset");
 
     // pixel chain, exactly two cycles
-    if (h_pix_valid2 && !h_rst2 && !h_rst1 && !rst_now) begin
+    if (h_pix_valid2 && !h_rst2 && !h_rst1) begin
       if (!pix_out_valid)
         fail($sformatf("quad %012x sampled two cycles ago did not leave pix_out", h_pix_data2));
       else if (pix_out_data !== h_pix_data2 || pix_out_last !== h_pix_last2)
         fail($sformatf("pix_out %0d/%012x, expected %0d/%012x", pix_out_last, pix_out_data,
                        h_pix_last2, h_pix_data2));
-    end else if (pix_out_valid && !rst_now) begin
+    end else if (pix_out_valid && !h_rst1) begin
       fail("pix_out_valid without a quad two cycles earlier");
     end
 
     // result chain, upstream slots exactly two cycles
-    if (h_res_valid2 && !h_rst2 && !h_rst1 && !rst_now) begin
+    if (h_res_valid2 && !h_rst2 && !h_rst1) begin
       if (!res_out_valid)
         fail($sformatf("upstream result %03x/%06x did not leave res_out", h_res_mode2, h_res_value2));
       else if (res_out_mode !== h_res_mode2 || res_out_value !== h_res_value2)
         fail($sformatf("res_out %03x/%06x, expected upstream %03x/%06x", res_out_mode, res_out_value,
                        h_res_mode2, h_res_value2));
       else upstream_passed++;
-    end else if (res_out_valid && !rst_now) begin
-      if (h_rst2 || h_rst1) fail("res_out_valid in the first cycles after a core reset");
+    end else if (res_out_valid && !h_rst1) begin
+      if (h_rst2) fail("res_out_valid in the first cycles after a core reset");
       else local_result(res_out_mode, res_out_value);
+    end
+
+    // first edge of a reset, after the last results before it
+    if (rst_now && !core_reset_seen) begin
+      core_reset_seen = 1'b1;
+      on_core_reset();
+      cut_results();
     end
 
     // latency measurement for the figure
@@ -539,6 +552,8 @@ module talca_wfs_tb;
   logic [15:0] core_rst_history = '1;
   logic r_rst1 = 1'b1;
   logic r_rst2 = 1'b1;
+  // the first ring edge can come before the pins fall at power-on
+  bit ring_pin_fallen = 1'b0;
   logic r_valid1 = 1'b0;
   logic r_valid2 = 1'b0;
   logic r_own1 = 1'b0;
@@ -643,11 +658,12 @@ module talca_wfs_tb;
     ring_awake_edges = rst_now ? 0 : ring_awake_edges + 1;
     if (outstanding && core_rst_internal) outstanding_core_reset = 1'b1;
 
-    if (rst_now && ring_out_valid && ring_cycle > 0) fail("ring_out_valid high while the ring is in reset");
+    // as in the core, the output register is cleared at the first edge of a reset
+    if (r_rst1 && ring_pin_fallen && ring_out_valid) fail("ring_out_valid high while the ring is in reset");
 
-    if (r_valid2 && r_own2 && (r_rst2 || r_rst1 || rst_now)) push_event(r_tag2, EVENT_LOST, 2'b11, 24'd0);
+    if (r_valid2 && r_own2 && (r_rst2 || r_rst1)) push_event(r_tag2, EVENT_LOST, 2'b11, 24'd0);
 
-    if (r_valid2 && !r_rst2 && !r_rst1 && !rst_now) begin
+    if (r_valid2 && !r_rst2 && !r_rst1) begin
       word = r_data2;
       expected = word;
       if (word[39] == 1'b0 && word[35:32] == 4'd0) begin
@@ -663,9 +679,9 @@ module talca_wfs_tb;
       end else begin
         check_forward(expected);
       end
-    end else if (!r_valid2 && !r_rst2 && !r_rst1 && !rst_now) begin
+    end else if (!r_valid2 && !r_rst2 && !r_rst1) begin
       if (ring_out_valid) own_response(ring_out_data);
-    end else if (ring_out_valid && !rst_now) begin
+    end else if (ring_out_valid && !r_rst1) begin
       fail("ring_out_valid in the first cycles after a ring reset");
     end
 
@@ -691,6 +707,7 @@ module talca_wfs_tb;
 
     r_rst2 = r_rst1;
     r_rst1 = rst_now;
+    if (!rst_ring_n) ring_pin_fallen = 1'b1;
     r_valid2 = r_valid1;
     r_own2 = r_own1;
     r_tag2 = r_tag1;
@@ -1085,9 +1102,8 @@ module talca_wfs_tb;
     for (int f = next_match_frame; f < frames_total; f++) frame_kind[f] = FORBIDDEN;
   endfunction
 
-  // the core monitor cuts the current block at the first edge of the reset
+  // called by the core monitor at the first edge of a core reset
   function automatic void on_core_reset();
-    core_reset_seen = 1'b0;
     realign_pending = 1'b1;
     coef_first_seen = 1'b0;
     coef_watch_first = 1'b1;
@@ -1191,8 +1207,8 @@ module talca_wfs_tb;
 
   // resets
   task automatic assert_core_reset();
+    core_reset_seen = 1'b0;
     rst_core_n = 1'b0;
-    on_core_reset();
   endtask
 
   task automatic release_core_reset_min();
@@ -1200,6 +1216,8 @@ module talca_wfs_tb;
     @(negedge clk_core);
     rst_core_n = 1'b1;
     core_reset_end_cycle = core_cycle;
+    coef_offered_after_reset = 1'b0;
+    coef_taken_after_reset = -1;
   endtask
 
   task automatic release_ring_reset_min();
@@ -1233,9 +1251,9 @@ module talca_wfs_tb;
   // the pins fall after time 0, so that the synchronizers see an edge from any start state
   task automatic power_on_reset();
     #0.2;
+    core_reset_seen = 1'b0;
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
-    on_core_reset();
     core_wait(2);
     fork
       release_core_reset_min();
@@ -2048,6 +2066,14 @@ module talca_wfs_tb;
     if (kind == 1 && event_word[31:30] == 2'(EVENT_LOST)) fail("resets: a core reset alone lost a ring transfer");
     if (kind == 1 && event_word[31:30] == 2'(EVENT_IMMEDIATE)) fail("resets: a transfer taken before a core reset was answered in its slot");
 
+    // a word offered in the first cycle after a core reset is taken when coef_ready rises
+    if (kind != 0 && coef_offered_after_reset) begin
+      coef_offers_after_reset++;
+      if (coef_taken_after_reset != core_reset_end_cycle + 3)
+        fail($sformatf("resets: the word offered in the first cycle after a core reset was taken %0d cycles after it",
+                       coef_taken_after_reset - core_reset_end_cycle - 2));
+    end
+
     if (status != STATUS_DONE) reg_read(REG_DITHER, data);
     if (kind == 0) begin
       if (written ? data !== value : (data !== value && data !== old_value))
@@ -2056,6 +2082,34 @@ module talca_wfs_tb;
     end else if (data !== 24'd0) begin
       fail($sformatf("resets: dither_pattern %06x after a core reset, expected 0", data));
     end
+  endtask
+
+  // coef_ready still holds at the first edge of a reset, and the coef_first word taken there has no effect
+  task automatic reset_on_first_word();
+    logic [23:0] data;
+    realtime now;
+    longint deadline;
+    deadline = core_cycle + 20000;
+    forever begin
+      keep_frames_coming();
+      @(negedge clk_core);
+      #0.05;
+      now = $realtime;
+      if (coef_valid && coef_first && coef_ready) begin
+        // away from ring edges, as safe_point
+        if (now - ring_rise_time <= 0.1 || ring_rise_time + 5.0 - now <= 0.1) #0.25;
+        break;
+      end
+      if (core_cycle > deadline) begin
+        fail("resets: no coef_first word was offered while coef_ready was high");
+        return;
+      end
+    end
+    note("resets: core reset at the edge that takes a coef_first word");
+    assert_core_reset();
+    release_core_reset_min();
+    reg_read(REG_STATUS, data);
+    if (data[2]) fail("resets: a coef_first word taken at the first edge of a core reset set coef_seen");
   endtask
 
   task automatic run_resets();
@@ -2090,6 +2144,11 @@ module talca_wfs_tb;
       if (kind == 0 && required_count(0, frames_total - 1) == 0)
         fail("resets: no frame completed while the ring was reset");
     end
+
+    note($sformatf("resets: %0d core resets with a coefficient word offered in the first cycle after them",
+                   coef_offers_after_reset));
+    if (coef_offers_after_reset == 0) fail("resets: no coefficient word was offered in the first cycle after a core reset");
+    reset_on_first_word();
 
     // realignment after the last core reset
     for (int i = 0; i < 3; i++) void'(add_frame(64, 0, REQUIRED));
