@@ -39,7 +39,7 @@ define own_stage
 endef
 
 .PHONY: cts global_route detail_route fill eco final gds route signoff signoff-block signoff-pair checks
-.PHONY: ci synth floorplan scan_swap macros pins tapcell pdn global_place scan_stitch repair detail_place place place_report pair-synth slvt-share ci-flow check-floorplan check-floorplan-test clean
+.PHONY: ci ci-verify synth floorplan scan_swap macros pins tapcell pdn global_place scan_stitch repair detail_place place place_report pair-synth slvt-share ci-flow check-floorplan check-floorplan-test clean
 
 synth:
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -146,13 +146,16 @@ ci-flow: scan_stitch pair-synth
 	CHECK_DB=$(RESULTS)/3_2_scan_stitch.odb LOGS=$(LOGS) scripts/check_floorplan_test.sh
 
 # the README's test command: model and cases, bench and mutants of both levels, then the flow
+# the bench runs and the flow go side by side, seven and eight threads
 ci:
+	$(MAKE) -j 2 --output-sync=target ci-verify ci-flow
+
+ci-verify:
 	python3 -m pytest -q model
 	python3 tests/gen_cases.py --check
 	$(MAKE) reset-xcheck reset-xcheck-test
-	signoff run signoff/talca_wfs.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_talca_wfs
-	signoff run signoff/talca_wfs_pair.toml --only lock,design,bench -j 8 --out build/signoff/ci_talca_wfs_pair
-	$(MAKE) ci-flow
+	signoff run signoff/talca_wfs.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_talca_wfs
+	signoff run signoff/talca_wfs_pair.toml --only lock,design,bench -j 7 --out build/signoff/ci_talca_wfs_pair
 
 # Sign-off of both levels from the committed files: the block to GDS and its views,
 # the pair to GDS, the sign-off command on each, then the project's own checks and

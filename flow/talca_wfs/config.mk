@@ -52,7 +52,8 @@ export MACRO_CHANNEL = 18.4
 
 # placement
 export PLACE_DENSITY = 0.62
-export SETUP_SLACK_MARGIN = 0
+# the flow read within 1 ps of sign-off in run 9; the margin is for the changes after the tree
+export SETUP_SLACK_MARGIN = 10
 
 # scan
 export SCAN_CHAINS_CORE = 8
