@@ -30,34 +30,37 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # clk_core: pixel stream and result chain, west and east
+# Inputs hold 16 ps before the mean arrival: the chip's clock tap spreads that much
+# between early and late at FF, and the block's own clock driver does not show it.
+set tap_spread 16
 set core_clock [at_mean_arrival clk_core]
 set_input_delay {*}$core_clock -max 330 [get_ports {pix_in_* res_in_*}]
-set_input_delay {*}$core_clock -min 0 [get_ports {pix_in_* res_in_*}]
+set_input_delay {*}$core_clock -min -$tap_spread [get_ports {pix_in_* res_in_*}]
 set_output_delay {*}$core_clock -max 330 [get_ports {pix_out_* res_out_*}]
 set_output_delay {*}$core_clock -min 0 [get_ports {pix_out_* res_out_*}]
 
 # clk_core: coefficient stream, north
 set_input_delay {*}$core_clock -max 470 [get_ports {coef_valid coef_first coef_data[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {coef_valid coef_first coef_data[*]}]
+set_input_delay {*}$core_clock -min -$tap_spread [get_ports {coef_valid coef_first coef_data[*]}]
 set_output_delay {*}$core_clock -max 470 [get_ports coef_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports coef_ready]
 
 # clk_core: scan chains 0 to 7, south
 set_input_delay {*}$core_clock -max 330 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_clock -min -$tap_spread [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$core_clock -max 330 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # clk_ring: register ring, west and east
 set ring_clock [at_mean_arrival clk_ring]
 set_input_delay {*}$ring_clock -max 2000 [get_ports {ring_in_*}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_*}]
+set_input_delay {*}$ring_clock -min -$tap_spread [get_ports {ring_in_*}]
 set_output_delay {*}$ring_clock -max 2000 [get_ports {ring_out_*}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_*}]
 
 # clk_ring: scan chain 8, south
 set_input_delay {*}$ring_clock -max 2000 [get_ports {scan_in[8]}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_clock -min -$tap_spread [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_clock -max 2000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[8]}]
 

@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # clk_core
 create_clock -name clk_core -period 941 [get_ports clk_core]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]
@@ -9,6 +7,30 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 create_clock -name clk_ring -period 5000 [get_ports clk_ring]
 set_clock_uncertainty -setup 28 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [get_clocks clk_ring]
+
+# The pair has no registers of its own, so the port budgets count from virtual clocks that
+# arrive with each clock at the instances' registers: the tap plus the block's insertion,
+# early and late, in this mode at the corner that SIGNOFF_CORNER names. Without a corner
+# they take the earliest and latest figures of all corners, so that no corner is timed kindly.
+# scripts/port_latency.sh writes the table from flat timing of the routed pair.
+source [file join [file dirname [info script]] port_latency.tcl]
+set latency_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "any"}]
+
+# clk_core_ports
+create_clock -name clk_core_ports -period 941
+set_clock_uncertainty -setup 28 [get_clocks clk_core_ports]
+set_clock_uncertainty -hold 8 [get_clocks clk_core_ports]
+lassign [dict get $port_latency func $latency_corner clk_core] early late
+set_clock_latency -source -early $early [get_clocks clk_core_ports]
+set_clock_latency -source -late $late [get_clocks clk_core_ports]
+
+# clk_ring_ports
+create_clock -name clk_ring_ports -period 5000
+set_clock_uncertainty -setup 28 [get_clocks clk_ring_ports]
+set_clock_uncertainty -hold 8 [get_clocks clk_ring_ports]
+lassign [dict get $port_latency func $latency_corner clk_ring] early late
+set_clock_latency -source -early $early [get_clocks clk_ring_ports]
+set_clock_latency -source -late $late [get_clocks clk_ring_ports]
 
 # functional mode: scan multiplexers, reset bypass and clock gate overrides off in both instances
 set_case_analysis 0 [get_ports scan_mode]
@@ -30,17 +52,16 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # clk_core: pixel stream and result chain, west in and east out
-set core_clock [at_mean_arrival clk_core]
-set_input_delay {*}$core_clock -max 330 [get_ports {pix_in_* res_in_*}]
-set_input_delay {*}$core_clock -min 0 [get_ports {pix_in_* res_in_*}]
-set_output_delay {*}$core_clock -max 330 [get_ports {pix_out_* res_out_*}]
-set_output_delay {*}$core_clock -min 0 [get_ports {pix_out_* res_out_*}]
+set_input_delay -clock clk_core_ports -max 330 [get_ports {pix_in_* res_in_*}]
+set_input_delay -clock clk_core_ports -min 0 [get_ports {pix_in_* res_in_*}]
+set_output_delay -clock clk_core_ports -max 330 [get_ports {pix_out_* res_out_*}]
+set_output_delay -clock clk_core_ports -min 0 [get_ports {pix_out_* res_out_*}]
 
 # clk_core: coefficient streams, north
-set_input_delay {*}$core_clock -max 470 [get_ports {coef_w_valid coef_w_first coef_w_data[*] coef_e_valid coef_e_first coef_e_data[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {coef_w_valid coef_w_first coef_w_data[*] coef_e_valid coef_e_first coef_e_data[*]}]
-set_output_delay {*}$core_clock -max 470 [get_ports {coef_w_ready coef_e_ready}]
-set_output_delay {*}$core_clock -min 0 [get_ports {coef_w_ready coef_e_ready}]
+set_input_delay -clock clk_core_ports -max 470 [get_ports {coef_w_valid coef_w_first coef_w_data[*] coef_e_valid coef_e_first coef_e_data[*]}]
+set_input_delay -clock clk_core_ports -min 0 [get_ports {coef_w_valid coef_w_first coef_w_data[*] coef_e_valid coef_e_first coef_e_data[*]}]
+set_output_delay -clock clk_core_ports -max 470 [get_ports {coef_w_ready coef_e_ready}]
+set_output_delay -clock clk_core_ports -min 0 [get_ports {coef_w_ready coef_e_ready}]
 
 # clk_core: scan chains 0 to 7 of both instances, south
 set core_scan_in {}
@@ -51,23 +72,22 @@ foreach side {w e} {
     lappend core_scan_out scan_out_${side}\[$chain\]
   }
 }
-set_input_delay {*}$core_clock -max 330 [get_ports $core_scan_in]
-set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_clock -max 330 [get_ports $core_scan_out]
-set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
+set_input_delay -clock clk_core_ports -max 330 [get_ports $core_scan_in]
+set_input_delay -clock clk_core_ports -min 0 [get_ports $core_scan_in]
+set_output_delay -clock clk_core_ports -max 330 [get_ports $core_scan_out]
+set_output_delay -clock clk_core_ports -min 0 [get_ports $core_scan_out]
 
 # clk_ring: register ring, west in and east out
-set ring_clock [at_mean_arrival clk_ring]
-set_input_delay {*}$ring_clock -max 2000 [get_ports {ring_in_*}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_*}]
-set_output_delay {*}$ring_clock -max 2000 [get_ports {ring_out_*}]
-set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_*}]
+set_input_delay -clock clk_ring_ports -max 2000 [get_ports {ring_in_*}]
+set_input_delay -clock clk_ring_ports -min 0 [get_ports {ring_in_*}]
+set_output_delay -clock clk_ring_ports -max 2000 [get_ports {ring_out_*}]
+set_output_delay -clock clk_ring_ports -min 0 [get_ports {ring_out_*}]
 
 # clk_ring: scan chain 8 of both instances, south
-set_input_delay {*}$ring_clock -max 2000 [get_ports {scan_in_w[8] scan_in_e[8]}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in_w[8] scan_in_e[8]}]
-set_output_delay {*}$ring_clock -max 2000 [get_ports {scan_out_w[8] scan_out_e[8]}]
-set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out_w[8] scan_out_e[8]}]
+set_input_delay -clock clk_ring_ports -max 2000 [get_ports {scan_in_w[8] scan_in_e[8]}]
+set_input_delay -clock clk_ring_ports -min 0 [get_ports {scan_in_w[8] scan_in_e[8]}]
+set_output_delay -clock clk_ring_ports -max 2000 [get_ports {scan_out_w[8] scan_out_e[8]}]
+set_output_delay -clock clk_ring_ports -min 0 [get_ports {scan_out_w[8] scan_out_e[8]}]
 
 # resets: asserted asynchronously and released through each instance's reset synchronizers.
 # The bound keeps assertion within one core cycle; release is timed inside the synchronizer.
