@@ -9,6 +9,7 @@ include mk/checks.mk
 include mk/views.mk
 include mk/pair.mk
 include mk/timing.mk
+include mk/pictures.mk
 
 BUILD_DIR ?= build/talca_wfs
 RESULTS := $(BUILD_DIR)/results

@@ -20,8 +20,8 @@ for corner in "$@"; do
   export LIBERTY_VIEW=$views/talca_wfs_$corner.lib
   export LIBERTY_WORK=$work/$corner
   mkdir -p "$LIBERTY_WORK"
-  rm -f "$LIBERTY_WORK/block_$corner.txt" "$LIBERTY_WORK/wrapper.v"
-  LIBERTY_SIDE=block openroad -exit -no_init -threads 3 "$script" > "$LIBERTY_WORK/block.log" 2>&1
+  rm -f "$LIBERTY_WORK"/block_*.txt "$LIBERTY_WORK/starts_$corner.txt" "$LIBERTY_WORK/wrapper.v"
+  LIBERTY_SIDE=block openroad -exit -no_init -threads 2 "$script" > "$LIBERTY_WORK/block.log" 2>&1
   block_status=$?
   grep '^liberty_check:' "$LIBERTY_WORK/block.log"
   if [ $block_status -ne 0 ]; then
@@ -29,6 +29,18 @@ for corner in "$@"; do
     status=1
     continue
   fi
+
+  # the cells at this corner without their pin capacitance ranges, for the view side's causes
+  tag=$(case $corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac)
+  mkdir -p "$LIBERTY_WORK/without_ranges"
+  for lib in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_${tag}_nldm_*.lib*; do
+    case $lib in *250407*) continue ;; esac
+    gzip -cdf "$lib" | grep -v '_capacitance_range' > "$LIBERTY_WORK/without_ranges/$(basename "${lib%.gz}")"
+  done
+  LIBERTY_SIDE=block_without_ranges openroad -exit -no_init -threads 2 "$script" > "$LIBERTY_WORK/block_without_ranges.log" 2>&1 \
+    || echo "liberty_check: $corner: no figures without pin capacitance ranges, see $LIBERTY_WORK/block_without_ranges.log"
+  grep '^liberty_check:' "$LIBERTY_WORK/block_without_ranges.log"
+
   LIBERTY_SIDE=view sta -no_init -no_splash -exit "$script" > "$LIBERTY_WORK/view.log" 2>&1
   view_status=$?
   grep '^liberty_check:' "$LIBERTY_WORK/view.log"

@@ -1,6 +1,7 @@
-# Usage: scripts/liberty_check.sh, which runs this file twice for one corner:
-#   LIBERTY_SIDE=block in openroad on the routed database, then LIBERTY_SIDE=view in sta
-#   on the view, which compares the two.
+# Usage: scripts/liberty_check.sh, which runs this file three times for one corner:
+#   LIBERTY_SIDE=block in openroad on the routed database, LIBERTY_SIDE=block_without_ranges
+#   on the same with the cells' pin capacitance ranges taken out, then LIBERTY_SIDE=view
+#   in sta on the view, which compares them.
 
 set corner $::env(LIBERTY_CORNER)
 set side $::env(LIBERTY_SIDE)
@@ -31,7 +32,8 @@ set_cmd_units -time ps -capacitance fF
 # Setup and hold of every input and clock-to-output of every output, against each
 # clock in turn, with the other clocks' paths cut: {kind port clock edge} -> ps.
 # Setup and hold come from the slack against a zero external delay, and so hold
-# the clock's own latency.
+# the clock's own latency. A port held constant gets a meaningless zero slack, and
+# is left out.
 proc measure {inputs outputs} {
   set clocks [all_clocks]
   foreach from $clocks {
@@ -48,6 +50,7 @@ proc measure {inputs outputs} {
     set_input_delay 0 -clock $clock $inputs
     set_output_delay 0 -clock $clock $outputs
     foreach port $inputs {
+      if {[sta::pin_case_logic_value [sta::get_port_pin $port]] in {0 1}} continue
       foreach edge {rise fall} {
         set setup [get_property $port slack_max_$edge]
         set hold [get_property $port slack_min_$edge]
@@ -70,15 +73,28 @@ proc measure {inputs outputs} {
           dict set figures [list output_min [get_name $port] $name $edge] $early
         }
       }
+      # the register that each output's early and late paths start from, in the block
+      if {$::side eq "block"} {
+        foreach delay {min max} {
+          set path [find_timing_paths -path_delay $delay -to $port -group_path_count 1 -endpoint_path_count 1]
+          if {[llength $path]} {
+            dict set ::starts [list [get_name $port] $name] $delay [get_full_name [get_property $path startpoint]]
+          }
+        }
+      }
     }
   }
   return $figures
 }
 
-if {$side eq "block"} {
+# The block side runs twice. The second run reads copies of the cells' Liberty without
+# the pin capacitance ranges, of which early paths take the low end, and writes only its
+# figures, against which the view side measures what the ranges alone account for.
+if {$side in {block block_without_ranges}} {
+  set cell_dir [expr {$side eq "block" ? $lib_dir : "$work/without_ranges"}]
   foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
+      foreach lib [glob $cell_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
         if {[string match *250407* $lib]} continue
         read_liberty $lib
       }
@@ -102,6 +118,17 @@ if {$side eq "block"} {
   }
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
+
+  if {$side eq "block_without_ranges"} {
+    set figures [measure [all_inputs -no_clocks] [all_outputs]]
+    set out [open $work/block_without_ranges_$corner.txt w]
+    dict for {key value} $figures {
+      puts $out "$key [format %.2f $value]"
+    }
+    close $out
+    puts "liberty_check: $corner: [dict size $figures] figures of the routed block without pin capacitance ranges"
+    exit 0
+  }
 
   # the wrapper that the view side links, one port for each port of the block
   set buses {}
@@ -129,11 +156,19 @@ if {$side eq "block"} {
   puts $wrapper "  talca_wfs u_view (\n[join $connections ,\n]\n  );\nendmodule"
   close $wrapper
 
+  set starts {}
   set figures [measure [all_inputs -no_clocks] [all_outputs]]
   set out [open $work/block_$corner.txt w]
   puts $out "# [file tail $::env(LIBERTY_DB)], $parasitics"
   dict for {key value} $figures {
     puts $out "$key [format %.2f $value]"
+  }
+  close $out
+  set out [open $work/starts_$corner.txt w]
+  dict for {key value} $starts {
+    set early [expr {[dict exists $value min] ? [dict get $value min] : "-"}]
+    set late [expr {[dict exists $value max] ? [dict get $value max] : "-"}]
+    puts $out [list {*}$key $early $late]
   }
   close $out
   puts "liberty_check: $corner: [dict size $figures] figures of the routed block, $parasitics"
@@ -151,7 +186,9 @@ read_verilog $work/wrapper.v
 link_design talca_wfs_view
 read_sdc $::env(LIBERTY_SDC)
 set_propagated_clock [all_clocks]
-set view_figures [measure [all_inputs -no_clocks] [all_outputs]]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set view_figures [measure $inputs $outputs]
 
 set block_figures {}
 set source [open $work/block_$corner.txt]
@@ -160,13 +197,23 @@ while {[gets $source line] >= 0} {
   dict set block_figures [lrange $line 0 3] [lindex $line 4]
 }
 close $source
+puts "liberty_check: $corner: [file tail $::env(LIBERTY_VIEW)] against [string range $header 2 end]"
+
+set failures 0
+proc fail {message} {
+  puts "liberty_check: FAIL $::corner: $message"
+  incr ::failures
+}
 
 # every figure of either side, the view's against the block's
 set rows {}
-set missing {}
 foreach key [lsort -unique [concat [dict keys $block_figures] [dict keys $view_figures]]] {
-  if {![dict exists $view_figures $key] || ![dict exists $block_figures $key]} {
-    lappend missing [list $key [expr {[dict exists $view_figures $key] ? "routed block" : "view"}]]
+  if {![dict exists $view_figures $key]} {
+    fail "[join $key] has no figure in the view"
+    continue
+  }
+  if {![dict exists $block_figures $key]} {
+    fail "[join $key] has no figure in the routed block"
     continue
   }
   set view [dict get $view_figures $key]
@@ -174,49 +221,143 @@ foreach key [lsort -unique [concat [dict keys $block_figures] [dict keys $view_f
   lappend rows [list [expr {$view - $block}] $view $block {*}$key]
 }
 
-puts "liberty_check: $corner: [file tail $::env(LIBERTY_VIEW)] against [string range $header 2 end]"
-set failures 0
-proc ranked {rows} {
-  lsort -real -decreasing -index 0 [lmap row $rows {linsert $row 0 [expr {abs([lindex $row 0])}]}]
+# Every input needs setup and hold, and every output both clock-to-output figures,
+# on both sides. A port that the views' constraints hold constant has no arc at all.
+set kinds_of_port {}
+foreach row $rows {
+  dict set kinds_of_port [lindex $row 4] [lindex $row 3] 1
 }
-foreach kind {setup hold output_max output_min} {
-  set kind_rows [ranked [lsearch -all -inline -index 3 $rows $kind]]
-  if {![llength $kind_rows]} {
-    puts "liberty_check: FAIL $corner: no $kind figure"
-    incr failures
-    continue
+set constants {}
+foreach {ports kinds} [list $inputs {setup hold} $outputs {output_max output_min}] {
+  foreach port $ports {
+    set name [get_name $port]
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      lappend constants "$name=$value"
+      continue
+    }
+    foreach kind $kinds {
+      if {![dict exists $kinds_of_port $name $kind]} {
+        fail "$name lacks a $kind figure on one side or both"
+      }
+    }
   }
-  set over [llength [lmap row $kind_rows {expr {[lindex $row 0] > $limit ? 1 : [continue]}}]]
-  lassign [lindex $kind_rows 0] magnitude difference view block kind port clock edge
-  puts [format "liberty_check: %-10s %4d figures, %4d over %s ps, worst %+6.1f ps at %s (%s, %s)" \
-    $kind [llength $kind_rows] $over $limit $difference $port $clock $edge]
+}
+if {[llength $constants]} {
+  puts "liberty_check: held constant, no arcs: [join $constants {, }]"
 }
 
-foreach item $missing {
-  lassign $item key where
-  puts "liberty_check: FAIL $corner: [join $key] has no figure in the $where"
+# worst difference of each port group and kind, * where over the limit
+set labels {setup setup hold hold output_min c2o_early output_max c2o_late}
+set worst {}
+set members {}
+foreach row $rows {
+  lassign $row difference view block kind port clock edge
+  set group [regsub {\[\d+\]$} $port {}]
+  dict set members $group $port 1
+  if {![dict exists $worst $group $kind] || abs($difference) > abs([dict get $worst $group $kind])} {
+    dict set worst $group $kind $difference
+  }
 }
-incr failures [llength $missing]
+puts [format "liberty_check: %-16s %5s %9s %9s %9s %9s   worst view - block, ps" group ports {*}[dict values $labels]]
+foreach group [lsort [dict keys $worst]] {
+  set cells {}
+  foreach kind [dict keys $labels] {
+    if {[dict exists $worst $group $kind]} {
+      set value [dict get $worst $group $kind]
+      lappend cells [format "%+8.1f%s" $value [expr {abs($value) > $limit ? "*" : " "}]]
+    } else {
+      lappend cells [format "%8s " -]
+    }
+  }
+  puts [format "liberty_check: %-16s %5d %s" $group [dict size [dict get $members $group]] [join $cells " "]]
+}
 
 set out [open $work/compare_$corner.txt w]
 puts $out "# difference view block kind port clock edge, ps"
-foreach row [ranked $rows] {
+foreach row [lsort -real -decreasing -index 0 [lmap row $rows {linsert $row 0 [expr {abs([lindex $row 0])}]}]] {
   puts $out [format "%+8.2f %9.2f %9.2f %s" {*}[lrange $row 1 3] [join [lrange $row 4 end]]]
 }
 close $out
 
-set over [lmap row [ranked $rows] {expr {[lindex $row 0] > $limit ? $row : [break]}}]
-if {[llength $over]} {
-  puts "liberty_check: worst ports, view against routed block, ps"
-  foreach row [lrange $over 0 19] {
-    lassign $row magnitude difference view block kind port clock edge
-    puts [format "liberty_check:   %-10s %-20s %-8s %-4s view %8.1f  block %8.1f  difference %+6.1f" \
-      $kind $port $clock $edge $view $block $difference]
+# every port over the limit, at its worst clock and edge for each kind
+set over {}
+foreach row $rows {
+  lassign $row difference view block kind port clock edge
+  if {abs($difference) <= $limit} continue
+  set key [list $kind $port]
+  if {![dict exists $over $key] || abs($difference) > abs([lindex [dict get $over $key] 0])} {
+    dict set over $key $row
   }
-  puts "liberty_check: FAIL $corner: [llength $over] figures differ by more than $limit ps"
-  incr failures [llength $over]
+}
+# The view holds one clock-to-output table an arc, from the late path. An early figure
+# over the limit is put down to another start register where the block's early path
+# has one. Otherwise the block's figure without the cells' pin capacitance ranges splits
+# the difference into the ranges' part, which the view can't hold, and the rest, which
+# must be within the limit for the ranges to count as the cause.
+set starts {}
+if {[file exists $work/starts_$corner.txt]} {
+  set source [open $work/starts_$corner.txt]
+  while {[gets $source line] >= 0} {
+    dict set starts [lrange $line 0 1] [lrange $line 2 3]
+  }
+  close $source
+}
+set without_ranges {}
+if {[file exists $work/block_without_ranges_$corner.txt]} {
+  set source [open $work/block_without_ranges_$corner.txt]
+  while {[gets $source line] >= 0} {
+    dict set without_ranges [lrange $line 0 3] [lindex $line 4]
+  }
+  close $source
+}
+set causes {}
+set worst_cause {}
+if {[dict size $over]} {
+  puts "liberty_check: [dict size $over] port figures over $limit ps, view against routed block, ps"
+  foreach key [lsort -command {apply {{a b} {
+      expr {abs([lindex [dict get $::over $b] 0]) > abs([lindex [dict get $::over $a] 0]) ? 1 : -1}}}} [dict keys $over]] {
+    lassign [dict get $over $key] difference view block kind port clock edge
+    set cause ""
+    set class other
+    set figure [list $kind $port $clock $edge]
+    if {$kind eq "output_min" && [dict exists $starts [list $port $clock]]} {
+      lassign [dict get $starts [list $port $clock]] early_start late_start
+      if {$early_start ne $late_start} {
+        set cause "early path from $early_start"
+        set class register
+      } elseif {[dict exists $without_ranges $figure]} {
+        set nominal [dict get $without_ranges $figure]
+        set cause [format "ranges %+.1f, rest %+.1f" [expr {$nominal - $block}] [expr {$view - $nominal}]]
+        if {abs($view - $nominal) <= $limit} {
+          set class capacitance
+        }
+      }
+    }
+    if {$kind eq "output_min"} {
+      dict incr causes $class
+      if {![dict exists $worst_cause $class] || abs($difference) > [dict get $worst_cause $class]} {
+        dict set worst_cause $class [expr {abs($difference)}]
+      }
+    }
+    puts [format "liberty_check:   %-9s %-20s %-8s %-4s view %8.1f  block %8.1f  difference %+6.1f  %s" \
+      [dict get $labels $kind] $port $clock $edge $view $block $difference $cause]
+  }
+  if {[dict exists $causes register]} {
+    puts [format "liberty_check: %d early clock-to-output figures, up to %.1f ps, start at another register than the late path, which the view's one table an arc can't hold" \
+      [dict get $causes register] [dict get $worst_cause register]]
+  }
+  if {[dict exists $causes capacitance]} {
+    puts [format "liberty_check: %d early clock-to-output figures, up to %.1f ps, start at the late path's register and come within %s ps once the cells' pin capacitance ranges are taken out. The block's early paths take the low end of each range, which write_timing_model leaves out" \
+      [dict get $causes capacitance] [dict get $worst_cause capacitance] $limit]
+  }
+  if {[dict exists $causes other]} {
+    puts [format "liberty_check: %d early clock-to-output figures, up to %.1f ps, have no known cause" \
+      [dict get $causes other] [dict get $worst_cause other]]
+  }
+  fail "[dict size $over] port figures differ by more than $limit ps"
 }
 if {$failures} {
   exit 1
 }
-puts "liberty_check: PASS $corner: [llength $rows] figures within $limit ps"
+puts "liberty_check: PASS $corner: [llength $rows] figures of [dict size $kinds_of_port] ports within $limit ps"

@@ -19,7 +19,6 @@ foreach name {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 }
 
 read_db $::env(VIEWS_DB)
-read_sdc $::env(VIEWS_SDC)
 
 # extracted parasitics of the routed block; a placed one is estimated
 if {$::env(VIEWS_SPEF) ne ""} {
@@ -29,6 +28,21 @@ if {$::env(VIEWS_SPEF) ne ""} {
   estimate_parasitics -placement
   puts "views: $corner parasitics estimated from placement"
 }
+
+# A mode's constraints as the flow and sign-off read them, written out with the port
+# budgets' reference register resolved, so that the file needs no helper of its own.
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
+  set mode $::env(VIEW_MODE)
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEWS_MODE_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp -digits 4 $::env(VIEWS_DIR)/talca_wfs_$mode.sdc
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  exit 0
+}
+
+read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
 # The clock tree's insertion stays inside every arc, and the source latency is the caller's.
