@@ -59,7 +59,18 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +node=0",
+      "+test=upstream +seed=2 +node=1",
+      "+test=stalls +seed=3 +node=0",
+      "+test=ring +seed=4 +node=1",
+      "+test=cases +seed=5 +node=0",
+      "+test=corners +seed=6 +node=1",
+      "+test=realign +seed=7 +node=0",
+      "+test=resets +seed=8 +node=1",
+      "+test=gain +seed=9 +node=0",
+      "+test=overflow +seed=10 +node=0",
+      "+test=pairing +seed=11 +node=1",
+      "+test=capture +seed=12 +node=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -31,8 +31,11 @@ cycles where the outcome does not depend on the cycle.
 
 Every run also checks the following:
 
-- coef_ready, pix_out_valid and res_out_valid stay low while the core is in
-  reset, and ring_out_valid while the ring is in reset,
+- coef_ready, pix_out_valid and res_out_valid are low from the edge after
+  the first rising edge of clk_core at which the core is in reset until the
+  reset ends, and ring_out_valid likewise on clk_ring. At that first edge the
+  outputs still show the cycle before and are checked as normal traffic.
+  coef_ready is high in the second cycle after a core reset,
 - every quad, upstream result and ring slot leaves the east pins exactly two
   cycles of its own clock after it entered the west pins,
 - the assertions of the RTL hold, among them that no accumulator bank gets
@@ -45,9 +48,17 @@ coefficient word, so the coefficient stream leads by about four sweeps. With
 this lead the buffer holds the next frame's first sweep at a core reset
 anywhere in the last 16 quads of a frame, which +test=realign needs.
 
-The pair testbench, talca_wfs_pair_tb, drives talca_wfs_pair, two instances
-abutted west to east, with one pixel stream, one result chain and one ring
-through both and a coefficient stream for each.
+The pair testbench, talca_wfs_pair_tb, is the same source compiled with
+TALCA_PAIR defined. It drives talca_wfs_pair, two instances abutted west to
+east, with one pixel stream, one result chain and one ring through both.
+``+node=0`` puts the west instance under test and ``+node=1`` the east one.
+The instance under test gets the coefficient stream, its register requests carry
+its position as hop, and the checks above apply to it through the other
+instance. Every chain then passes in four cycles, and forwarded ring words
+change their hop by two. The other instance gets no coefficient words, so it
+drops every quad and only passes traffic on, except in ``+test=workload``.
+Both instances share their reset pins, so at this level the core and ring
+resets can only be applied to both instances at once.
 
 Runs
 ====
@@ -89,7 +100,8 @@ Runs
        own slot. gain_late counted when the init holds the pass. The waiting
        write lost with the ring reset. Status 10 for the outstanding transfer
        and for the request in reset. Probe gains and compensations read
-       back.
+       back. Every register in the map is read twice after its write, and
+       the pair testbench also checks the map of the other instance.
    * - ``+test=cases``
      - Cases n33 (with the partial-batch gap) and basic.
      - Results exact, latency within 560 cycles in every frame, mode_base
@@ -106,19 +118,24 @@ Runs
    * - ``+test=resets``
      - Ring reset alone, core reset alone and both, at their minimum
        lengths, in every ring cycle (0 to 17) of a transfer, with both
-       streams running. A quad, an upstream result and a ring request in the
-       first cycle after each reset.
-     - Port checks (no transfer in reset), outcome of the cut transfer,
-       register contents after each reset, realignment after the last core
-       reset.
+       streams running. A quad, an upstream result, a coefficient word and a
+       ring request in the first cycle after each reset. Then a core reset
+       whose first edge takes a coefficient word with coef_first = 1.
+     - Port checks, outcome of the cut transfer, register contents after
+       each reset. The coefficient word offered in the first cycle after a
+       core reset is taken one cycle later. The coef_first word taken at the
+       first edge of the last reset leaves coef_seen at 0, and the frames
+       after the realignment are exact.
    * - ``+test=gain``
      - Cases gain and gain_window2.
      - Gains from frame N applied in frame N+1, probe_gain and probe_comp
        read back.
    * - ``+test=overflow``
      - Coefficient pauses that drop the first, a middle and the last batch
-       of a frame.
-     - Overflow bit, abandoned_frames, clearing of both, later frames
+       of a frame. Then a pause 200 cycles shorter, which fills the batch
+       queue with three batches and drops none.
+     - Overflow bit, abandoned_frames, clearing of both. The frame with the
+       full queue is exact and is not counted as abandoned. Later frames
        exact.
    * - ``+test=pairing``
      - A frame with an extra sweep, one with a missing sweep and one with
@@ -134,13 +151,20 @@ Runs
        capture of 0. The second frame's last result leaves at least 900
        cycles after its last quad, and the block is complete. Probe gains
        and compensations read back.
-   * - Pair testbench ``+test=workload``
-     - Both resets at their minimum lengths. Each instance addressed through
-       the one ring (hop 0 west, hop 1 east) with its own mode_base and table
-       entries. Three frames of N = 64, upstream results in about 10% of the
-       slots.
-     - Every frame of both instances exact, frame_count of both, upstream
-       results and ring words passed through both.
+   * - Pair testbench, every run above
+     - The block's runs through the pair, six with the west instance under
+       test (workload, stalls, cases, realign, gain, overflow) and six with
+       the east one.
+     - The block's checks, with four-cycle chains through the pair.
+   * - Pair testbench ``+test=workload +node=0``
+     - As the block's workload, with the east instance also running. The
+       east one gets the same sweeps with their lanes rotated by one, three
+       table entries of its own and a mode_base 1,024 above the west one,
+       and is addressed through the ring with hop 1.
+     - Every frame of the east instance exact against the frames that the
+       west one completed, and its frame_count. The workload figures come
+       from the west instance, and the pair prints its pass-through as a
+       line of its own.
 
 Directed cases
 ==============

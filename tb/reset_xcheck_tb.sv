@@ -116,6 +116,8 @@ module reset_xcheck_tb;
   bit running = 1'b0;
   bit core_pin_low = 1'b0;
   bit ring_pin_low = 1'b0;
+  bit core_edge_seen = 1'b0;
+  bit ring_edge_seen = 1'b0;
   int core_cycle = 0;
 
   // control outputs by name
@@ -149,9 +151,15 @@ module reset_xcheck_tb;
     endcase
   endfunction
 
-  // the handshake outputs are gated with the reset, so they are known from its first edge
+  // the handshake outputs are registers cleared by the reset, so they are known from
+  // the first rising edge of their own clock after the pin falls
   function automatic bit known_in_reset(input int index);
-    return index != 1;
+    case (index)
+      0, 2, 4, 6: return core_edge_seen;
+      3: return ring_edge_seen;
+      5, 7: return 1'b1;
+      default: return 1'b0;
+    endcase
   endfunction
 
   function automatic bit low_in_reset(input int index);
@@ -180,6 +188,9 @@ module reset_xcheck_tb;
       end
     end
   endfunction
+
+  always @(posedge clk_core) if (core_pin_low) core_edge_seen <= 1'b1;
+  always @(posedge clk_ring) if (ring_pin_low) ring_edge_seen <= 1'b1;
 
   // sampled at every falling clock edge
   always @(negedge clk_core) begin

@@ -1,4 +1,10 @@
+// talca_wfs_pair_tb includes this file with TALCA_PAIR defined and drives one
+// instance of the pair through the other, which only passes traffic on.
+`ifdef TALCA_PAIR
+module talca_wfs_pair_tb;
+`else
 module talca_wfs_tb;
+`endif
   import talca_wfs_tb_pkg::*;
 
   localparam int MAX_FRAMES = 64;
@@ -19,6 +25,18 @@ module talca_wfs_tb;
   localparam int EVENT_LOST = 3;
 
   localparam int LATENCY_LIMIT = 560;
+
+`ifdef TALCA_PAIR
+  localparam int NODES = 2;
+`else
+  localparam int NODES = 1;
+`endif
+
+  // position of the instance under test: nodes ahead of it and after it on the ring and chains
+  int node = 0;
+  int lead_nodes = 0;
+  int trail_nodes = 0;
+  int pass_depth = 2 * NODES;
 
   // run settings
   string test_name = "workload";
@@ -122,6 +140,55 @@ module talca_wfs_tb;
   logic [127:0] coef_data = '0;
   wire          coef_ready;
 
+`ifdef TALCA_PAIR
+  // the other instance's coefficient port, idle unless +test=workload streams to it
+  logic         other_valid = 1'b0;
+  logic         other_first = 1'b0;
+  logic [127:0] other_data = '0;
+  wire          coef_w_ready;
+  wire          coef_e_ready;
+  wire  [8:0]   scan_out_e;
+  wire          other_ready = node == 0 ? coef_e_ready : coef_w_ready;
+
+  assign coef_ready = node == 0 ? coef_w_ready : coef_e_ready;
+
+  talca_wfs_pair dut (
+    .clk_core      (clk_core),
+    .clk_ring      (clk_ring),
+    .rst_core_n    (rst_core_n),
+    .rst_ring_n    (rst_ring_n),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in_w     (scan_in),
+    .scan_out_w    (scan_out),
+    .scan_in_e     (scan_in),
+    .scan_out_e    (scan_out_e),
+    .pix_in_valid  (pix_in_valid),
+    .pix_in_last   (pix_in_last),
+    .pix_in_data   (pix_in_data),
+    .pix_out_valid (pix_out_valid),
+    .pix_out_last  (pix_out_last),
+    .pix_out_data  (pix_out_data),
+    .res_in_valid  (res_in_valid),
+    .res_in_mode   (res_in_mode),
+    .res_in_value  (res_in_value),
+    .res_out_valid (res_out_valid),
+    .res_out_mode  (res_out_mode),
+    .res_out_value (res_out_value),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .coef_w_valid  (node == 0 ? coef_valid : other_valid),
+    .coef_w_first  (node == 0 ? coef_first : other_first),
+    .coef_w_data   (node == 0 ? coef_data : other_data),
+    .coef_w_ready  (coef_w_ready),
+    .coef_e_valid  (node == 1 ? coef_valid : other_valid),
+    .coef_e_first  (node == 1 ? coef_first : other_first),
+    .coef_e_data   (node == 1 ? coef_data : other_data),
+    .coef_e_ready  (coef_e_ready)
+  );
+`else
   talca_wfs dut (
     .clk_core      (clk_core),
     .clk_ring      (clk_ring),
@@ -152,6 +219,7 @@ module talca_wfs_tb;
     .coef_data     (coef_data),
     .coef_ready    (coef_ready)
   );
+`endif
 
   // reset models: each synchronizer releases after the second rising edge of its clock
   int core_release_count = 0;
@@ -180,6 +248,7 @@ module talca_wfs_tb;
   bit frame_normal_ok [MAX_FRAMES];
   bit frame_matched [MAX_FRAMES];
   bit frame_full [MAX_FRAMES];
+  int frame_variant [MAX_FRAMES];
   longint frame_result_end [MAX_FRAMES];
   int frame_source_base [MAX_FRAMES];
   bit frame_custom_pairing [MAX_FRAMES];
@@ -291,9 +360,9 @@ module talca_wfs_tb;
   // coefficient driver
   bit coef_enable = 1'b0;
   longint coef_pos = 0;
-  longint pause_pos [3] = '{-1, -1, -1};
-  longint pause_until [3] = '{0, 0, 0};
-  longint pause_reached [3] = '{-1, -1, -1};
+  longint pause_pos [4] = '{-1, -1, -1, -1};
+  longint pause_until [4] = '{0, 0, 0, 0};
+  longint pause_reached [4] = '{-1, -1, -1, -1};
   bit coef_watch_first = 1'b0;
   int coef_first_total = 0;
   int coef_first_index = 0;
@@ -303,7 +372,7 @@ module talca_wfs_tb;
   longint coef_first_cycle = 0;
 
   function automatic bit coef_paused(input longint position, input longint cycle);
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 4; i++)
       if (position == pause_pos[i] && cycle < pause_until[i]) return 1'b1;
     return 1'b0;
   endfunction
@@ -330,7 +399,7 @@ module talca_wfs_tb;
       end
       position = position + 1;
     end
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 4; i++)
       if (position == pause_pos[i] && pause_reached[i] < 0) pause_reached[i] <= core_cycle;
     coef_pos <= position;
     if (coef_enable && position < longint'(plan_len) * 256 && !coef_paused(position, core_cycle + 1)) begin
@@ -343,6 +412,54 @@ module talca_wfs_tb;
       coef_data <= random128();
     end
   end
+
+  // The other instance of the pair gets the same sweeps with their lanes rotated by
+  // one, its own table and a mode_base 1,024 away, and is checked frame by frame.
+  bit other_active = 1'b0;
+  bit other_ring = 1'b0;
+  bit other_enable = 1'b0;
+  longint other_pos = 0;
+  int coef_rotation = 0;
+  logic [10:0] other_base = '0;
+  logic [47:0] other_offset [MODES];
+  logic [15:0] other_comp [MODES];
+  logic [23:0] other_values [MAX_FRAMES][MODES];
+  int other_blocks = 0;
+  int other_count = 0;
+  logic [39:0] other_responses [$];
+
+  function automatic logic [127:0] rotate_lanes(input logic [127:0] word, input int rotation);
+    return rotation != 0 ? {word[111:0], word[127:112]} : word;
+  endfunction
+
+`ifdef TALCA_PAIR
+  always @(posedge clk_core) begin : other_driver
+    longint position;
+    position = other_pos;
+    if (other_valid && other_ready) position = position + 1;
+    other_pos <= position;
+    if (other_enable && position < longint'(plan_len) * 256) begin
+      other_valid <= 1'b1;
+      other_first <= plan_first[position >> 8] && position[7:0] == 8'd0;
+      other_data <= rotate_lanes(coef_words[plan_source[position >> 8] * 256 + int'(position[7:0])], 1);
+    end else begin
+      other_valid <= 1'b0;
+      other_first <= random32() % 2;
+      other_data <= random128();
+    end
+  end
+`endif
+
+  function automatic void other_result(input logic [10:0] mode, input logic [23:0] value);
+    if (mode !== other_base + 11'(other_count))
+      fail($sformatf("other instance: result mode %03x, expected %03x", mode, other_base + 11'(other_count)));
+    if (other_blocks < MAX_FRAMES) other_values[other_blocks][other_count] = value;
+    other_count++;
+    if (other_count == MODES) begin
+      other_blocks++;
+      other_count = 0;
+    end
+  endfunction
 
   // upstream result driver
   longint burst_start [MAX_BURSTS];
@@ -411,7 +528,7 @@ module talca_wfs_tb;
     if (choice < 4) begin
       word[39:38] = random32() % 2;
       word[37:36] = 2'b00;
-      word[35:32] = 4'(random_range(1, 15));
+      word[35:32] = 4'(random_range(NODES, 15));
     end else if (choice < 8) begin
       word[39:38] = KIND_RESPONSE;
       word[37:36] = 2'(random_range(0, 2));
@@ -439,21 +556,19 @@ module talca_wfs_tb;
     end
   end
 
-  // core monitor
-  logic h_rst1 = 1'b1;
-  logic h_rst2 = 1'b1;
-  logic h_pix_valid1 = 1'b0;
-  logic h_pix_valid2 = 1'b0;
-  logic h_pix_last1;
-  logic h_pix_last2;
-  logic [47:0] h_pix_data1;
-  logic [47:0] h_pix_data2;
-  logic h_res_valid1 = 1'b0;
-  logic h_res_valid2 = 1'b0;
-  logic [10:0] h_res_mode1;
-  logic [10:0] h_res_mode2;
-  logic [23:0] h_res_value1;
-  logic [23:0] h_res_value2;
+  // core monitor; index i of a history holds the value sampled i edges ago
+  logic [4:1]  h_rst = '1;
+  logic [4:1]  h_pix_valid = '0;
+  logic [4:1]  h_pix_last;
+  logic [47:0] h_pix_data [1:4];
+  logic [4:1]  h_res_valid = '0;
+  logic [10:0] h_res_mode [1:4];
+  logic [23:0] h_res_value [1:4];
+
+  function automatic bit core_reset_within(input int first, input int last);
+    for (int i = first; i <= last; i++) if (h_rst[i]) return 1'b1;
+    return 1'b0;
+  endfunction
 
   always @(posedge clk_core) begin : core_monitor
     logic rst_now;
@@ -468,34 +583,43 @@ module talca_wfs_tb;
 
     // The handshake registers are cleared at the first edge of a reset, so the
     // outputs seen at that edge still hold the cycle before and are checked as usual.
-    if (h_rst1 && core_cycle > 0) begin
+    if (h_rst[1] && core_cycle > 0) begin
       if (coef_ready) fail("coef_ready high while the core is in reset");
       if (pix_out_valid) fail("pix_out_valid high while the core is in reset");
       if (res_out_valid) fail("res_out_valid high while the core is in reset");
+`ifdef TALCA_PAIR
+      if (other_ready) fail("coef_ready of the other instance high while the core is in reset");
+`endif
     end
-    if (h_rst2 && !h_rst1 && !coef_ready) fail("coef_ready low in the second cycle after a core reset");
+    if (h_rst[2] && !h_rst[1] && !coef_ready) fail("coef_ready low in the second cycle after a core reset");
+`ifdef TALCA_PAIR
+    if (h_rst[2] && !h_rst[1] && !other_ready)
+      fail("coef_ready of the other instance low in the second cycle after a core reset");
+`endif
 
-    // pixel chain, exactly two cycles
-    if (h_pix_valid2 && !h_rst2 && !h_rst1) begin
+    // pixel chain, exactly two cycles through each instance
+    if (h_pix_valid[pass_depth] && !core_reset_within(1, pass_depth)) begin
       if (!pix_out_valid)
-        fail($sformatf("quad %012x sampled two cycles ago did not leave pix_out", h_pix_data2));
-      else if (pix_out_data !== h_pix_data2 || pix_out_last !== h_pix_last2)
+        fail($sformatf("quad %012x sampled %0d cycles ago did not leave pix_out", h_pix_data[pass_depth], pass_depth));
+      else if (pix_out_data !== h_pix_data[pass_depth] || pix_out_last !== h_pix_last[pass_depth])
         fail($sformatf("pix_out %0d/%012x, expected %0d/%012x", pix_out_last, pix_out_data,
-                       h_pix_last2, h_pix_data2));
-    end else if (pix_out_valid && !h_rst1) begin
-      fail("pix_out_valid without a quad two cycles earlier");
+                       h_pix_last[pass_depth], h_pix_data[pass_depth]));
+    end else if (pix_out_valid && !h_rst[1]) begin
+      fail($sformatf("pix_out_valid without a quad %0d cycles earlier", pass_depth));
     end
 
-    // result chain, upstream slots exactly two cycles
-    if (h_res_valid2 && !h_rst2 && !h_rst1) begin
+    // result chain, upstream slots exactly two cycles through each instance
+    if (h_res_valid[pass_depth] && !core_reset_within(1, pass_depth)) begin
       if (!res_out_valid)
-        fail($sformatf("upstream result %03x/%06x did not leave res_out", h_res_mode2, h_res_value2));
-      else if (res_out_mode !== h_res_mode2 || res_out_value !== h_res_value2)
+        fail($sformatf("upstream result %03x/%06x did not leave res_out", h_res_mode[pass_depth],
+                       h_res_value[pass_depth]));
+      else if (res_out_mode !== h_res_mode[pass_depth] || res_out_value !== h_res_value[pass_depth])
         fail($sformatf("res_out %03x/%06x, expected upstream %03x/%06x", res_out_mode, res_out_value,
-                       h_res_mode2, h_res_value2));
+                       h_res_mode[pass_depth], h_res_value[pass_depth]));
       else upstream_passed++;
-    end else if (res_out_valid && !h_rst1) begin
-      if (h_rst2) fail("res_out_valid in the first cycles after a core reset");
+    end else if (res_out_valid && !h_rst[1]) begin
+      if (core_reset_within(2, pass_depth)) fail("res_out_valid in the first cycles after a core reset");
+      else if (other_active && 11'(res_out_mode - other_base) < 11'(MODES)) other_result(res_out_mode, res_out_value);
       else local_result(res_out_mode, res_out_value);
     end
 
@@ -525,20 +649,18 @@ module talca_wfs_tb;
       if (res_in_valid) res_fifo.push_back({32'(core_cycle), res_in_mode, res_in_value});
     end
 
-    h_rst2 = h_rst1;
-    h_rst1 = rst_now;
-    h_pix_valid2 = h_pix_valid1;
-    h_pix_last2 = h_pix_last1;
-    h_pix_data2 = h_pix_data1;
-    h_pix_valid1 = pix_in_valid;
-    h_pix_last1 = pix_in_last;
-    h_pix_data1 = pix_in_data;
-    h_res_valid2 = h_res_valid1;
-    h_res_mode2 = h_res_mode1;
-    h_res_value2 = h_res_value1;
-    h_res_valid1 = res_in_valid;
-    h_res_mode1 = res_in_mode;
-    h_res_value1 = res_in_value;
+    h_rst = {h_rst[3:1], rst_now};
+    h_pix_valid = {h_pix_valid[3:1], pix_in_valid};
+    h_pix_last = {h_pix_last[3:1], pix_in_last};
+    h_res_valid = {h_res_valid[3:1], res_in_valid};
+    for (int i = 4; i > 1; i--) begin
+      h_pix_data[i] = h_pix_data[i - 1];
+      h_res_mode[i] = h_res_mode[i - 1];
+      h_res_value[i] = h_res_value[i - 1];
+    end
+    h_pix_data[1] = pix_in_data;
+    h_res_mode[1] = res_in_mode;
+    h_res_value[1] = res_in_value;
     core_cycle <= core_cycle + 1;
   end
 
@@ -550,24 +672,33 @@ module talca_wfs_tb;
   bit outstanding_core_reset = 1'b0;
   int ring_awake_edges = 0;
   logic [15:0] core_rst_history = '1;
-  logic r_rst1 = 1'b1;
-  logic r_rst2 = 1'b1;
+  logic [4:1]  r_rst = '1;
   // the first ring edge can come before the pins fall at power-on
   bit ring_pin_fallen = 1'b0;
-  logic r_valid1 = 1'b0;
-  logic r_valid2 = 1'b0;
-  logic r_own1 = 1'b0;
-  logic r_own2 = 1'b0;
-  int r_tag1 = 0;
-  int r_tag2 = 0;
-  logic [39:0] r_data1;
-  logic [39:0] r_data2;
+  logic [4:1]  r_valid = '0;
+  logic [4:1]  r_own = '0;
+  int          r_tag [1:4];
+  logic [39:0] r_data [1:4];
   int immediate_retries = 0;
   int immediate_core_resets = 0;
 
   function automatic void push_event(input int tag, input int kind, input logic [1:0] status,
                                      input logic [23:0] data);
     own_events.push_back({32'(tag), 2'(kind), status, 4'd0, data});
+  endfunction
+
+  function automatic bit ring_reset_within(input int first, input int last);
+    for (int i = first; i <= last; i++) if (r_rst[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // every node lowers the hop of a request and raises that of a response
+  function automatic logic [39:0] forwarded_word(input logic [39:0] word);
+    logic [39:0] expected;
+    expected = word;
+    if (word[39] == 1'b0) expected[35:32] = word[35:32] - 4'(NODES);
+    else if (word[39:38] == KIND_RESPONSE) expected[35:32] = word[35:32] + 4'(NODES);
+    return expected;
   endfunction
 
   function automatic void check_forward(input logic [39:0] expected);
@@ -577,13 +708,16 @@ module talca_wfs_tb;
       fail($sformatf("ring_out %010x, expected forwarded %010x", ring_out_data, expected));
   endfunction
 
-  function automatic void own_request(input logic [39:0] word, input int tag);
+  function automatic void own_request(input logic [39:0] word, input int tag, input bit answered);
     bit in_reset;
     bit out_of_reset;
     bit idle;
+    int delay;
     string expectation;
-    in_reset = core_rst_history[2] && core_rst_history[3] && core_rst_history[4];
-    out_of_reset = core_rst_history[5:1] == 5'd0 && ring_awake_edges >= 6;
+    // the node decided two ring cycles before the slot reaches the pins for every node after it
+    delay = 2 * trail_nodes;
+    in_reset = core_rst_history[2 + delay] && core_rst_history[3 + delay] && core_rst_history[4 + delay];
+    out_of_reset = core_rst_history[1 + delay +: 5] == 5'd0 && ring_awake_edges >= 6 + delay;
     idle = !outstanding;
     if (in_reset) expectation = "core reset";
     else if (out_of_reset && outstanding) expectation = "retry";
@@ -591,8 +725,8 @@ module talca_wfs_tb;
     else if (outstanding) expectation = "refused";
     else expectation = "any";
 
-    if (ring_out_valid) begin
-      if (ring_out_data[39:38] != KIND_RESPONSE || ring_out_data[35:32] != 4'd0 ||
+    if (answered) begin
+      if (ring_out_data[39:38] != KIND_RESPONSE || ring_out_data[35:32] != 4'(trail_nodes) ||
           ring_out_data[31:24] != word[31:24] ||
           (ring_out_data[37:36] != STATUS_RETRY && ring_out_data[37:36] != STATUS_CORE_RESET)) begin
         fail($sformatf("request %010x answered in its slot with %010x", word, ring_out_data));
@@ -612,13 +746,13 @@ module talca_wfs_tb;
       outstanding = 1'b1;
       outstanding_word = word;
       outstanding_tag = tag;
-      outstanding_core_reset = core_rst_history[6:0] != 7'd0;
+      outstanding_core_reset = core_rst_history[delay +: 7] != 7'd0;
       push_event(tag, EVENT_TAKEN, 2'b00, 24'd0);
     end
   endfunction
 
   function automatic void own_response(input logic [39:0] word);
-    if (word[39:38] != KIND_RESPONSE || word[35:32] != 4'd0) begin
+    if (word[39:38] != KIND_RESPONSE || word[35:32] != 4'(trail_nodes)) begin
       fail($sformatf("ring_out %010x in a free slot is not a response of this node", word));
       return;
     end
@@ -646,9 +780,12 @@ module talca_wfs_tb;
   always @(posedge clk_ring) begin : ring_monitor
     logic rst_now;
     logic [39:0] word;
-    logic [39:0] expected;
     logic [79:0] entry;
+    bit other_word;
     rst_now = ring_rst_internal;
+    // a response of the other instance leaves with the hop of the nodes after it
+    other_word = other_ring && ring_out_valid && ring_out_data[39:38] == KIND_RESPONSE &&
+                 ring_out_data[35:32] == 4'(node);
 
     if (!rst_ring_n) ring_release_count <= 0;
     else if (ring_release_count < 2) ring_release_count <= ring_release_count + 1;
@@ -659,29 +796,27 @@ module talca_wfs_tb;
     if (outstanding && core_rst_internal) outstanding_core_reset = 1'b1;
 
     // as in the core, the output register is cleared at the first edge of a reset
-    if (r_rst1 && ring_pin_fallen && ring_out_valid) fail("ring_out_valid high while the ring is in reset");
+    if (r_rst[1] && ring_pin_fallen && ring_out_valid) fail("ring_out_valid high while the ring is in reset");
 
-    if (r_valid2 && r_own2 && (r_rst2 || r_rst1)) push_event(r_tag2, EVENT_LOST, 2'b11, 24'd0);
+    if (r_valid[pass_depth] && r_own[pass_depth] && ring_reset_within(1, pass_depth))
+      push_event(r_tag[pass_depth], EVENT_LOST, 2'b11, 24'd0);
 
-    if (r_valid2 && !r_rst2 && !r_rst1) begin
-      word = r_data2;
-      expected = word;
-      if (word[39] == 1'b0 && word[35:32] == 4'd0) begin
-        if (!r_own2) fail("bench: stray request for this node");
-        own_request(word, r_tag2);
-        expected = '0;
-      end else if (word[39] == 1'b0) begin
-        expected[35:32] = word[35:32] - 4'd1;
-        check_forward(expected);
-      end else if (word[39:38] == KIND_RESPONSE) begin
-        expected[35:32] = word[35:32] + 4'd1;
-        check_forward(expected);
+    if (r_valid[pass_depth] && !ring_reset_within(1, pass_depth)) begin
+      word = r_data[pass_depth];
+      if (r_own[pass_depth] && r_tag[pass_depth] < 0) begin
+        if (other_word) other_responses.push_back(ring_out_data);
+        else if (ring_out_valid) own_response(ring_out_data);
+      end else if (word[39] == 1'b0 && word[35:32] == 4'(lead_nodes)) begin
+        if (!r_own[pass_depth]) fail("bench: stray request for this node");
+        if (other_word) other_responses.push_back(ring_out_data);
+        own_request(word, r_tag[pass_depth], ring_out_valid && !other_word);
       end else begin
-        check_forward(expected);
+        check_forward(forwarded_word(word));
       end
-    end else if (!r_valid2 && !r_rst2 && !r_rst1) begin
-      if (ring_out_valid) own_response(ring_out_data);
-    end else if (ring_out_valid && !r_rst1) begin
+    end else if (!r_valid[pass_depth] && !ring_reset_within(1, pass_depth)) begin
+      if (other_word) other_responses.push_back(ring_out_data);
+      else if (ring_out_valid) own_response(ring_out_data);
+    end else if (ring_out_valid && !r_rst[1]) begin
       fail("ring_out_valid in the first cycles after a ring reset");
     end
 
@@ -698,24 +833,18 @@ module talca_wfs_tb;
       if (int'(ring_cycle - entry[79:40]) > ring_latency_max) ring_latency_max = int'(ring_cycle - entry[79:40]);
     end
     while (ring_fifo.size() > 0 && ring_cycle - ring_fifo[0][79:40] > 8) void'(ring_fifo.pop_front());
-    if (!rst_now && ring_in_valid && !ring_in_own) begin
-      expected = ring_in_data;
-      if (ring_in_data[39] == 1'b0) expected[35:32] = ring_in_data[35:32] - 4'd1;
-      else if (ring_in_data[39:38] == KIND_RESPONSE) expected[35:32] = ring_in_data[35:32] + 4'd1;
-      ring_fifo.push_back({ring_cycle, expected});
-    end
+    if (!rst_now && ring_in_valid && !ring_in_own) ring_fifo.push_back({ring_cycle, forwarded_word(ring_in_data)});
 
-    r_rst2 = r_rst1;
-    r_rst1 = rst_now;
+    r_rst = {r_rst[3:1], rst_now};
     if (!rst_ring_n) ring_pin_fallen = 1'b1;
-    r_valid2 = r_valid1;
-    r_own2 = r_own1;
-    r_tag2 = r_tag1;
-    r_data2 = r_data1;
-    r_valid1 = ring_in_valid;
-    r_own1 = ring_in_own;
-    r_tag1 = ring_in_tag;
-    r_data1 = ring_in_data;
+    r_valid = {r_valid[3:1], ring_in_valid};
+    r_own = {r_own[3:1], ring_in_own};
+    for (int i = 4; i > 1; i--) begin
+      r_tag[i] = r_tag[i - 1];
+      r_data[i] = r_data[i - 1];
+    end
+    r_tag[1] = ring_in_tag;
+    r_data[1] = ring_in_data;
     ring_cycle <= ring_cycle + 1;
   end
 
@@ -851,7 +980,7 @@ module talca_wfs_tb;
         end
         source = batch_source(f, b);
         for (int m = 0; m < MODES; m++) begin
-          word = coef_words[source * 256 + m];
+          word = rotate_lanes(coef_words[source * 256 + m], coef_rotation);
           product = 0;
           for (int k = 0; k < LANES; k++)
             product += longint'(slopes[k]) * longint'($signed(word[16*k +: 16]));
@@ -1042,6 +1171,7 @@ module talca_wfs_tb;
   function automatic void accept_block(input int f, input int length, input int variant);
     int latency;
     frame_matched[f] = 1'b1;
+    frame_variant[f] = variant;
     next_match_frame = f + 1;
     if (length == MODES) begin
       frame_full[f] = 1'b1;
@@ -1143,7 +1273,7 @@ module talca_wfs_tb;
     boundary = -1;
     for (int f = 0; f < frames_total; f++) begin
       last = frame_first[f] + frame_len[f] - 1;
-      if (last < next_quad && quad_time[last] < accepted) continue;
+      if (last < next_quad && quad_time[last] + 2 * lead_nodes < accepted) continue;
       boundary = f;
       break;
     end
@@ -1153,7 +1283,7 @@ module talca_wfs_tb;
     end
     last = frame_first[boundary] + frame_len[boundary] - 1;
     // a last quad on the pins after the first word counts as the boundary, one in the same edge may or may not
-    ambiguous = last < next_quad && quad_time[last] == accepted;
+    ambiguous = last < next_quad && quad_time[last] + 2 * lead_nodes == accepted;
     for (int f = next_match_frame; f <= boundary; f++) frame_kind[f] = FORBIDDEN;
     for (int f = boundary + 1; f < frames_total; f++) begin
       frame_kind[f] = frame_intent[f];
@@ -1266,6 +1396,7 @@ module talca_wfs_tb;
   task automatic ring_request(input logic [39:0] word, output int tag);
     @(negedge clk_ring);
     own_request_word = word;
+    own_request_word[35:32] = 4'(lead_nodes);
     own_request_tag = own_request_count + 1;
     tag = own_request_tag;
     own_request_count++;
@@ -1324,6 +1455,121 @@ module talca_wfs_tb;
       if (attempt >= tries) return;
       ring_wait(1 + attempt % 4);
     end
+  endtask
+
+  // register access to the other instance of the pair, retried while it refuses
+  task automatic other_access(input logic [1:0] kind, input logic [7:0] addr, input logic [23:0] data,
+                              output logic [23:0] result);
+    logic [39:0] response;
+    longint deadline;
+    result = '0;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      other_responses.delete();
+      @(negedge clk_ring);
+      own_request_word = {kind, 2'b00, 4'(1 - node), addr, data};
+      own_request_tag = -1;
+      own_request_count++;
+      wait (own_request_served == own_request_count);
+      deadline = ring_cycle + 4000;
+      while (other_responses.size() == 0 && ring_cycle < deadline) @(posedge clk_ring);
+      if (other_responses.size() == 0) begin
+        fail($sformatf("other instance: no response to address %02x", addr));
+        return;
+      end
+      response = other_responses.pop_front();
+      if (response[31:24] != addr) begin
+        fail($sformatf("other instance: response %010x to a request for address %02x", response, addr));
+        return;
+      end
+      if (response[37:36] == STATUS_DONE) begin
+        if (kind == KIND_WRITE && response[23:0] != data)
+          fail($sformatf("other instance: write response %010x lacks its data", response));
+        result = response[23:0];
+        return;
+      end
+      ring_wait(2);
+    end
+    fail($sformatf("other instance kept refusing address %02x", addr));
+  endtask
+
+  task automatic other_write(input logic [7:0] addr, input logic [23:0] data);
+    logic [23:0] result;
+    other_access(KIND_WRITE, addr, data, result);
+  endtask
+
+  task automatic other_expect(input logic [7:0] addr, input logic [23:0] expected, input string what);
+    logic [23:0] result;
+    other_access(KIND_READ, addr, 24'd0, result);
+    if (result !== expected)
+      fail($sformatf("other instance: register %02x (%s) reads %06x, expected %06x", addr, what, result, expected));
+  endtask
+
+  task automatic setup_other();
+    logic [7:0] entry;
+    logic [47:0] offset;
+    logic [15:0] comp;
+    other_active = 1'b1;
+    other_ring = 1'b1;
+    other_base = mode_base_now + 11'd1024;
+    other_expect(REG_IDENT, IDENT, "ident");
+    other_write(REG_MODE_BASE, {13'd0, other_base});
+    other_expect(REG_MODE_BASE, {13'd0, other_base}, "mode_base");
+    other_write(REG_CONTROL, 24'd1);
+    for (int m = 0; m < MODES; m++) begin
+      other_offset[m] = '0;
+      other_comp[m] = 16'h4000;
+    end
+    for (int i = 0; i < 3; i++) begin
+      entry = 8'(random_range(0, 255));
+      offset = random_offset();
+      comp = 16'(random32());
+      other_offset[entry] = offset;
+      other_comp[entry] = comp;
+      other_write(REG_TABLE_ADDR, {16'd0, entry});
+      other_write(REG_TABLE_COMP, {8'd0, comp});
+      other_write(REG_TABLE_LO, offset[23:0]);
+      other_write(REG_TABLE_HI, offset[47:24]);
+      other_write(REG_TABLE_CMD, 24'd1);
+    end
+    // this instance's registers are unchanged by the other's traffic
+    reg_expect(REG_MODE_BASE, {13'd0, mode_base_now}, "mode_base beside the other instance");
+  endtask
+
+  // the other instance's blocks against the frames that this one completed, in order
+  task automatic check_other();
+    logic [47:0] live_offset [MODES];
+    logic [15:0] live_comp [MODES];
+    int block;
+    int wrong;
+    block = 0;
+    live_offset = table_offset;
+    live_comp = table_comp;
+    table_offset = other_offset;
+    table_comp = other_comp;
+    coef_rotation = 1;
+    for (int f = 0; f < frames_total; f++) begin
+      if (!frame_full[f]) continue;
+      if (block >= other_blocks) break;
+      compute_expect(f, frame_case_expect[f] >= 0 ? frame_zero_ok[f] && !frame_normal_ok[f] : frame_variant[f] == 2);
+      wrong = 0;
+      for (int m = 0; m < MODES; m++) begin
+        if (other_values[block][m] !== expect_values[m]) begin
+          if (wrong < 3)
+            fail($sformatf("other instance: frame %0d mode %0d: %06x, expected %06x", f, m, other_values[block][m],
+                           expect_values[m]));
+          wrong++;
+        end
+      end
+      block++;
+    end
+    coef_rotation = 0;
+    table_offset = live_offset;
+    table_comp = live_comp;
+    if (other_blocks != complete_blocks || other_count != 0)
+      fail($sformatf("other instance: %0d result blocks and %0d results, expected %0d blocks", other_blocks,
+                     other_count, complete_blocks));
+    other_expect(REG_FRAME_COUNT, 24'(other_blocks), "frame_count");
+    note($sformatf("other instance: %0d frames checked", block));
   endtask
 
   function automatic void note_write(input logic [7:0] addr, input logic [23:0] data);
@@ -1639,7 +1885,9 @@ module talca_wfs_tb;
       reg_write(case_regs_file[i][31:24], case_regs_file[i][23:0]);
       if (case_regs_file[i][31:24] == REG_CONTROL && case_regs_file[i][0]) wait_control_idle();
     end
+    if (NODES > 1 && test_name == "workload") setup_other();
     coef_enable = 1'b1;
+    other_enable = other_active;
     realign_requests++;
     start_pixels();
     wait_frames_done(20000);
@@ -1676,6 +1924,7 @@ module talca_wfs_tb;
       end
     join_none
     run_case("workload", 1'b0);
+    if (other_active) check_other();
     first = case_last_first;
     last = case_last_first + case_last_count - 1;
     if (case_last_count < 2 || !frame_full[first] || !frame_full[last]) begin
@@ -1694,7 +1943,9 @@ module talca_wfs_tb;
     if (macs < 7.99) fail($sformatf("workload: %0.3f MACs per cycle, back-to-back frames need 8", macs));
     $display("FIGURE macs_per_cycle %0.3f", macs);
     $display("FIGURE frame_latency_cycles %0d", latency_max);
-    $display("FIGURE passthrough_cycles %0d", passthrough);
+    // the block's figure is per instance, so the pair prints its own sum apart
+    if (NODES == 1) $display("FIGURE passthrough_cycles %0d", passthrough);
+    else $display("pass-through of the pair: %0d cycles", passthrough);
   endtask
 
   task automatic run_cases(input string first_case, input string second_case);
@@ -1766,10 +2017,24 @@ module talca_wfs_tb;
   endtask
 
   // register map: reset values, then address, value written and value read back
-  task automatic register_map_checks();
+  task automatic map_read(input bit other, input logic [7:0] addr, output logic [23:0] data);
+    if (other) other_access(KIND_READ, addr, 24'd0, data);
+    else reg_read(addr, data);
+  endtask
+
+  task automatic map_write(input bit other, input logic [7:0] addr, input logic [23:0] data);
+    logic [23:0] result;
+    if (other) other_access(KIND_WRITE, addr, data, result);
+    else reg_write(addr, data);
+  endtask
+
+  // the map of this instance, or of the other instance of the pair
+  task automatic register_map_checks(input bit other);
+    string who;
     logic [31:0] resets [$];
     logic [55:0] writes [$];
     logic [23:0] data;
+    who = other ? "other instance: " : "";
     resets = '{{REG_IDENT, IDENT}, {REG_CONTROL, 24'd0}, {REG_MODE_BASE, 24'd0}, {REG_STATUS, 24'd0},
                {REG_ABANDONED, 24'd0}, {REG_GAIN_LATE, 24'd0}, {REG_FRAME_COUNT, 24'd0},
                {REG_PROBE_COUNT, 24'd0}, {REG_WINDOW, 24'd1}, {REG_DITHER, 24'd0}, {REG_ALPHA_SHIFT, 24'd0},
@@ -1783,9 +2048,10 @@ module talca_wfs_tb;
       resets.push_back({REG_PROBE_COMP + 8'(p), 24'h004000});
     end
     foreach (resets[i]) begin
-      reg_read(resets[i][31:24], data);
+      map_read(other, resets[i][31:24], data);
       if (data !== resets[i][23:0])
-        fail($sformatf("register %02x reads %06x after reset, expected %06x", resets[i][31:24], data, resets[i][23:0]));
+        fail($sformatf("%sregister %02x reads %06x after reset, expected %06x", who, resets[i][31:24], data,
+                       resets[i][23:0]));
     end
 
     // field widths, read-only registers and unlisted addresses
@@ -1800,14 +2066,17 @@ module talca_wfs_tb;
                {REG_IDENT, 24'h123456, IDENT}, {REG_PROBE_GAIN + 8'd2, 24'h123456, 24'h400000},
                {REG_PROBE_COMP + 8'd6, 24'h123456, 24'h004000}, {REG_FRAME_COUNT, 24'h123456, 24'd0},
                {REG_STATUS, 24'hFFFFFF, 24'd0}, {8'h07, 24'h123456, 24'd0}, {8'h3F, 24'h123456, 24'd0}};
+    // read twice, because a read must not change a register
     foreach (writes[i]) begin
-      reg_write(writes[i][55:48], writes[i][47:24]);
-      reg_read(writes[i][55:48], data);
-      if (data !== writes[i][23:0])
-        fail($sformatf("register %02x reads %06x after a write of %06x, expected %06x", writes[i][55:48], data,
-                       writes[i][47:24], writes[i][23:0]));
+      map_write(other, writes[i][55:48], writes[i][47:24]);
+      for (int k = 0; k < 2; k++) begin
+        map_read(other, writes[i][55:48], data);
+        if (data !== writes[i][23:0])
+          fail($sformatf("%sregister %02x reads %06x after a write of %06x, expected %06x", who, writes[i][55:48],
+                         data, writes[i][47:24], writes[i][23:0]));
+      end
     end
-    reg_read(REG_TABLE_CMD, data);
+    map_read(other, REG_TABLE_CMD, data);
   endtask
 
   task automatic check_gain_registers();
@@ -1875,7 +2144,11 @@ module talca_wfs_tb;
     ring_traffic_pct = 25;
     power_on_reset();
     make_coefficients(16);
-    register_map_checks();
+    register_map_checks(1'b0);
+    if (NODES > 1) begin
+      other_ring = 1'b1;
+      register_map_checks(1'b1);
+    end
     reg_write(REG_CONTROL, 24'd1);
     wait_control_idle();
     for (int i = 0; i < 6; i++) write_entry(8'(random_range(0, 255)), random_offset(), 16'(random32()));
@@ -2040,7 +2313,8 @@ module talca_wfs_tb;
     reg_read(REG_DITHER, old_value);
     ring_request({KIND_WRITE, 2'b00, 4'd0, REG_DITHER, value}, tag);
     @(posedge clk_ring);
-    ring_wait(delay);
+    // counted from the edge at which the request reaches the node under test
+    ring_wait(delay + 2 * lead_nodes);
     #(real'(random_range(5, 90)) * 0.05);
     safe_point();
     if (kind != 1) rst_ring_n = 1'b0;
@@ -2171,19 +2445,21 @@ module talca_wfs_tb;
   endfunction
 
   // the batch three ahead of the target holds the queue full: its sweep starts late
-  task automatic target_drop(input int f, input int batch, input int slot);
+  // a margin ends the pause early enough that the queue holds three batches and drops none
+  task automatic target_drop(input int f, input int batch, input int slot, input int margin);
     int sweep;
     longint drop_time;
     if (batch >= 3) sweep = frame_plan_start[f] + batch - 3;
     else sweep = frame_plan_start[f - 1] + (frame_len[f - 1] + 3) / 4 - 3 + batch;
     drop_time = predicted_time(f, 4 * batch + 3) + 8;
-    pause_until[slot] = drop_time - 396;
+    pause_until[slot] = drop_time - 396 - margin;
     pause_pos[slot] = longint'(sweep) * 256;
   endtask
 
   task automatic run_overflow();
     int first;
     int targets [3];
+    int hold;
     logic [23:0] data;
     ring_traffic_pct = 10;
     own_setup(16, 6);
@@ -2194,6 +2470,7 @@ module talca_wfs_tb;
     targets[0] = add_frame(64, 2048, FORBIDDEN);
     targets[1] = add_frame(64, 2048, FORBIDDEN);
     targets[2] = add_frame(64, 2048, FORBIDDEN);
+    hold = add_frame(64, 2048, REQUIRED);
     void'(add_frame(64, 0, REQUIRED));
     void'(add_frame(64, 0, REQUIRED));
     realign_requests++;
@@ -2202,9 +2479,10 @@ module talca_wfs_tb;
     wait_quad(first, 0);
     schedule_frame = first;
     schedule_start = quad_sample_time(first, 0);
-    target_drop(targets[0], 0, 0);
-    target_drop(targets[1], 7, 1);
-    target_drop(targets[2], 15, 2);
+    target_drop(targets[0], 0, 0, 0);
+    target_drop(targets[1], 7, 1, 0);
+    target_drop(targets[2], 15, 2, 0);
+    target_drop(hold, 7, 3, 200);
 
     for (int i = 0; i < 3; i++) begin
       while (!frame_sent(targets[i])) @(posedge clk_core);
@@ -2215,6 +2493,11 @@ module talca_wfs_tb;
       if (!data[0]) fail($sformatf("overflow: status bit not set after frame %0d", targets[i]));
       reg_expect(REG_ABANDONED, 24'(i + 1), "abandoned_frames");
     end
+    while (!frame_sent(hold)) @(posedge clk_core);
+    core_wait(1500);
+    if (pause_reached[3] < 0 || pause_reached[3] >= pause_until[3])
+      fail($sformatf("overflow: the coefficient pause for frame %0d did not take effect", hold));
+    reg_expect(REG_ABANDONED, 24'd3, "abandoned_frames after a full queue that dropped nothing");
     wait_frames_done(20000);
     reg_expect(REG_FRAME_COUNT, 24'(complete_blocks), "frame_count");
 
@@ -2349,6 +2632,9 @@ module talca_wfs_tb;
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("period_ns=%f", core_period_ns)) ;
+    if (NODES > 1 && $value$plusargs("node=%d", node)) ;
+    lead_nodes = node;
+    trail_nodes = NODES - 1 - node;
     core_low_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
     core_high_ps = core_low_ps / 2;
     core_low_ps = core_low_ps - core_high_ps;
@@ -2358,6 +2644,11 @@ module talca_wfs_tb;
     for (int m = 0; m < MODES; m++) table_known[m] = 1'b0;
     settings_ready = 1'b1;
     $display("run %s, seed %0d, clk_core %0d ps, clk_ring 5000 ps", test_name, seed, core_low_ps + core_high_ps);
+    if (NODES > 1) $display("instance under test: %s", node == 0 ? "west" : "east");
+    if (node < 0 || node >= NODES) begin
+      fail($sformatf("no instance at position %0d", node));
+      end_run();
+    end
 
     if (!(test_name inside {"workload", "upstream", "stalls", "ring", "cases", "corners", "gain", "realign",
                             "resets", "overflow", "pairing", "capture"})) begin
