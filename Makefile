@@ -156,7 +156,7 @@ ci-verify:
 	python3 tests/gen_cases.py --check
 	$(MAKE) reset-xcheck reset-xcheck-test
 	signoff run signoff/talca_wfs.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_talca_wfs
-	signoff run signoff/talca_wfs_pair.toml --only lock,design,bench -j 7 --out build/signoff/ci_talca_wfs_pair
+	signoff run signoff/talca_wfs_pair.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_talca_wfs_pair
 
 # Sign-off of both levels from the committed files: the block to GDS and its views,
 # the pair to GDS, the sign-off command on each, then the project's own checks and
