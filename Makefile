@@ -85,7 +85,7 @@ place_report: detail_place
 place: place_report
 
 cts: detail_place
-	$(call own_stage,4_1_cts,cts.tcl,3_4_detail_place.odb,4_1_cts.odb,$(ROUTED))
+	$(call own_stage,4_1_cts,cts.tcl,3_4_detail_place.odb,4_1_cts.odb,$(ROUTED) $(FLOW)/scan_reorder.tcl $(FLOW)/synchronizers.tcl $(RESULTS)/1_2_yosys.v)
 
 global_route: cts
 	$(call own_stage,5_1_global_route,global_route.tcl,4_1_cts.odb,5_1_global_route.odb,$(ROUTED))

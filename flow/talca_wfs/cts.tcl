@@ -20,12 +20,306 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] memory clock pins taken off clk_core"
 
+# regions of the distribution
+set die [$block getDieArea]
+set width [$die dx]
+set height [$die dy]
+set columns 4
+set rows 4
+proc region_of {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  set column [expr {min($::columns - 1, $x * $::columns / $::width)}]
+  set row [expr {min($::rows - 1, $y * $::rows / $::height)}]
+  return "$column$row"
+}
+
+# Buffers go at the points of the distribution, moved off the memories and their
+# halos to the nearer side.
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {3 * $dbu}]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+proc blocked {x y} {
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc legal_point {x y} {
+  set box [blocked $x $y]
+  if {$box ne ""} {
+    lassign $box x0 y0 x1 y1
+    set best ""
+    foreach candidate [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+      lassign $candidate cx cy
+      while {[set other [blocked $cx $cy]] ne ""} {
+        set cx [expr {$cx < $x ? [lindex $other 0] : ($cx > $x ? [lindex $other 2] : $cx)}]
+        set cy [expr {$cy < $y ? [lindex $other 1] : ($cy > $y ? [lindex $other 3] : $cy)}]
+        if {$cx == $x && $cy == $y} break
+      }
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {[blocked $cx $cy] eq "" && ($best eq "" || $distance < [lindex $best 0])} {
+        set best [list $distance $cx $cy]
+      }
+    }
+    lassign $best distance x y
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - 2000, $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 2000, $y))}]
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation {*}[legal_point $x $y]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set smallest_group 8
+
+# Registers that capture an input port are clocked one stage early, from the quadrant
+# buffer. Their inputs have no hold margin against the registers' mean arrival, while
+# their setup has hundreds of picoseconds to spare.
+set input_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk_|rst_|scan_)} [$bterm getName]]} continue
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[string match BUF* $cell] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {DFF|SDF} $cell] && [[$iterm getMTerm] getName] eq "D"} {
+        dict set input_registers $inst 1
+      }
+    }
+  }
+}
+
+# sinks of clk_core: free registers, input registers and clock gates, each gate's
+# registers by region
+set root [[$block findBTerm clk_core] getNet]
+set free {}
+set early {}
+set gates {}
+foreach iterm [$root getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated {}
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$sink isInputSignal]} {
+        dict lappend gated [region_of $sink] $sink
+      }
+    }
+    dict set gates $inst $gated
+  } elseif {[dict exists $input_registers $inst]} {
+    dict lappend early [region_of $iterm] $iterm
+  } else {
+    dict lappend free [region_of $iterm] $iterm
+  }
+  $iterm disconnect
+}
+
+# a few input registers alone would come far ahead of the rest, so they stay free
+dict for {region sinks} $early {
+  if {[llength $sinks] < $smallest_group} {
+    dict lappend free $region {*}$sinks
+    dict unset early $region
+  }
+}
+
+# A gate gets a copy in every region that holds at least eight of its registers, so
+# that gated and free registers pass the same number of stages. Fewer go to the
+# nearest copy.
+# Groups of more than 120 registers are split along their longer side, so that the
+# tree below every gate and free buffer has two levels.
+set largest_group 120
+proc split_group {sinks limit} {
+  set count [expr {([llength $sinks] + $limit - 1) / $limit}]
+  if {$count < 2} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
+  set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap sink $sinks {list [lindex [[$sink getInst] getLocation] $axis] $sink}]
+  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set groups {}
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {$i * [llength $sorted] / $count}]
+    set last [expr {($i + 1) * [llength $sorted] / $count - 1}]
+    lappend groups [lrange $sorted $first $last]
+  }
+  return $groups
+}
+proc region_distance {a b} {
+  return [expr {abs([string index $a 0] - [string index $b 0]) + abs([string index $a 1] - [string index $b 1])}]
+}
+set copies {}
+set leaf_nets {}
+dict for {gate groups} $gates {
+  set kept {}
+  set largest ""
+  dict for {region sinks} $groups {
+    if {[llength $sinks] >= $smallest_group} {
+      lappend kept $region
+    }
+    if {$largest eq "" || [llength $sinks] > [llength [dict get $groups $largest]]} {
+      set largest $region
+    }
+  }
+  if {![llength $kept]} {
+    set kept [list $largest]
+  }
+  set merged {}
+  dict for {region sinks} $groups {
+    set target $region
+    if {$region ni $kept} {
+      set target [lindex $kept 0]
+      foreach other $kept {
+        if {[region_distance $region $other] < [region_distance $region $target]} {
+          set target $other
+        }
+      }
+    }
+    dict lappend merged $target {*}$sinks
+  }
+
+  set master [$gate getMaster]
+  set output [[$gate findITerm GCLK] getNet]
+  dict for {region sinks} $merged {
+    set part 0
+    foreach group [split_group $sinks $largest_group] {
+      if {$region eq $largest && $part == 0} {
+        set copy $gate
+        set net $output
+      } else {
+        set copy [odb::dbInst_create $block $master "[$gate getName]_r${region}_$part"]
+        foreach pin {ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$output getName]_r${region}_$part"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach sink $group {
+          $sink disconnect
+          $sink connect $net
+        }
+      }
+      $copy setLocation {*}[legal_point {*}[centroid $group]]
+      $copy setPlacementStatus PLACED
+      dict lappend copies $region [$copy findITerm CLK]
+      lappend leaf_nets $net
+      incr part
+    }
+  }
+}
+puts "cts: [dict size $gates] clock gates, [llength $leaf_nets] after copies by region"
+
+# Trunk from the pin to the middle of the die on M5 and above, then an H-tree of two
+# levels to the sixteen region taps. Each tap drives its region's gate copies and
+# one buffer for the free registers.
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x [$pin_box xMin]
+set pin_y [$pin_box yMax]
+set middle_x [expr {$width / 2}]
+set middle_y [expr {$height / 2}]
+set trunk [clock_buffer clock_root BUFx24_ASAP7_75t_L $pin_x $pin_y $root]
+set trunk [clock_buffer clock_trunk BUFx24_ASAP7_75t_L [expr {($pin_x + $middle_x) / 2}] [expr {($pin_y + $middle_y) / 2}] $trunk]
+# two buffers in the middle, each driving the quadrants of one half
+set middle {}
+foreach half {0 1} {
+  lappend middle [clock_buffer clock_middle_$half BUFx24_ASAP7_75t_L $middle_x $middle_y $trunk]
+}
+
+set quadrants {}
+set taps 0
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set region "$column$row"
+    set loads {}
+    if {[dict exists $copies $region]} {
+      set loads [dict get $copies $region]
+    }
+    if {![dict exists $free $region] && ![dict exists $early $region] && ![llength $loads]} continue
+
+    set quadrant "[expr {$column / 2}][expr {$row / 2}]"
+    if {![dict exists $quadrants $quadrant]} {
+      set x [expr {(2 * ($column / 2) + 1) * $width / 4}]
+      set y [expr {(2 * ($row / 2) + 1) * $height / 4}]
+      dict set quadrants $quadrant [clock_buffer clock_quadrant_$quadrant BUFx24_ASAP7_75t_L $x $y [lindex $middle [expr {$column / 2}]]]
+    }
+    if {[dict exists $early $region]} {
+      set part 0
+      foreach group [split_group [dict get $early $region] $largest_group] {
+        set net [clock_buffer clock_input_${region}_$part BUFx12_ASAP7_75t_L {*}[centroid $group] [dict get $quadrants $quadrant]]
+        foreach sink $group {
+          $sink connect $net
+        }
+        lappend leaf_nets $net
+        incr part
+      }
+    }
+    if {![dict exists $free $region] && ![llength $loads]} continue
+    set x [expr {(2 * $column + 1) * $width / 8}]
+    set y [expr {(2 * $row + 1) * $height / 8}]
+    set tap [clock_buffer clock_tap_$region BUFx24_ASAP7_75t_L $x $y [dict get $quadrants $quadrant]]
+    incr taps
+    foreach load $loads {
+      $load connect $tap
+    }
+    if {[dict exists $free $region]} {
+      set part 0
+      foreach group [split_group [dict get $free $region] $largest_group] {
+        set net [clock_buffer clock_free_${region}_$part BUFx12_ASAP7_75t_L {*}[centroid $group] $tap]
+        foreach sink $group {
+          $sink connect $net
+        }
+        lappend leaf_nets $net
+        incr part
+      }
+    }
+  }
+}
+puts "cts: [dict size $quadrants] quadrants, $taps region taps"
+detailed_placement
+
 # The platform's clock wire is 51 ohm/um. The trunks run on M5 and above, at 19.
 set_wire_rc -clock -layer M5
-# One strong buffer through the tree, clusters of up to 30 flops within 30 um, and no
-# level balancing, which added delay buffers on the free branches.
+# leaf trees under the gates and free buffers, clusters of up to 30 flops within 30 um
 set_dont_use $slvt_cells
 clock_tree_synthesis \
+  -clk_nets [join [concat [lmap net $leaf_nets {$net getName}] clk_ring]] \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
@@ -34,10 +328,38 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -repair_clock_nets
 
-# Each memory clock pin gets a buffer of its own, fed from the same net as the nearest
-# leaf buffer of the ungated tree, so that it arrives with the flops of that leaf. A
-# leaf behind a clock gate would stop the memory's clock with the gate, and a memory
-# clock pin loads a leaf as much as fifty flops.
+# The builder can hang a lone register on a leaf far away (the ring reset synchronizer
+# sits 90 um from the ring node), and its clock pin then sees a slow edge. Sinks more
+# than 40 um from their leaf get a buffer of their own beside them, fed from the
+# leaf's input.
+set far_limit [expr {40 * $dbu}]
+set far_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set far {}
+  foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$sink isInputSignal] || ![[[$sink getInst] getMaster] isSequential]} continue
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    if {abs($sink_x - $x) + abs($sink_y - $y) > $far_limit} {
+      lappend far $sink
+    }
+  }
+  if {![llength $far]} continue
+  set net [clock_buffer clkbuf_far_$far_buffers BUFx12_ASAP7_75t_L {*}[centroid $far] [[$inst findITerm A] getNet]]
+  foreach sink $far {
+    $sink disconnect
+    $sink connect $net
+  }
+  puts "cts: [llength $far] sinks of [$inst getName] moved to clkbuf_far_$far_buffers"
+  incr far_buffers
+}
+
+# Each memory clock pin gets a buffer of its own, fed one level above the nearest leaf
+# buffer of the ungated tree, so that it arrives a little ahead of that leaf's flops
+# and their paths into the memory meet its 50 ps hold with less padding. A leaf
+# behind a clock gate would stop the memory's clock with the gate, and a memory clock
+# pin loads a leaf as much as fifty flops.
 proc ungated {inst} {
   while 1 {
     set net [[$inst findITerm A] getNet]
@@ -93,7 +415,13 @@ foreach iterm $macro_clocks {
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set feed [[$best findITerm A] getNet]
+  foreach driver [$feed getITerms] {
+    if {[$driver isOutputSignal] && [string match clkbuf* [[$driver getInst] getName]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   set box [$macro getBBox]
@@ -108,6 +436,9 @@ foreach iterm $macro_clocks {
     [$macro getName] [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 detailed_placement
+
+# scan chains along the tree, ahead of hold repair
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 
 # the tree is in: port budgets now follow the registers' mean arrival
 estimate_parasitics -placement
