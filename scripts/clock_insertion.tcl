@@ -37,7 +37,9 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     puts "clock_insertion: FAIL no parasitics $::env(CHECK_SPEF)"
     exit 1
   }
-  read_spef -corner slow $::env(CHECK_SPEF)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(CHECK_SPEF)
+  }
   set parasitics [file tail $::env(CHECK_SPEF)]
 } else {
   # Clock nets route on M4 to M7, so they are estimated with M5 wire as in the
@@ -63,11 +65,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Latency of each sink: the late arrival of the rising edge at the slow corner,
-# derates applied.
-# The latency counts from the clock's edge at the pin, through the driver that the
-# constraints give the clock port.
+# Latency of each sink: the late arrival of the rising edge at each corner, derates
+# applied. The latency counts from the clock's edge at the pin, through the driver that
+# the constraints give the clock port.
 sta::find_timing_cmd 1
+set corners {slow fast}
 set latencies {}
 set unclocked {}
 dict for {name pin} $sinks {
@@ -75,19 +77,22 @@ dict for {name pin} $sinks {
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {^\S+ slow \^max (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+    if {[regexp {^\S+ (\S+) \^max (\S+) \^ \(clock prop\)} [$path tag] -> corner clock] && $corner in $corners} {
       set time [expr {[$path arrival] * 1e12}]
-      if {![dict exists $found $clock] || $time > [dict get $found $clock]} {
-        dict set found $clock $time
+      if {![dict exists $found $corner $clock] || $time > [dict get $found $corner $clock]} {
+        dict set found $corner $clock $time
       }
     }
   }
   $paths finish
-  if {![dict size $found]} {
+  if {![dict exists $found slow]} {
     lappend unclocked $name
+    continue
   }
-  dict for {clock time} $found {
-    dict lappend latencies $clock [list $time $name]
+  dict for {corner clocks} $found {
+    dict for {clock time} $clocks {
+      dict lappend latencies [list $corner $clock] [list $time $name]
+    }
   }
 }
 if {[llength $unclocked]} {
@@ -95,8 +100,15 @@ if {[llength $unclocked]} {
 }
 
 puts "clock_insertion: [file tail $::env(CHECK_DB)], slow corner, $parasitics"
-foreach clock [lsort [dict keys $latencies]] {
-  set ranked [lsort -real -index 0 [dict get $latencies $clock]]
+set slow {}
+dict for {key items} $latencies {
+  lassign $key corner clock
+  if {$corner eq "slow"} {
+    dict set slow $clock $items
+  }
+}
+foreach clock [lsort [dict keys $slow]] {
+  set ranked [lsort -real -index 0 [dict get $slow $clock]]
   lassign [lindex $ranked 0] earliest earliest_name
   lassign [lindex $ranked end] latest latest_name
   set skew [expr {$latest - $earliest}]
@@ -114,8 +126,100 @@ foreach clock [lsort [dict keys $latencies]] {
     fail [format "%s skew %.1f ps is above %.0f ps" $clock $skew $skew_limit]
   }
 }
-if {![dict exists $latencies $checked_clock]} {
+if {![dict exists $slow $checked_clock]} {
   fail "no sink is clocked by $checked_clock"
+}
+
+# Groups of the checked clock: registers on the paths of the ports of each edge, the
+# memory clock pins, and the rest. A port's edge is found from its pin, and a register
+# on paths of two edges counts with the first of west, east and north.
+set die [$block getDieArea]
+set port_sides {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND CLOCK}} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] <= [$die xMin]} {
+    dict set port_sides [$bterm getName] west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    dict set port_sides [$bterm getName] east
+  } elseif {[$box yMax] >= [$die yMax]} {
+    dict set port_sides [$bterm getName] north
+  }
+}
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_sources [get_full_name $source] 1
+  }
+}
+set register_pins {}
+dict for {name pin} $sinks {
+  dict set register_pins [get_full_name [$pin instance]] $name
+}
+set inputs {}
+set outputs {}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if {![dict exists $port_sides $name] || [dict exists $clock_sources $name]} continue
+  if {[get_property $port direction] eq "input"} {
+    lappend inputs $port
+  } else {
+    lappend outputs $port
+  }
+}
+set sides {}
+if {[llength $inputs]} {
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {[$pin is_top_level_port] || ![dict exists $register_pins [get_full_name [$pin instance]]]} continue
+    set register [dict get $register_pins [get_full_name [$pin instance]]]
+    lappend sides [dict get $port_sides [get_full_name [get_property $end startpoint]]] $register
+  }
+}
+foreach port $outputs {
+  set name [get_full_name $port]
+  foreach pin [get_fanin -to $port -flat -startpoints_only] {
+    if {![$pin is_top_level_port] && [dict exists $sinks [get_full_name $pin]]} {
+      lappend sides [dict get $port_sides $name] [get_full_name $pin]
+    }
+  }
+}
+set group_of {}
+foreach side {west east north} {
+  foreach {found register} $sides {
+    if {$found eq $side && ![dict exists $group_of $register]} {
+      dict set group_of $register $side
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach {name pin} $sinks {
+      if {[string first "[$inst getName]/" $name] == 0} {
+        dict set group_of $name memories
+      }
+    }
+  }
+}
+
+foreach corner $corners {
+  if {![dict exists $latencies [list $corner $checked_clock]]} continue
+  set groups {}
+  foreach item [dict get $latencies [list $corner $checked_clock]] {
+    lassign $item time name
+    set group [expr {[dict exists $group_of $name] ? [dict get $group_of $name] : "rest"}]
+    dict lappend groups $group $time
+  }
+  foreach group {west east north memories rest} {
+    if {![dict exists $groups $group]} {
+      puts "clock_insertion: $checked_clock $corner $group, no sinks"
+      continue
+    }
+    set times [dict get $groups $group]
+    puts [format "clock_insertion: %s %s %s, %d sinks, %.1f to %.1f ps, mean %.1f ps" \
+      $checked_clock $corner $group [llength $times] [tcl::mathfunc::min {*}$times] \
+      [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
 }
 
 if {$failures} {

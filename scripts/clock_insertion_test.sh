@@ -6,7 +6,7 @@ set -u -o pipefail
 
 database=${1:-${CHECK_DB:-build/talca_wfs/results/6_final.odb}}
 placed=$(dirname "$database")/3_4_detail_place.odb
-work=build/checks/clock_test
+work=${CLOCK_TEST_DIR:-build/checks/clock_test}
 
 fail() {
   echo "clock_insertion_test: FAIL $*"
@@ -44,6 +44,16 @@ base_latency=$(figure "$work/base.log" 1)
 base_skew=$(figure "$work/base.log" 2)
 [ -n "$base_latency" ] && [ -n "$base_skew" ] || fail "no clk_core figures for $database, see $work/base.log"
 echo "clock_insertion_test: unchanged: latency $base_latency ps, skew $base_skew ps"
+
+# every group reported at both corners
+for corner in slow fast; do
+  for group in west east north memories rest; do
+    if ! grep -q "^clock_insertion: clk_core $corner $group, [0-9]* sinks, " "$work/base.log"; then
+      echo "clock_insertion_test: no $corner figures for the $group group, see $work/base.log"
+      status=1
+    fi
+  done
+done
 
 cat > "$work/doctor.tcl" << 'EOF'
 read_db $::env(SOURCE_DB)

@@ -102,8 +102,6 @@ proc centroid {iterms} {
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-set smallest_group 8
-
 # Registers that capture an input port are clocked one stage early, from the quadrant
 # buffer. Their inputs have no hold margin against the registers' mean arrival, while
 # their setup has hundreds of picoseconds to spare.
@@ -151,6 +149,7 @@ foreach iterm [$root getITerms] {
 }
 
 # a few input registers alone would come far ahead of the rest, so they stay free
+set smallest_group 8
 dict for {region sinks} $early {
   if {[llength $sinks] < $smallest_group} {
     dict lappend free $region {*}$sinks
@@ -158,9 +157,6 @@ dict for {region sinks} $early {
   }
 }
 
-# A gate gets a copy in every region that holds at least eight of its registers, so
-# that gated and free registers pass the same number of stages. Fewer go to the
-# nearest copy.
 # Groups of more than 120 registers are split along their longer side, so that the
 # tree below every gate and free buffer has two levels.
 set largest_group 120
@@ -185,6 +181,9 @@ proc split_group {sinks limit} {
 proc region_distance {a b} {
   return [expr {abs([string index $a 0] - [string index $b 0]) + abs([string index $a 1] - [string index $b 1])}]
 }
+# A gate gets a copy in every region that holds at least eight of its registers, so
+# that gated and free registers pass the same number of stages. Fewer go to the
+# nearest copy.
 set copies {}
 set leaf_nets {}
 dict for {gate groups} $gates {
@@ -246,9 +245,9 @@ dict for {gate groups} $gates {
 }
 puts "cts: [dict size $gates] clock gates, [llength $leaf_nets] after copies by region"
 
-# Trunk from the pin to the middle of the die on M5 and above, then an H-tree of two
-# levels to the sixteen region taps. Each tap drives its region's gate copies and
-# one buffer for the free registers.
+# Trunk from the pin to the middle of the die, then an H-tree of two levels, so that
+# the sixteen region taps lie at the same wire length from the pin. Each tap drives
+# its region's gate copies and one buffer for the free registers.
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [$pin_box xMin]
 set pin_y [$pin_box yMax]
@@ -256,11 +255,7 @@ set middle_x [expr {$width / 2}]
 set middle_y [expr {$height / 2}]
 set trunk [clock_buffer clock_root BUFx24_ASAP7_75t_L $pin_x $pin_y $root]
 set trunk [clock_buffer clock_trunk BUFx24_ASAP7_75t_L [expr {($pin_x + $middle_x) / 2}] [expr {($pin_y + $middle_y) / 2}] $trunk]
-# two buffers in the middle, each driving the quadrants of one half
-set middle {}
-foreach half {0 1} {
-  lappend middle [clock_buffer clock_middle_$half BUFx24_ASAP7_75t_L $middle_x $middle_y $trunk]
-}
+set middle [clock_buffer clock_middle BUFx24_ASAP7_75t_L $middle_x $middle_y $trunk]
 
 set quadrants {}
 set taps 0
@@ -277,7 +272,7 @@ for {set column 0} {$column < $columns} {incr column} {
     if {![dict exists $quadrants $quadrant]} {
       set x [expr {(2 * ($column / 2) + 1) * $width / 4}]
       set y [expr {(2 * ($row / 2) + 1) * $height / 4}]
-      dict set quadrants $quadrant [clock_buffer clock_quadrant_$quadrant BUFx24_ASAP7_75t_L $x $y [lindex $middle [expr {$column / 2}]]]
+      dict set quadrants $quadrant [clock_buffer clock_quadrant_$quadrant BUFx16f_ASAP7_75t_L $x $y $middle]
     }
     if {[dict exists $early $region]} {
       set part 0
@@ -293,7 +288,7 @@ for {set column 0} {$column < $columns} {incr column} {
     if {![dict exists $free $region] && ![llength $loads]} continue
     set x [expr {(2 * $column + 1) * $width / 8}]
     set y [expr {(2 * $row + 1) * $height / 8}]
-    set tap [clock_buffer clock_tap_$region BUFx24_ASAP7_75t_L $x $y [dict get $quadrants $quadrant]]
+    set tap [clock_buffer clock_tap_$region BUFx16f_ASAP7_75t_L $x $y [dict get $quadrants $quadrant]]
     incr taps
     foreach load $loads {
       $load connect $tap

@@ -1,5 +1,5 @@
-# Chains restitched along the built tree: flops of one leaf follow each other, so
-# that a shift path crosses between leaves only where the chain moves on.
+# Flops of one leaf follow each other in a chain, so that a shift path crosses
+# between leaves only where the chain moves on.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
