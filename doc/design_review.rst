@@ -3,10 +3,13 @@ Talca-WFS design review
 =======================
 
 The architecture was reviewed against the requirements before design work
-began. Each finding below was shown with a concrete failing case and changed
-the plan, and the block specification describes the design after the
-change. Findings 12 to 15 concern the unit interfaces and the register ring
-and were settled when those interfaces were fixed.
+began. Each finding below was shown with a concrete failing case, every one
+but finding 20 changed the plan, and the block specification describes the
+design after the change. Findings 12 to 15 concern the unit interfaces and
+the register ring and were settled when those interfaces were fixed.
+Findings 16 to 20 were found on the first routed block and its pair (run 9).
+They concern the hand-off views, the pair's constraints and power analysis,
+the clock tree and the size limit.
 
 Instances are counted from the west end of the row, 0 to 7. Testbench runs
 are named by their plusarg, and runs of the pair testbench are marked as
@@ -202,6 +205,77 @@ the RTL's assertions active.
        in the request's slot takes the next free slot.
      - ``+test=ring`` with requests at a busy node, answered with a retry in
        their own slot.
+   * - 16
+     - Outputs gated with the reset. coef_ready and the valid outputs passed
+       an AND gate with the domain's reset after their register, which gave
+       each a second, faster launch path from the reset synchronizer. The
+       block's Liberty views hold one clock-to-output arc a port, taken from
+       the late path, so the pair's hold checks into the east instance read
+       an arc up to 183 ps slower than the early path (pix_out_valid at SS).
+     - high
+     - Every output is driven by one register with no gate after it. The
+       reset clears the handshake output registers at the first clock edge
+       of reset. A coefficient word taken at that edge is discarded with the
+       words before the next coef_first, which replaces the forcing of
+       finding 6 for that one edge (specification, Resets).
+     - ``make liberty-check`` at SS, TT and FF, early and late
+       clock-to-output of every output. ``make flat-timing``, hold at FF
+       across the abutment.
+   * - 17
+     - Pair budgets at one latency. The pair has no registers, so its port
+       budgets count from the clock arrival at the blocks' port registers.
+       One arrival figure for every corner is kind at some corner. In run 9
+       the blocks' mean port-register arrival alone is about 108 ps shorter
+       at FF than at SS, so the SS figure used at FF puts the external
+       launch of pix_in_valid that much after the clock of its capture
+       register and hides as much of a hold miss. The FF figure used at SS does the same to input setup
+       and output hold. A virtual clock that the uncertainty commands do not
+       name also times its ports without the 28 ps and 8 ps of uncertainty.
+     - high
+     - The pair's constraints carry a named virtual clock with the locked
+       uncertainties and an early and a late latency at each corner, the
+       pair's clock tap plus the blocks' mean port-register arrival at that
+       corner.
+     - signoff slack of the pair at SS, TT and FF. ``make flat-timing`` in
+       both modes, which times the same ports against the registers
+       themselves.
+   * - 18
+     - Drop at two levels. The pair's ir check counted the pair's own cells
+       only, with none of the two instances' current, so its figure bounds
+       nothing of the chip grid's share. In the block VSS
+       dropped about 28% more than VDD at the even accumulator bank,
+       although both rails carry the same current, which points to a fault
+       of the grid rather than of the load.
+     - medium
+     - The pair's ir check counts the power of both instances and feeds
+       each bump at the source points under its pad. The block's grid is
+       corrected where VSS differs from VDD before its share is judged
+       again.
+     - signoff ir at both levels.
+   * - 19
+     - Deepest subtree on port registers. The coefficient input registers
+       (u_coef_buffer/word_data) sit behind the coefficient clock gate,
+       whose subtree is the deepest of clk_core. In run 9 the same sinks set
+       the latest insertion, the skew and the port register farthest from
+       the mean, all three beyond the specification's limits. Trials with
+       cloned gates and larger buffers moved the latest sink by 16 ps at
+       most.
+     - medium
+     - The tree is designed from the corner pin instead of tuned: a trunk of
+       the project's own, balanced taps, and the port registers balanced as
+       one sink group near the mean arrival (specification, Clocking).
+     - ``make check-clock``, which reports insertion by sink group. signoff
+       clocks at SS, TT and FF.
+   * - 20
+     - Cell ceiling. The locked cell limit of 78,000 lets synthesis hold
+       about twice the cells that the fixed die takes at the floorplan's
+       utilization, so the size check alone would pass a netlist that the
+       outline cannot hold.
+     - low
+     - None. The ceiling is twice the planned size of about 39,000 cells to
+       allow for synthesis settings. The outline goal (die area at most
+       22,200 um2) and the floorplan check bound the size.
+     - The die_area_um2 goal of signoff. ``make check-floorplan``.
 
 The review found no fault in the 8-MAC and 128-bit rates, the single-port
 coefficient banks, the widths of the product sum and the accumulator, the

@@ -7,7 +7,7 @@ Design
 
 Talca-WFS is the slope, optical-gain and modal-reconstruction engine for the
 pyramid wavefront sensor of an adaptive-optics real-time controller. It is an
-ASAP7 hard macro of about 50,000 cells and seven SRAM macros. Eight identical
+ASAP7 hard macro of about 39,000 cells and seven SRAM macros. Eight identical
 instances abut in a row on the controller chip. Every instance sees every
 slope of the pupil and owns 256 of the 2,048 corrected modes.
 
@@ -151,12 +151,15 @@ batch queue overflows within a frame. A width of 10 keeps up but needs a
 160-bit coefficient word, which no longer matches the 128-bit coefficient
 stream or the 128-bit coefficient banks and their four macros.
 
-The trial synthesis (OpenROAD-flow-scripts synthesis, hierarchical, before
-scan insertion, timing repair and clock tree synthesis) gives 38,760 cells at
-a width of 8. This is 22% below the planned 50,000, within the 25% band
-around the plan, so DOT_WIDTH stays 8 and only the planned area changes (see
-`Floorplan`_). The
-cell count of each unit is given in the trial synthesis run record.
+The first synthesis (OpenROAD-flow-scripts synthesis, hierarchical, before
+scan insertion, timing repair and clock tree synthesis) gave 38,753 cells at
+a width of 8, the one width that the 128-bit stream and the 256x128 banks
+carry. The planned size is therefore about 39,000 cells, in place of the
+requirement's estimate of 50,000, and neither padding nor a cut in function
+moves it. The locked cell limit of 78,000 is twice the planned size, which
+leaves room for synthesis settings. The outline and the floorplan check bound
+the size more tightly (see `Floorplan`_). The cell count of each unit is given
+in the trial synthesis run record.
 
 Because the width equals the demand, a sweep that starts late is never made
 up within a stream of frames. Only the gaps between frames absorb delay,
@@ -646,8 +649,10 @@ synthesized netlist. The width is a whole number of 1.728 um, the least common
 multiple of the site width and the M1 to M7 pitches, so that an instance
 abutted to the east lands on the same sites and tracks. The width nearest to
 the target core area is taken, which moves the aspect ratio by less than one
-step (169.344 x 130.950 um, 1.293, in run 9). Each memory is moved down by
-whole rows, at most seven, until its M4 pins lie on the M4 tracks.
+step (169.344 x 130.950 um, 1.293, in run 9). That outline is the one of the
+RTL freeze, and the goal of a die area of at most 22,200 um2 in the locked
+limits holds it from then on. Each memory is moved down by whole rows, at most
+seven, until its M4 pins lie on the M4 tracks.
 
 The four coefficient banks stand along the north edge as two mirrored pairs.
 Each pair faces an 18.4 um channel that carries its pins, which leaves rows of
@@ -699,12 +704,27 @@ on port paths are kept near the mean arrival, because a pass-through path
 meets the neighbour instance's registers across the abutment. The macros are
 turned so that their clock pins face south.
 
-The tree is built with BUFx12 alone, in clusters of up to 30 flops within
-30 um and without level balancing. The memory clock pins leave the net while
-the tree is built, and each then gets a BUFx12 of its own, fed from the input
-net of the nearest leaf of the ungated clk_core tree, so that it arrives with
-that leaf's flops. A leaf behind a clock gate is never used, because the
-memory's clock would stop with the gate.
+clk_core is distributed by a tree of the flow's own design. A BUFx24 at the
+south-west pin drives a trunk with one repeater to the middle of the die.
+From there an H-tree of BUFx16f buffers carries the clock to four quadrant
+points and sixteen region taps, all at the same wire length from the pin.
+Each tap drives a copy of every clock gate that has at least eight registers
+in its region, and one buffer for the region's ungated registers, so that
+gated and ungated registers pass the same number of stages. The clock tree
+builder adds only the leaf clusters below them. A register more than 40 um
+from its leaf gets a buffer of its own.
+
+Registers that capture an input port hang from the quadrant buffer, one
+stage early. Their inputs have no hold margin against the mean arrival,
+while their setup has hundreds of picoseconds to spare. The port registers
+have no clock gate of their own: the coefficient, pixel, result and ring
+registers at the pins are loaded by enables or every cycle, so they stay on
+the ungated branches and sit near the mean arrival as one group.
+
+The memory clock pins leave the net while the tree is built. Each then gets
+a buffer of its own one level above the nearest ungated leaf, so that it
+arrives with that leaf's registers. A leaf behind a clock gate is never used,
+because the memory's clock would stop with the gate.
 
 Clock gates (talca_clock_gate, built on ICGx2_ASAP7_75t_L) are placed per
 register group in the slope unit, the coefficient buffer's D1 register, the
@@ -761,16 +781,45 @@ Scan uses mux-D scan flops (SDFHx). The ASAP7 scan flops have no reset pin,
 which is why every flop uses a synchronous reset. The flow's own scan
 replacement does not work with this kit, so the project's scan stage swaps
 the flops after synthesis. Eight chains run on clk_core (scan_in and scan_out
-bits 0 to 7) and one on clk_ring (bit 8). The chains are restitched in
-placement order after global placement, and no chain ends on the first stage
-of a synchronizer. In the RTL the scan outputs are tied to 0.
+bits 0 to 7) and one on clk_ring (bit 8). The chains are stitched in
+placement order after global placement and restitched after the clock tree,
+leaf by leaf and by location within a leaf, before hold repair. Consecutive
+flops of a chain then share a clock leaf, so few shift paths need hold
+buffers. No chain ends on the first stage of a synchronizer. In the RTL the scan outputs are tied to 0.
 
 Power
 =====
 
 Rails run on M1 and M2. Straps on M5 and M6 cross the macros' M4 power pins.
 M8 and M9 carry the straps that meet the chip grid, and the block's supply
-pins are on M9. Signals stay on M1 to M7. Cells are LVT, and SLVT is used
+pins are on M9. Signals stay on M1 to M7.
+
+Each memory has its own grid of M5 strap pairs over its M4 supply stripes,
+with one pair centred on the macro. The pitch follows from the current of
+one stripe. A fakeregfile_128x64 draws 8.9 mW in the workload (the 3 mW
+below plus its Liberty power), which is 12.7 mA at 0.7 V over 44 stripes a
+rail, or 0.29 mA a stripe. A fakeram_256x128 draws 8.0 mW over 109 stripes
+(0.10 mA each), and the fakeram_256x64 5.0 mW over 55 stripes (0.13 mA
+each). A stripe is 0.096 um wide, so it has 5.1 ohm/um at 0.487 ohm a
+square, and each strap meets it through two V4 cuts of 11.8 ohm. The IR
+analysis attaches a stripe's current at its midpoint on the macro's centre
+line. From there a stripe sees 2.0 ohm into M5 with pairs every 0.54 um,
+2.8 ohm at 1.08 um and 3.8 ohm at 2.16 um. Of the block's 3.5 mV, at most
+0.6 mV is allowed in the stripes and their cuts. The register files
+therefore get pairs every 0.54 um (0.59 mV) and the SRAMs every 1.08 um
+(0.29 and 0.36 mV). The register files' current leaves M5 at the M6 straps,
+which run every 2.7 um for that reason. The M9 pairs are placed so that a
+VDD and a VSS strap lie over the even accumulator bank, whose rails are then
+both fed from directly above. The memory grids have no halo, because a halo
+also removes the core's M5 straps just outside it. The straps take 43% of
+the M5 tracks over a register file, 22% over an SRAM and 9% elsewhere, and
+21% of the M6 tracks.
+
+VSS read worse than VDD in run 9 (0.92% against 0.72%) for two reasons of
+the grid. The VDD M9 strap lay over the even bank while the VSS straps lay
+beside it, so VSS came in sideways on M8, and the nearest VSS M5 strap was
+0.69 um from the stripes' midpoint against 0.50 um for VDD. Centred pairs and
+the placement of the M9 pairs remove both. Cells are LVT, and SLVT is used
 only where timing repair needs it, for at most 25% of the cells.
 
 For IR analysis each fakeram_256x128 draws 5 mW, each fakeregfile_128x64

@@ -57,8 +57,9 @@ u_slope_unit        69.6        17     u_pixel_port/quad_data[14] to quad_held_s
 ==================  ==========  =====  ==============================================
 
 Every other unit has more than 100 ps of slack. No path lies in the RTL beyond what
-the flow can place: the milestone of -47 ps is met with 52 ps to spare before the
-clock tree, and timing repair swapped a single cell to SLVT.
+the flow can place. Before the clock tree a placed block may lose at most 5% of the
+period (-47 ps), which the tree and the repair after it are left to close, and this
+placement is 52 ps better than that. Timing repair swapped a single cell to SLVT.
 
 The hold misses are all paths into the write pins of the accumulator banks, whose
 Liberty asks for 50 ps of hold (``write_mode[0]`` to ``u_acc_even/u_macro/wen_in``,

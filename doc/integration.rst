@@ -1,0 +1,511 @@
+===========================
+Talca-WFS integration notes
+===========================
+
+Placement in the row
+====================
+
+The controller chip holds eight instances of talca_wfs in one row. They are
+placed from west to east by abutment, all in orientation R0, and each
+instance starts where its west neighbour ends, with no gap and no cells
+between them. The pixel stream, the result chain and the register ring then
+pass from the east pins of one instance into the west pins of the next
+without any wire of the chip. Instances are counted from the west end, 0 to
+7. The level talca_wfs_pair places two instances the same way and is the
+project's check of the abutment. No other orientation has been built or
+checked.
+
+The block width is a whole number of abutment steps of 1.728 um, the least
+common multiple of the site width and of the M1 to M7 pitches, so each
+instance of the row lands on the same sites and tracks as instance 0.
+Instance 0 must itself sit on that grid. Its x offset from the origin of the
+chip's rows and tracks must be a multiple of 1.728 um, and its y offset a
+multiple of 8.64 um, the least common multiple of the row height and of the
+M4 and M6 pitches. The pair places its instances 8.64 um from its die corner
+for the same reason. Every signal pin is 0.192 um long and lies on the
+platform's tracks of its layer.
+
+.. list-table:: Outline and pins of the block's abstract (run 9)
+   :header-rows: 1
+   :widths: 14 40 14 32
+
+   * - Edge
+     - Pins
+     - Layers
+     - Position from the block's south-west corner (um)
+   * - Outline
+     - 169.344 x 130.950 um, 98 abutment steps wide
+     -
+     -
+   * - West, east
+     - 127 on each edge, from south to north: ring (41), pixel stream (50),
+       result chain (36)
+     - M4, M6 alternating
+     - y = 3.084 to 27.276, each east pin at the height and on the layer of
+       its west twin
+   * - North
+     - 131 in two groups: coef_valid, coef_first and coef_data[63:0], then
+       coef_data[127:64] and coef_ready
+     - M5, M7 alternating
+     - x = 32.796 to 45.264 and 88.716 to 101.004
+   * - South
+     - clk_core
+     - M5
+     - x = 2.076
+   * - South
+     - rst_core_n, scan_mode, scan_en, scan_in[8:0], scan_out[8:0], clk_ring,
+       rst_ring_n
+     - M5, M7
+     - x = 4.092 to 12.540
+   * - Supply
+     - VDD and VSS straps (see `Power`_)
+     - M9
+     -
+
+The outline is that of the RTL freeze and does not change from run to run.
+The project's pin check matches each west pin with its east twin, and the
+pair's floorplan stage checks that every net between its two instances joins
+an east pin to a west pin on the same layer and height. The results of both
+are in `Views and what they were checked against`_.
+
+Keep-outs
+---------
+
+The block's cells and rows stay 1.08 um inside its outline on every edge, so
+abutted instances need no spacing and no halo of the chip. The chip places no
+cells inside the outline. The abstract obstructs M1 to M8 where the block has
+metal, and on M9 it holds only the supply pins, on which the chip's
+straps land. Chip signals routed across the block on M1 to M7 have not been
+tried. The chip's logic that drives the outer ports of the row and the
+north and south pins of each instance belongs outside the outline, as the
+pair's port buffers do in its 8.64 um margin.
+
+Clocks
+======
+
+clk_core enters each instance at its south-west corner, and the chip's clock
+tree ends at that pin. The block's tree takes the clock from the pin to
+the registers and memories. clk_ring enters on the south edge and is
+asynchronous to clk_core, so the chip needs no phase relation between them.
+The functional periods and the uncertainties are given in the Clocking
+section of the block specification. In the shift mode both clocks run at
+10 ns (100 MHz).
+
+The Liberty views keep the block's clock insertion inside every arc, so a
+chip timing run with the views needs no added latency for the block.
+The chip's tree must still allow for the insertion below when it balances
+the row against the chip logic that meets the north ports and the outer
+ports of the row, because the block's port registers are clocked near their
+mean arrival. Between neighbours the pass-through nets run from the output
+registers of one instance to the input registers of the next, so a
+difference between the clock arrivals at the two instances' pins is taken
+directly off the abutment slacks in `Timing across the abutment`_. The
+pair's clock tap drives both instances from one branch point over branches
+of equal length and is checked to keep them within 5 ps of each other.
+
+.. list-table:: Clock insertion from the pin (run 9)
+   :header-rows: 1
+   :widths: 13 9 22 22 17 17
+
+   * - Clock
+     - Corner
+     - Earliest and latest sink, as characterised for the views (ps)
+     - Latest sink, project's clock check (ps)
+     - Mean at the port registers, sign-off (ps)
+     - Port register farthest from that mean, sign-off (ps)
+   * - clk_core
+     - SS
+     - 240.1 to 335.6
+     - 366.9
+     - 287.5
+     - 55.6
+   * - clk_core
+     - TT
+     - 185.1 to 267.3
+     - not measured
+     - 218.4
+     - 51.4
+   * - clk_core
+     - FF
+     - 154.3 to 229.9
+     - not measured
+     - 179.9
+     - 50.5
+   * - clk_ring
+     - SS
+     - 85.7 to 112.5
+     - 136.8
+     - 116.3
+     - 9.9
+   * - clk_ring
+     - TT
+     - 68.7 to 92.9
+     - not measured
+     - 89.9
+     - 9.5
+   * - clk_ring
+     - FF
+     - 58.9 to 81.8
+     - not measured
+     - 75.8
+     - 9.5
+
+The three measurements differ in what they count. The views count from the
+clock edge at the pin with a 20 ps input transition and no derate. The
+project's clock check (``make check-clock``) takes the late arrival with the
+5% derate and counts through the BUFx4 driver that the constraints give the
+clock port. Sign-off's clocks check gives the mean over the port registers
+and the largest distance of one of them from it. The latest clk_core sinks
+are the coefficient input registers, which are also the port registers
+farthest from the mean (design review, finding 19).
+
+Timing across the abutment
+--------------------------
+
+The pair's flat timing (``make flat-timing``) reads the routed netlists and
+parasitics of both levels and times the paths between the two instances
+against the registers themselves.
+
+.. list-table:: Flat timing of the pair on the block of run 9
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Paths
+     - Corner
+     - Worst slack (ps)
+   * - West instance to east instance, setup
+     - SS
+     - +322.9
+   * - West instance to east instance, hold
+     - FF
+     - +83.1
+   * - Whole pair, setup
+     - SS
+     - +0.8
+   * - Whole pair, hold
+     - FF
+     - -3.1 (scan_in_e[2] into u_east)
+
+The pass-through paths between neighbours close with a wide margin at both
+corners. The one miss starts at a scan input port of the pair, whose delay
+the pair's constraints set. In the chip these paths start at the chip's scan
+logic and are timed there.
+
+Resets
+======
+
+Each domain has an active-low reset pin, rst_core_n for the core and
+rst_ring_n for the ring node. The chip drives them without synchronizing
+them, because each instance asserts its reset asynchronously and releases it
+on the domain's clock through its synchronizer. Either reset can be
+asserted alone, or both together in any order. Each pin must stay low for the
+number of edges of both clocks given in the block specification (Resets,
+Minimum lengths), so both clocks must run while a reset is asserted. With
+scan_mode = 1 the synchronizers are bypassed and each reset follows its pin.
+
+Every output of the block comes from a register, and the reset clears the
+registers of the handshake outputs at the first rising edge of the domain's
+clock after the pin falls. What each port does in reset and in the first
+cycles after it is given in the interface specification (Resets at the
+ports). For the row it means the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Reset
+     - While asserted
+     - After release
+     - What the chip does
+   * - rst_core_n alone
+     - coef_ready, pix_out_valid and res_out_valid fall at the first
+       clk_core edge and stay low. At that one edge coef_ready can still be
+       high, and a word taken there is discarded. Quads and results on the
+       west pins are lost, so every instance east of this one sees no
+       pixels and no upstream results for the length of the reset. Ring
+       requests for this instance are answered with status 10.
+     - The input registers take their first transfer at the third clk_core
+       edge after the pin rises, or the fourth when the synchronizer's first
+       flop resolves late. coef_ready rises in the second cycle after the
+       reset ends. Requests still get status 10 until the core-in-reset flag
+       has crossed to the ring node. The instance drops coefficient words up
+       to the next coef_first and quads up to the next frame boundary, and
+       its first processed frame has all-zero slopes.
+     - Keeps both streams running, with the coefficient stream's lead
+       longer than the reset. Writes the instance's registers again, because
+       they return to their reset values. The mode table keeps its contents.
+   * - rst_ring_n alone
+     - ring_out_valid falls at the first clk_ring edge and stays low. Every
+       ring slot that reaches this instance is lost, including the requests
+       and responses of other instances. A request that this node had taken
+       is lost with its response, and its write may have taken effect.
+     - Slots that enter after the reset leave two ring cycles later.
+       Requests for this node get status 10 for up to two ring cycles.
+     - Sends again every request whose response did not return. Traffic on
+       the pixel stream, the result chain and the coefficient stream goes
+       on.
+   * - Both
+     - Both of the above.
+     - Both of the above.
+     - As for each reset alone.
+
+A core reset of one instance alone leaves the instances east of it running
+on a pixel stream with quads missing. The frame in which the reset falls
+reaches them incomplete, and when its last quad is among those lost it runs
+into the next frame. The chip therefore resets the row together, or
+discards the results of those frames from the instances east of the reset
+one. No run has simulated a reset of one instance in a row.
+
+When all eight instances are reset together, each realigns by itself to the
+next frame that both of its streams deliver whole (block specification,
+Realignment after a core reset). Because every instance sees the same pixel
+stream, they resume at the same frame when each coefficient stream keeps
+its lead. After power-up the pixel source must send an alignment quad, a
+single quad with pix_in_last = 1, once coef_seen reads 1 in all instances
+and before the first frame.
+
+Streams
+=======
+
+Pixel stream
+------------
+
+The chip's pixel source drives the west pins of instance 0, and each
+instance forwards each quad east two cycles after it arrived. Every instance
+therefore sees every quad, two cycles after its west neighbour. The east
+pixel pins of instance 7 are left open. The stream has no ready signal, so
+the source must keep the frame rules of the block specification (Frame
+rules). In a row of eight two gaps apply, and the larger governs:
+
+- the gap between frames, which lets the last instance insert its own
+  results into the slots that the upstream instances leave free, since the
+  chain carries the results of all eight instances, 2,048 a frame,
+- the gap after a frame whose length is not a multiple of four, which gives
+  back the quads that its partial last batch lacks.
+
+Back-to-back frames are allowed only for a single instance with an idle
+chain, never in the row.
+
+Coefficient streams
+-------------------
+
+Each instance has a coefficient port on its north edge and takes the
+coefficients of its 256 modes, so the chip delivers eight streams of 128
+bits a cycle, each with coef_valid and coef_ready. coef_first marks word 0
+of sweep 0 of every frame. A word with coef_first restarts the sweep being
+written, so a stream that was cut short recovers at the next frame.
+
+Each stream must lead the pixel stream as the interface specification
+requires (Coefficient stream). The sweep of a frame's last batch must be
+buffered when the batch is complete, the first word of the next frame must
+be taken before the frame's last quad reaches the west pins, and the lead
+must be longer than any core reset. A source that keeps the buffer full,
+about four sweeps ahead of the pixels, meets all three. The lead can be
+reckoned against the pixels at instance 0, because it only grows along the
+row.
+
+Overflow
+--------
+
+A frame that breaks the frame rules, or a coefficient stream that falls
+behind, can fill the batch queue. The block then drops the batch, sets the
+sticky overflow bit of its status register and counts the frame in
+abandoned_frames. The frame sends no results, and each later frame is
+exact (block specification, Batch overflow). Software reads both registers
+in all instances, since an overflow in one instance leaves the others
+unaffected.
+
+Result chain
+------------
+
+The west result pins of instance 0 take upstream results from the chip, or
+res_in_valid = 0 when there are none. The east result pins of instance 7
+deliver the row's results. Each instance passes upstream results unchanged
+and inserts its own into empty slots, with the global mode index
+(mode_base + m) mod 2,048. Software gives each instance a different mode_base,
+for example 256 x i in instance i, so that the row covers the 2,048 modes
+once.
+
+Register ring
+-------------
+
+The ring controller drives the west ring pins of instance 0 and receives
+the east ring pins of instance 7. The instances have no address of their
+own and take requests by position. A request sent with hop = i is taken by
+instance i, and its response leaves instance 7 with hop = 7 - i, which
+names the instance that made it (interface specification, Addressing).
+Outside a ring reset each request gets one response. A response with status
+01 (node busy) or 10 (core in reset) carries no data, and the request can be
+sent again.
+
+Power
+=====
+
+The block's supply pins are vertical M9 straps over its whole height. The
+chip's grid must land an M9 strap on each of them.
+
+.. list-table:: Supply pins of the block's abstract (run 9)
+   :header-rows: 1
+   :widths: 12 12 14 14 48
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Position from the block's south-west corner (um)
+   * - VDD
+     - 15
+     - 1.6
+     - 10.8
+     - centres at x = 8.28 + 10.8 k, from y = 1.071 to 129.879
+   * - VSS
+     - 16
+     - 1.6
+     - 10.8
+     - centres at x = 5.08 + 10.8 k, from y = 1.071 to 129.879
+
+The block width is not a multiple of the strap pitch, so the straps of each
+instance are shifted against those of its west neighbour, and no single M9
+pitch across the row meets them all. The pair lays one M9 strap on each
+supply pin of each instance and joins them through its M8. The abstract
+gives the block's M8 straps as obstructions, and the pair's M8 straps
+run in the gaps between them, 1.0 um clear, as wide metal requires.
+
+The static drop of 3% per rail is shared between the block and the grid
+above it (block specification, Power). The pair stands for the chip grid.
+It was analysed with a bump of each rail every 50 um, VSS half a pitch east
+of VDD, each bump modelled as one source point on the nearest M9 strap of
+its net, with no pad size.
+
+.. list-table:: Static IR drop per rail (run 9)
+   :header-rows: 1
+   :widths: 24 12 14 14 36
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Analysis
+   * - talca_wfs
+     - 0.5%
+     - 0.72%
+     - 0.92%
+     - sign-off ir, fed over the block's M9 pins, worst at the even
+       accumulator bank
+   * - talca_wfs_pair
+     - 2.5%
+     - 0.12%
+     - 0.13%
+     - sign-off ir of the pair on the block's views, with the pair's own
+       cells only
+
+Both figures are open. The block's drop is above its share, and VSS drops
+more than VDD under the same load, which points to a fault of the grid. The
+pair's figure leaves out the current of its two instances and so bounds
+nothing (design review, finding 18).
+
+.. list-table:: Power of one instance (run 9 sign-off, workload run, functional mode, TT)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Total
+     - 65.7 mW
+   * - Memories
+     - 54.7 mW
+
+The workload is the testbench run ``+test=workload``, back-to-back frames
+on a single instance with the coefficient stream always valid.
+
+Scan
+====
+
+Scan uses mux-D scan flops in nine chains, eight on clk_core and one on
+clk_ring. In the shift mode (scan_mode = 1, scan_en = 1) each chain shifts on
+its clock at 10 ns, scan_mode bypasses the reset synchronizers and turns
+the clock gates on, and scan_en selects the scan input of each scan flop.
+In the functional mode the chip ties scan_mode and scan_en to 0, as the
+views and sign-off assume.
+
+.. list-table:: Scan chains (run 9)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chain ports
+     - Clock
+     - Flops
+   * - scan_in[0] to scan_in[7], scan_out[0] to scan_out[7]
+     - clk_core
+     - 515 or 516 in each chain
+   * - scan_in[8], scan_out[8]
+     - clk_ring
+     - 125
+
+The chains are stitched by the flow after placement, so only the netlist
+holds them. In the RTL scan_out is tied to 0, which a chip simulation on the
+RTL will see. The project's scan simulation (``make check-scan``) shifts
+through each chain of the routed netlist. The scan ports are timed by
+budgets of the project, 3.0 ns in the shift mode and 330 ps in the
+functional mode (project sign-off configuration of talca_wfs). Joining the
+chains of the eight instances, or taking them to the tester separately, is
+the chip's choice and has not been built.
+
+Views and what they were checked against
+========================================
+
+``make views`` builds the hand-off views from the routed block into
+build/talca_wfs/views. The Liberty views are written by the timing model of
+OpenROAD, one session for each corner, from the routed database, its
+extracted parasitics and the characterisation constraints
+(flow/talca_wfs/constraints/views.sdc), which hold scan_mode at 0.
+
+.. list-table:: Views and their checks (run 9)
+   :header-rows: 1
+   :widths: 20 26 36 18
+
+   * - View
+     - File
+     - Checked against
+     - Result
+   * - GDS
+     - talca_wfs.gds
+     - sign-off drc and lvs of the block, and of the pair with the block
+       merged
+     - pass at both levels
+   * - LEF abstract
+     - talca_wfs.lef
+     - the project's pin check on the block, the pair's floorplan check of
+       every net across the abutment, routing and drc of the pair on the
+       abstract
+     - 127 of 127 pin pairs, pass
+   * - Liberty at SS, TT and FF
+     - talca_wfs_slow.lib, talca_wfs_typical.lib, talca_wfs_fast.lib
+     - the routed block's setup, hold and clock-to-output at each port
+       (``make liberty-check``), within 10 ps
+     - setup, hold and late clock-to-output within 3 ps, early
+       clock-to-output up to 183 ps off (design review, finding 16)
+   * - Netlist
+     - talca_wfs.v
+     - sign-off equivalence with the RTL, the testbench on the netlist
+       (gatesim) and lvs
+     - pass
+   * - SPEF
+     - talca_wfs_slow.spef, talca_wfs_typical.spef, talca_wfs_fast.spef
+     - sign-off parasitics, and flat timing of the pair, which reads them
+     - pass
+   * - SDC
+     - talca_wfs_func.sdc, talca_wfs_shift.sdc
+     - sign-off sdc, constrained and exceptions checks in both modes
+     - pass
+
+The kit has one set of extraction rules, so the three SPEF files hold the
+same extraction of the routed block. Each SDC file is a mode's constraints
+as the flow and sign-off read them, written out on the routed block.
+
+The memories have Liberty views at the typical corner only, which every
+corner reads, with their timing derated by 10%. Every figure that rests on
+them is an estimate: the block's setup and hold slack, the arrival at the
+memories' clock pins, the power of one instance and both IR drops. The port
+arcs of the block's Liberty views pass through no memory, because every port
+is registered in a flop.
