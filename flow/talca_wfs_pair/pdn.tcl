@@ -15,10 +15,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The M8 straps cross the instances in the gaps between the blocks' own M8 straps, which
-# the abstract gives as obstructions. Wide metal needs 1.0 um from them, which leaves room
-# for two straps under 1.0 um wide, centered in each gap.
-set m8_width 0.96
-set m8_spacing 0.5
+# the abstract gives as obstructions. Wide metal needs 1.0 um from them and between the
+# pair's own two straps, centered in each gap. pdngen drops a strap that stands exactly
+# 1.0 um off an obstruction, so the straps are kept a little narrower than the gap allows.
+set m8_width 1.44
+set m8_spacing 1.0
 set obstructions {}
 foreach obs [[[$block findInst u_west] getMaster] getObstructions] {
   if {[[$obs getTechLayer] getName] eq "M8" && [$obs getDX] > [[[$block findInst u_west] getMaster] getWidth] / 2} {
@@ -30,7 +31,7 @@ lassign [lindex $obstructions 0] - gap_low
 lassign [lindex $obstructions 1] gap_high -
 set m8_pitch [expr {($gap_high - [lindex $obstructions 0 0]) / double($dbu)}]
 set clearance [expr {(($gap_high - $gap_low) / double($dbu) - 2 * $m8_width - $m8_spacing) / 2}]
-if {$clearance < 1.0} {
+if {$clearance <= 1.0} {
   error "pdn: the gaps between the blocks' M8 straps leave only $clearance um beside the pair's"
 }
 lassign [[$block findInst u_west] getLocation] - instance_y
@@ -62,7 +63,7 @@ pdngen
 
 # M9 over the instances: one strap on each of their supply pins, from the lowest M8
 # strap to the highest, with a via at every M8 strap of its net. The vias are those
-# that pdngen made for the margin straps, which cross M8 the same way.
+# that pdngen made for the margin straps, which fit inside the wider straps here.
 proc shapes {net layer} {
   set found {}
   foreach swire [$net getSWires] {
@@ -73,6 +74,41 @@ proc shapes {net layer} {
     }
   }
   return $found
+}
+
+# The blocks' pins come in pairs of VSS and VDD 1.6 um apart, with 6.0 um between pairs.
+# Each strap covers its pin and grows 1.6 um into the wider gap beside it, because M9 is
+# no less resistive than M8 and carries each bump's current along the instances.
+set master [[$block findInst u_west] getMaster]
+set pins {}
+foreach name {VDD VSS} {
+  foreach mpin [[$master findMTerm $name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M9"} {
+        lappend pins [list [$box xMin] [$box xMax] $name]
+      }
+    }
+  }
+}
+set pins [lsort -integer -index 0 $pins]
+set growth [expr {round(1.6 * $dbu)}]
+set count [llength $pins]
+set spans {}
+for {set index 0} {$index < $count} {incr index} {
+  lassign [lindex $pins $index] left right name
+  set west_gap [expr {$index == 0 ? 1e9 : $left - [lindex $pins $index-1 1]}]
+  set east_gap [expr {$index == $count - 1 ? 1e9 : [lindex $pins $index+1 0] - $right}]
+  if {$west_gap > $east_gap} {
+    set left [expr {$left - $growth}]
+  } else {
+    set right [expr {$right + $growth}]
+  }
+  lappend spans [list $left $right $name]
+}
+for {set index 1} {$index < $count} {incr index} {
+  if {[lindex $spans $index 0] - [lindex $spans $index-1 1] < $dbu} {
+    error "pdn: M9 straps of [lindex $spans $index-1 2] and [lindex $spans $index 2] stand less than 1.0 um apart"
+  }
 }
 
 set m9 [$tech findLayer M9]
@@ -102,22 +138,21 @@ foreach name {VDD VSS} {
   set straps 0
   foreach inst [list [$block findInst u_west] [$block findInst u_east]] {
     lassign [$inst getLocation] x0 y0
-    foreach mpin [[[$inst getMaster] findMTerm $name] getMPins] {
-      foreach pin_box [$mpin getGeometry] {
-        if {[[$pin_box getTechLayer] getName] ne "M9"} continue
-        set left [expr {$x0 + [$pin_box xMin]}]
-        set right [expr {$x0 + [$pin_box xMax]}]
-        odb::dbSBox_create $swire $m9 $left $low $right $high STRIPE
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $m9 $left $low $right $high
-        $bpin setPlacementStatus FIRM
-        foreach box $m8_straps {
-          if {[$box xMin] <= $left && [$box xMax] >= $right} {
-            odb::dbSBox_create $swire $via [expr {($left + $right) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
-          }
+    foreach span $spans {
+      lassign $span left right owner
+      if {$owner ne $name} continue
+      set left [expr {$x0 + $left}]
+      set right [expr {$x0 + $right}]
+      odb::dbSBox_create $swire $m9 $left $low $right $high STRIPE
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m9 $left $low $right $high
+      $bpin setPlacementStatus FIRM
+      foreach box $m8_straps {
+        if {[$box xMin] <= $left && [$box xMax] >= $right} {
+          odb::dbSBox_create $swire $via [expr {($left + $right) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
         }
-        incr straps
       }
+      incr straps
     }
   }
   puts "pdn: $straps M9 straps of $name over the instances"
