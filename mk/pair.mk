@@ -19,7 +19,7 @@ define pair_stage
 	  "INPUT_DB=$(PAIR_OUT)/$(3) OUTPUT_DB=$(PAIR_OUT)/$(4) $(PAIR_OPENROAD) $(PAIR_FLOW)/$(2) 2>&1 | tee $(PAIR_LOGS)/$(1).log"
 endef
 
-.PHONY: pair pair-floorplan pair-pdn pair-clock-tap pair-place pair-route pair-final pair-gds pair-bumps
+.PHONY: pair pair-floorplan pair-pdn pair-clock-tap pair-place pair-route pair-final pair-gds pair-bumps pair-ir pair-ir-test
 
 pair-floorplan: pair-synth $(PAIR_VIEWS_TARGET)
 	@mkdir -p $(PAIR_OUT) $(PAIR_LOGS)
@@ -73,3 +73,17 @@ pair: pair-gds
 pair-bumps: pair-final
 	INPUT_DB=$(PAIR_OUT)/6_final.odb openroad -exit -no_init $(PAIR_FLOW)/bumps.tcl | grep '^sources' > $(PAIR_REPORTS)/bumps.toml
 	grep '^sources' signoff/talca_wfs_pair.toml | diff - $(PAIR_REPORTS)/bumps.toml
+
+# The pair's drop with each instance's current drawn at its own M8-to-M9 via arrays, in
+# the shares of the block's sign-off solve. Sign-off's ir check of the pair draws it at
+# the instances' mid-height, under the bumps, and bounds nothing across the grid.
+PAIR_IR_DB ?= $(PAIR_OUT)/6_final.odb
+PAIR_IR_CURRENTS ?= build/signoff/talca_wfs/ir
+PAIR_IR_WORK ?= build/checks/pair_ir
+
+pair-ir:
+	@mkdir -p $(PAIR_IR_WORK)
+	scripts/pair_ir.py --odb $(PAIR_IR_DB) --currents $(PAIR_IR_CURRENTS) --work $(PAIR_IR_WORK) 2>&1 | tee $(PAIR_IR_WORK)/check.log
+
+pair-ir-test:
+	PAIR_IR_WORK=$(PAIR_IR_WORK)_test scripts/pair_ir_test.sh $(PAIR_IR_DB) $(PAIR_IR_CURRENTS)

@@ -2,7 +2,7 @@
 
 # block views and netlist
 export BLOCK_VIEWS ?= build/talca_wfs/views
-PAIR_NETLIST = build/talca_wfs_pair/results/1_synth.v
+PAIR_NETLIST ?= build/talca_wfs_pair/results/1_synth.v
 
 # floorplan: a margin on the row grid and on the M4 to M7 tracks
 export PAIR_MARGIN = 8.64
@@ -17,4 +17,4 @@ export PAIR_TAP_LIMIT_PS = 5
 export PAIR_SDC = flow/talca_wfs_pair/constraints/func.sdc
 
 # routing
-export PAIR_THREADS = 4
+export PAIR_THREADS ?= 4
