@@ -792,7 +792,8 @@ Power
 
 Rails run on M1 and M2. Straps on M5 and M6 cross the macros' M4 power pins.
 M8 and M9 carry the straps that meet the chip grid, and the block's supply
-pins are on M9. Signals stay on M1 to M7.
+pins are on M9. Signals stay on M1 to M7. Cells are LVT, and SLVT is used
+only where timing repair needs it, for at most 25% of the cells.
 
 Each memory has its own grid of M5 strap pairs over its M4 supply stripes,
 with one pair centred on the macro. The pitch follows from the current of
@@ -819,19 +820,35 @@ VSS read worse than VDD in run 9 (0.92% against 0.72%) for two reasons of
 the grid. The VDD M9 strap lay over the even bank while the VSS straps lay
 beside it, so VSS came in sideways on M8, and the nearest VSS M5 strap was
 0.69 um from the stripes' midpoint against 0.50 um for VDD. Centred pairs and
-the placement of the M9 pairs remove both. Cells are LVT, and SLVT is used
-only where timing repair needs it, for at most 25% of the cells.
+the placement of the M9 pairs remove both.
 
 For IR analysis each fakeram_256x128 draws 5 mW, each fakeregfile_128x64
 3 mW and the fakeram_256x64 2 mW. The static IR limit of 3% per rail is
 shared between two levels, because their drops add. The block gets 0.5%,
 analysed with its supply fed over its own M9 pins. The pair level
 (talca_wfs_pair, two instances abutted west to east with their own clock tap
-and grid) gets 2.5% and stands for the chip grid. Its supplies are fed at M9
-source points on a 50 um bump pitch for each rail. A block fed over its own
+and grid) gets 2.5% and stands for the chip grid. A block fed over its own
 top straps drops very little, while a grid fed from bumps drops most of the
 budget, so the larger share goes to the pair (finding 11 of the design
 review).
+
+Each talca_wfs instance draws 65.7 mW at TT (93.8 mA at 0.7 V) on
+22,176 um2, so the pair draws 3.0 W/mm2 and each bump of a rail feeds about
+7.5 mW on the chip's 50 um grid. The bumps of each rail stand on a 50 um
+pitch, VSS half a pitch east of VDD, and each bump is a 16 um square pad that
+feeds every M9 strap of its net under it, over the pad's length. M9 carries
+a bump's current along the instances and M8 across them. Both have about
+0.4 ohm a square, so the share is met by width. The pair's M9 strap over each
+of the block's supply pins is 3.2 um wide, grown into the wider gap between
+pin pairs, and its M8 straps are 1.44 um wide, two in each 6.0 um gap between
+the block's own M8 straps.
+
+The drop of the pair is judged with each instance's current drawn at its own
+M8-to-M9 via arrays, in the shares that the block's own IR analysis finds
+(``make pair-ir``). Sign-off's analysis of the pair draws an instance's
+current at one node of each supply strap at the instance's mid-height, which
+the middle row of pads covers, so its figure is close to the drop of the
+pair's own cells and does not bound the drop into the instances.
 
 Registers
 =========
