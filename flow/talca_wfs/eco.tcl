@@ -16,7 +16,30 @@ puts [format "eco: before, setup %.1f ps at slow, hold %.1f ps at fast" $setup_b
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
 
-if {$setup_before >= 0 && $hold_before >= $eco_hold_margin} {
+# pins over their slew limit at either corner, from the timer's own report; a swap to
+# SLVT of their drivers moved none of them under the limit (run 10a), so they are
+# only counted here
+proc slew_violators {} {
+  set pins {}
+  foreach corner {slow fast} {
+    set file $::env(REPORTS)/5_4_eco_slew_$corner.rpt
+    sta::redirect_file_begin $file
+    report_check_types -max_slew -violators -corner $corner
+    sta::redirect_file_end
+    set stream [open $file]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin] && [lsearch $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+    close $stream
+  }
+  return $pins
+}
+set slew_before [llength [slew_violators]]
+puts "eco: before, $slew_before pins over their slew limit"
+
+if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $slew_before == 0} {
   puts "eco: nothing to repair"
   write_stage_db
   return
@@ -60,6 +83,7 @@ for {set round 0} {$round < 20 && [worst_slack -max -corner slow] < 0} {incr rou
 }
 puts "eco: $swaps cells swapped to SLVT for setup"
 
+
 # hold: SLVT cells on a failing hold path go back to LVT
 set swaps 0
 foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin -group_path_count 200 -endpoint_path_count 1] {
@@ -73,29 +97,26 @@ foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $eco
 puts "eco: $swaps cells swapped back to LVT for hold"
 
 # A hold miss with no SLVT cell on its data path, such as an input port into its
-# first flop, gets its capture clock earlier: the leaf buffer that clocks the flop
-# becomes SLVT.
+# first flop or a memory's data pin, gets its capture clock earlier: the leaf buffer
+# that clocks the flop, or the memory's own clock buffer, becomes SLVT.
 set swaps 0
 for {set round 0} {$round < 5 && [worst_slack -min -corner fast] < 0} {incr round} {
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
-    set clock_pin {}
     foreach pin [get_pins -of_objects [get_cells -of_objects [$path_end pin]]] {
-      if {[get_property $pin lib_pin_name] eq "CLK"} {
-        set clock_pin $pin
+      if {![regexp {^(CLK|clk|wclk|rclk)$} [get_property $pin lib_pin_name]]} continue
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [twin $leaf SL]
+      if {$master ne "" && [string match BUF*_L [[$leaf getMaster] getName]]} {
+        $leaf swapMaster $master
+        incr swaps
       }
-    }
-    if {$clock_pin eq ""} continue
-    set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
-    set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set master [twin $leaf SL]
-    if {$master ne "" && [string match BUF*_L [[$leaf getMaster] getName]]} {
-      $leaf swapMaster $master
-      incr swaps
     }
   }
 }
 puts "eco: $swaps clock leaf buffers swapped to SLVT for hold"
 
-puts [format "eco: after, setup %.1f ps at slow, hold %.1f ps at fast" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+
+puts [format "eco: after, setup %.1f ps at slow, hold %.1f ps at fast, %d pins over their slew limit" [worst_slack -max -corner slow] [worst_slack -min -corner fast] [llength [slew_violators]]]
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1
 write_stage_db

@@ -12,9 +12,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # slew and capacitance, then setup and hold, on the routed estimate
+# Routed slews came out up to 15% above the estimate at global route (run 10), so
+# repair keeps that margin below the limits.
 set_dont_use $slvt_cells
 unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 global_route -start_incremental
 detailed_placement
@@ -28,6 +30,14 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_repaired.rpt
+
+# Legalizing the hold buffers and rerouting their nets cost up to 16 ps of hold at
+# the memories' data pins (run 10), so hold is repaired again on the new routes.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 
 repair_antennas -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin 30
 check_placement -verbose
