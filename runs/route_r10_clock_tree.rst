@@ -1,0 +1,76 @@
+Run 10: clock tree of clk_core and scan order after it
+======================================================
+
+Run 9's tree came from the clock tree builder alone. Its latest sinks were
+the slope unit's and the coefficient buffer's registers, and sign-off's
+clocks check failed on the port registers and on the clock slew::
+
+    port_skew/func/SS/clk_core  0.055588 ns (at most 0.04705), u_coef_buffer/word_data[59]$_DFF_P_/CLK at 0.3431, mean 0.2875; 33 of 318 port registers over
+    slew/func/TT                93.719 ps (at most 60), u_coef_buffer/sweep_data[43]$_DFF_P_/CLK; 7 of 4255 pins over
+
+The builder balances a gated branch against a free one only coarsely, and
+the deepest gate subtree set both the latest sink and the port registers'
+offset. Cloned gates and larger buffers had moved the latest sink by 16 ps at
+most (run 8 record), so the tree is now designed by the flow's own stage
+(flow/talca_wfs/cts.tcl). A BUFx24 at the pin drives a trunk with one
+repeater to the middle of the die, and an H-tree of BUFx16f buffers reaches
+four quadrant points and sixteen region taps at equal wire length. Each tap
+drives a copy of every clock gate that has eight or more registers in its
+region (28 gates become 70) and one buffer for the region's ungated
+registers, so every register passes the same number of stages. The builder
+adds only the leaf clusters (clock_tree_synthesis -clk_nets). Registers that
+capture an input port hang from the quadrant buffer, one stage early, since
+their hold margin is small and their setup has hundreds of picoseconds to
+spare. A register over 40 um from its leaf gets its own buffer (the ring's
+reset synchronizer sat 94 um from its leaf, at 72 ps of slew).
+
+The chains were stitched in placement order before the tree, so most shift
+paths joined registers behind different gates, and 2,810 hold buffers went on
+scan inputs. scan_reorder.tcl now restitches every chain after the tree,
+leaf by leaf and by location within a leaf, before hold repair, keeping eight
+chains on clk_core and one on clk_ring and no chain ending on a
+synchronizer's first stage.
+
+Trials on run 9's placement (3_4_detail_place.odb), late arrival at SS from
+the pin's clock edge, with placement parasitics at the tree stage and the
+global router's estimate after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 9, tree
+     - Trial h, tree
+     - Run 9, global route
+     - Trial h, global route
+   * - Register insertion (ps)
+     - 312.6 to 379.1
+     - 288.4 to 340.0
+     - 322.9 to 401.8
+     - 292.9 to 362.4
+   * - Skew (ps)
+     - 66.5
+     - 51.6
+     - 78.9
+     - 69.5
+   * - Port registers from their mean, SS / TT / FF (ps)
+     - 36.0 / - / -
+     - 30.6 / 21.7 / 16.7
+     - 40.5 / - / -
+     - 35.0 / 27.3 / 24.1
+   * - Clock slew at TT (ps)
+     - not measured
+     - 32.3
+     - 118 (at SS)
+     - 29.7
+   * - Hold buffers
+     - 2,810
+     - 974
+     - +286
+     - +370
+
+Trial i, with BUFx24 at the quadrants and taps and two middle buffers, read
+298.5 to 385.8 ps after global route and was dropped. The trials ran with the
+input ports' minimum delay at 0. With the inputs holding 16 ps before the
+mean arrival (the chip tap's spread), the same tree took 1,358 hold buffers
+at the tree stage.

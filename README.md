@@ -18,11 +18,13 @@ bank channels, the rest of the logic in the southern band.
 
 ## State
 
-Both levels reach GDS and have had a full `signoff run`; neither is signed off. The
-block passes 26 checks and fails clocks and ir (verdict OPEN with signoff/pending). The
-pair fails slack, levels, and the coverage and mutants of its own bench. Every miss is listed with its figure and cause in
-signoff/pending and below. RTL freeze is declared at commit ac65605 (see the end of
-this file).
+Neither level is signed off. Run 10b (block flow of commit 67f4c39, RTL of commit
+42ccc08) passes 25 sign-off checks of talca_wfs, clocks, ir, drc and electrical among
+them, and fails slack by 4.7 ps of hold at two memory data pins (SIGNOFF FAIL, listed
+in signoff/pending). The pair was rebuilt on run 10b's views with the grid of commit
+b604553; its full sign-off was started on them and had not ended when this state was
+written, so the pair's figures below come from run 9's views. The RTL changed after the
+freeze for the Liberty check's report (every output from one register, commit 42ccc08).
 
 ## Targets and measured results
 
@@ -32,29 +34,27 @@ views of run 9. "signoff" names the full `signoff run` of that commit.
 
 | target | specification | measured | where (commit, run) | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 941 ps, slack >= 0 | +0.7 ps (signoff, all modes and corners) | 0614047, run 9, signoff | met |
-| hold at FF | slack >= 0 | +0.3 ps (flow extraction); signoff slack passes | 0614047, run 9, signoff | met |
-| SLVT share | at most 25% of cells | 0.4% (160 of 41,014 cells) | 0614047, run 9, check-slvt | met |
-| cells | about 39,000 planned, at most 78,000 (locked limit) | 37,933 synthesized; 41,014 routed, fill and taps aside | 0614047, run 9, signoff size | met |
-| utilization at the floorplan | 54% | 54.2% (57.8% routed) | 0614047, run 9, check-outline | met |
-| outline | 1.3:1 | 169.344 x 130.950 um (1.293:1, width on the 1.728 um abutment grid) | 0614047, run 9, check-outline | met within one abutment step |
-| die and core area | die at most 22,200 um2 (locked goal) | die 22,176 um2, core 21,532 um2 | 0614047, run 9, signoff | met |
-| clock insertion from the corner pin | at most 350 ps | 277.8 to 366.9 ps (clk_core, SS, extracted) | 0614047, run 9, check-clock | open: coefficient input flops behind the coefficient clock gate |
-| clock skew | at most 80 ps | 89.1 ps | 0614047, run 9, check-clock | open, same cause |
-| port registers near the mean arrival (signoff clocks) | within 47 ps | 55.6 ps at SS, 51.4 TT, 50.5 FF | 0614047, run 9, signoff | open |
-| clock pin slew at TT (signoff clocks) | at most 60 ps | 93.7 ps on 7 pins | 0614047, run 9, signoff | open |
-| static IR drop, block | 0.5% (locked block budget; 3% in the requirement) | 0.72% VDD, 0.92% VSS | 0614047, run 9, signoff | open |
-| routing, DRC, LVS, equivalence, crossings | clean | pass | 0614047, run 9, signoff | met |
-| MACs per cycle | at least 7.99 | 8.000 | 0614047, signoff bench | met |
-| frame latency | at most 560 cycles | 282 | 0614047, signoff bench | met |
-| pass-through | at most 3 cycles, same in every instance | 2 (pixel, result, ring) | 0614047, signoff bench | met |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 99.1% lines, 97.7% branches; 30 of 30 and 20 of 20 | 0614047, signoff | met |
-| scan shift through every chain | every chain shifts | 9 of 9 chains (515 or 516 flops on clk_core, 125 on clk_ring) | 0614047, run 9, check-scan | met |
-| west and east pins matched | same track and layer | 127 of 127 pairs | 0614047, run 9, check-pins | met |
-| no unknown control output after reset | none | none at both levels | 0614047, reset-xcheck | met |
-| Liberty views against the routed macro | within 10 ps | setup, hold and late clock-to-output within 3 ps at SS, TT, FF; early clock-to-output up to 183 ps off | 0614047, run 9, liberty-check | open |
-| two abutted instances close timing | slack >= 0 | flat timing: west to east +322.9 ps setup at SS, +83.1 ps hold at FF; whole pair +0.8 ps setup, -3.1 ps hold at FF (scan_in_e[2] into u_east) | 0614047, pair, flat-timing | abutment met; hold at the pair's scan inputs open; signoff slack of the pair open (see Known weaknesses) |
-| static IR drop, pair | 2.5% | 0.12% VDD, 0.13% VSS with the pair's own cells only | 0614047, pair, signoff | open: the blocks' power is not counted while the block's own run is not PASS |
+| core clock, setup at SS | 941 ps, slack >= 0 | +9.7 ps (signoff, all modes and corners) | 67f4c39, run 10b, signoff | met |
+| hold at FF | slack >= 0 | -4.7 ps at 2 of 9,324 endpoints (wd_in[73] of coefficient banks 0 and 1) | 67f4c39, run 10b, signoff | open |
+| clock insertion from the corner pin | at most 350 ps | 287.7 to 355.8 ps (clk_core, SS, extracted) | 67f4c39, run 10b, check-clock | open by 5.8 ps (u_result_chain entry registers) |
+| clock skew | at most 80 ps | 68.1 ps (check-clock), 61.9 ps (signoff) | 67f4c39, run 10b | met |
+| port registers near the mean arrival (signoff clocks) | within 47 ps | 31.1 ps | 67f4c39, run 10b, signoff | met |
+| clock pin slew at TT (signoff clocks) | at most 60 ps | 43.1 ps | 67f4c39, run 10b, signoff | met |
+| hold buffers | well under 1,000 (issue aim) | 1,025 at the tree, 562 at global route | 67f4c39, run 10b, flow logs | open |
+| static IR drop, block | 0.5% | 0.445% VDD, 0.361% VSS | 67f4c39, run 10b, signoff | met |
+| slew, capacitance, fanout | within limits | pass | 67f4c39, run 10b, signoff electrical | met |
+| routing, DRC, LVS, equivalence, crossings, gate-level simulation | clean | pass | 67f4c39, run 10b, signoff | met |
+| cells | about 39,000 planned, at most 78,000 | 38,113 synthesized | 67f4c39, run 10b, signoff | met |
+| die area | at most 22,200 um2 | 22,176 um2 (169.344 x 130.950 um), core 21,532 um2 | 67f4c39, run 10b, signoff goals | met |
+| power at TT | recorded | 66.7 mW | 67f4c39, run 10b, signoff | recorded |
+| MACs per cycle, frame latency, pass-through | 7.99, 560 cycles, 3 cycles | 8.000, 282, 2 | 67f4c39, run 10b, signoff bench | met |
+| bench, coverage, mutants, block | every run; 90%; 85% and 70% | 12 of 12; 99.1% lines, 97.7% branches; 30 of 30, 20 of 20 | 67f4c39, run 10b, signoff | met |
+| bench, coverage, mutants, pair | same bars | 12 of 12; 99.3% lines, 98.0% branches; 27 of 30, 19 of 20 | b3e8147, signoff --only (runs/bench_r10_outputs_pair.rst) | met |
+| pair port budgets (signoff slack) | slack >= 0 | +25 ps input hold, +32 ps output setup at SS | 8b031c8, run 9 views, signoff --only sdc,slack | met on run 9's views; not yet judged on run 10b's |
+| two abutted instances, flat timing | slack >= 0 | setup +0.8 ps at SS; hold -4.1 ps at FF at scan_in_e[2] before the block's 16 ps input hold margin | 8b031c8, run 9 views, flat-timing | open until run on run 10b's pair |
+| static IR drop, pair, blocks' current counted | 2.5% | 1.74% VDD, 1.03% VSS (project check; signoff's own figure 0.11%/0.12% does not bound it) | f2b3f0d, run 9 views, pair-ir | met on run 9's views |
+| Liberty views against the routed block | within 10 ps | run 9: early clock-to-output up to 183 ps (reset gating, removed) and up to 28.5 ps (pin-capacitance ranges that one table an arc cannot carry) | 7a0964b, run 9, liberty-check | open; not yet run on run 10b |
+| ECO stage that adds cells | converges with 0 violations | not converged (8 violations left in the best trial) | runs/eco_r10_incremental.rst | open |
 
 The early sign-off (`signoff run --early`) of both levels runs in CI on the stitched
 database of talca_wfs and on the pair's synthesized netlist.
