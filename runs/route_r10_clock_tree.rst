@@ -74,3 +74,10 @@ Trial i, with BUFx24 at the quadrants and taps and two middle buffers, read
 input ports' minimum delay at 0. With the inputs holding 16 ps before the
 mean arrival (the chip tap's spread), the same tree took 1,358 hold buffers
 at the tree stage.
+
+Run 10b (the flow of commit 67f4c39, tree h on the new placement) routed
+gives, by the project's clock check at SS with extraction, 287.7 to 355.8 ps
+and 68.1 ps of skew, and sign-off's clocks check passes at every corner
+(port registers 31.1 ps from their mean, clock slew 43.1 ps at TT). The
+latest sinks, 5.8 ps over 350 ps, are the result chain's entry registers.
+Hold repair added 1,025 buffers at the tree and 562 at global route.

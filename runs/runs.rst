@@ -19,6 +19,8 @@ run  record                               stage reached       WNS (ps)  TNS (ps)
 7    place_r6_hold.rst                    detailed placement  +18.7     0.0       +0.1       0         not routed  5,201.2     0.00%  supplies joined at every stage
 8    route_r8_clock_tree.rst              global route        +0.8      0.0       +10.0      0         DRT-0255    not kept    0.20%  memory pins off the M4 tracks
 9    route_r9_first_gds.rst               GDS, sign-off       +0.7      0.0       +0.3       0         0           5,557.9     0.39%  first full sign-off of both levels
+10a  route_r10_clock_tree.rst             GDS, sign-off       +14.1     0.0       -0.9       0         0           not kept    n/a    interim tree, old grid
+10b  route_r10_clock_tree.rst             GDS, sign-off       +9.7      0.0       -4.7       0         0           5,447.2     n/a    own tree, memory grids
 ===  ===================================  ==================  ========  ========  =========  ========  ==========  ==========  =====  ==============================
 
 The placement of run 7 (``make place``), with macros in grey and cells coloured by

@@ -61,16 +61,11 @@ database of talca_wfs and on the pair's synthesized netlist.
 
 ## Known weaknesses
 
-- The clock tree misses the specification's insertion (366.9 ps against 350) and
-  skew (89.1 ps against 80) from the corner pin, and sign-off's port-register window
-  (55.6 ps against 47) and clock slew at TT (93.7 ps against 60). The late sinks are
-  the coefficient input flops behind the coefficient clock gate, whose subtree is the
-  deepest. Trials with cloned clock gates and larger tree buffers moved the latest
-  sink by 16 ps at most (runs/route_r8_clock_tree.rst), so the tree needs a
-  structural change.
-- Static IR drop in the block is 0.72% (VDD) and 0.92% (VSS) against the locked 0.5%,
-  at the even accumulator bank, whose M4 supply stripes meet M5 straps only every
-  2.7 um. A memory grid with denser M5 straps needs a new run from the power grid.
+- Hold misses by 4.7 ps at FF at two memory data pins (run 10b), and the latest clock
+  sink is 5.8 ps over 350 ps. Global route now repairs hold again after legalizing
+  (commit b604553); that flow has not been run yet.
+- The pair has not been signed off on run 10b's views, and its flat timing and the
+  Liberty check have not been run on them.
 - The ECO stage only swaps cells between LVT and SLVT. A detailed route after an
   incremental global route rerouted every net over the existing wires, so repairs that
   add cells go back to the routing stages.
