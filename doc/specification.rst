@@ -769,6 +769,83 @@ or ack and never synchronized bit by bit.
      - 1
      - the core reset synchronizer's output
 
+Port budgets of the pair
+------------------------
+
+The level talca_wfs_pair has no registers of its own. Its data ports are
+timed against two virtual clocks, clk_core_ports and clk_ring_ports, which
+stand for clk_core and clk_ring as they arrive at the registers of the two
+instances. The budgets of the interface (330 ps for the pixel stream and the
+result chain, 470 ps for the coefficient stream, 2.0 ns for the register
+ring) count from these clocks, so every port of the pair is held to the same
+budget as the instance port behind it. The virtual clocks carry the
+uncertainty of the clocks that they stand for (28 ps setup, 8 ps hold).
+
+The latency of each virtual clock is the clock arrival at the registers of an
+instance: the pair's clock tap up to the instance's clock pin, plus the
+block's own insertion from that pin to its registers. Both are measured early
+and late, in each mode and at each corner, by flat timing of the routed pair
+with both instances' netlists and parasitics. The earlier early figure and the
+later late figure of the two instances are used. A timing session that names
+no corner takes the earliest and latest figures of all corners.
+
+.. list-table:: Virtual clock latency in ps, early to late, equal in both modes (run 10c)
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Tap
+     - Block insertion
+     - Latency
+   * - SS
+     - clk_core
+     - 150.6 to 172.5
+     - 262.3 to 303.8
+     - 412.8 to 476.3
+   * - TT
+     - clk_core
+     - 123.5 to 141.6
+     - 209.6 to 242.3
+     - 333.1 to 384.0
+   * - FF
+     - clk_core
+     - 107.8 to 123.6
+     - 180.8 to 208.7
+     - 288.6 to 332.3
+   * - SS
+     - clk_ring
+     - 139.4 to 160.7
+     - 92.0 to 109.4
+     - 231.3 to 270.2
+   * - TT
+     - clk_ring
+     - 113.5 to 131.1
+     - 73.0 to 86.8
+     - 186.5 to 218.0
+   * - FF
+     - clk_ring
+     - 98.6 to 114.0
+     - 62.9 to 74.6
+     - 161.5 to 188.7
+
+The latency is set for each corner because one figure would be kind at some
+corner. The SS early figure used at FF would give every input's hold check
+124.2 ps that the registers do not have, and the FF late figure used at SS
+would do the same by 144.0 ps to input setup and output hold.
+
+The block insertion counts from the instance's clock pin. The block's own
+sign-off reads its mean arrival a few picoseconds later (286.8 ps against
+283.0 ps for clk_core at SS), because its constraints drive the clock pin
+through a BUFx4. In the pair that buffer is the tap's leaf buffer, which the
+tap figure already contains, so adding the block's own figure would count the
+budgets from a point after the registers.
+
+The table is written by ``make port-latency`` into the pair's constraints
+and must be written again whenever the block or the pair's clock taps change.
+Flat timing of the pair times the pair's outer ports against the registers
+themselves at the same budgets, and fails when the table is more than 5 ps
+from the registers of either instance.
+
 Operating modes and scan
 ========================
 

@@ -2,19 +2,19 @@ name,figure,value
 talca_wfs,bench_frame_latency_cycles,282
 talca_wfs,bench_macs_per_cycle,8
 talca_wfs,bench_passthrough_cycles,2
-talca_wfs,cell_area_um2,5449.11
+talca_wfs,cell_area_um2,5442.55
 talca_wfs,core_area_um2,21531.6
 talca_wfs,die_area_um2,22175.6
-talca_wfs,excepted_endpoints,4392
+talca_wfs,excepted_endpoints,4464
 talca_wfs,exceptions,16
-talca_wfs,hold_slack_ns,0.000188
+talca_wfs,hold_slack_ns,0.002561
 talca_wfs,max_delays_ns,5.941
 talca_wfs,period_ns,0.941
-talca_wfs,power_mw,65.6866
-talca_wfs,setup_slack_ns,0.000713
-talca_wfs,synth_cells,37933
-talca_wfs,timed_endpoints,18852
-talca_wfs,wire_length_um,275456
+talca_wfs,power_mw,66.706
+talca_wfs,setup_slack_ns,0.013458
+talca_wfs,synth_cells,38113
+talca_wfs,timed_endpoints,18932
+talca_wfs,wire_length_um,277499
 talca_wfs_pair,cell_area_um2,42.457
 talca_wfs_pair,core_area_um2,52221.8
 talca_wfs_pair,die_area_um2,52765.1

@@ -37,8 +37,8 @@ lib = { slow = "$views/talca_wfs_slow.lib", typical = "$views/talca_wfs_typical.
 # the grid into the instances.
 [power]
 macro_mw.talca_wfs = 65.7
-sources.VDD = [["M9", 17.720, 18.600], ["M9", 17.720, 21.800], ["M9", 17.720, 25.000], ["M9", 17.720, 28.200], ["M9", 17.720, 31.400], ["M9", 6.460, 17.800], ["M9", 6.460, 19.400], ["M9", 6.460, 21.000], ["M9", 6.460, 22.600], ["M9", 6.460, 24.200], ["M9", 6.460, 25.800], ["M9", 6.460, 27.400], ["M9", 6.460, 29.000], ["M9", 6.460, 30.600], ["M9", 6.460, 32.200], ["M9", 60.920, 18.600], ["M9", 60.920, 21.800], ["M9", 60.920, 25.000], ["M9", 60.920, 28.200], ["M9", 60.920, 31.400], ["M9", 114.920, 18.600], ["M9", 114.920, 21.800], ["M9", 114.920, 25.000], ["M9", 114.920, 28.200], ["M9", 114.920, 31.400], ["M9", 158.120, 18.600], ["M9", 158.120, 21.800], ["M9", 158.120, 25.000], ["M9", 158.120, 28.200], ["M9", 158.120, 31.400], ["M9", 168.920, 18.600], ["M9", 168.920, 21.800], ["M9", 168.920, 25.000], ["M9", 168.920, 28.200], ["M9", 168.920, 31.400], ["M9", 208.664, 18.600], ["M9", 208.664, 21.800], ["M9", 208.664, 25.000], ["M9", 208.664, 28.200], ["M9", 208.664, 31.400], ["M9", 219.464, 18.600], ["M9", 219.464, 21.800], ["M9", 219.464, 25.000], ["M9", 219.464, 28.200], ["M9", 219.464, 31.400], ["M9", 262.664, 18.600], ["M9", 262.664, 21.800], ["M9", 262.664, 25.000], ["M9", 262.664, 28.200], ["M9", 262.664, 31.400], ["M9", 305.864, 18.600], ["M9", 305.864, 21.800], ["M9", 305.864, 25.000], ["M9", 305.864, 28.200], ["M9", 305.864, 31.400], ["M9", 316.664, 18.600], ["M9", 316.664, 21.800], ["M9", 316.664, 25.000], ["M9", 316.664, 28.200], ["M9", 316.664, 31.400], ["M9", 17.720, 68.600], ["M9", 17.720, 71.800], ["M9", 17.720, 75.000], ["M9", 17.720, 78.200], ["M9", 17.720, 81.400], ["M9", 6.460, 67.800], ["M9", 6.460, 69.400], ["M9", 6.460, 71.000], ["M9", 6.460, 72.600], ["M9", 6.460, 74.200], ["M9", 6.460, 75.800], ["M9", 6.460, 77.400], ["M9", 6.460, 79.000], ["M9", 6.460, 80.600], ["M9", 6.460, 82.200], ["M9", 60.920, 68.600], ["M9", 60.920, 71.800], ["M9", 60.920, 75.000], ["M9", 60.920, 78.200], ["M9", 60.920, 81.400], ["M9", 114.920, 68.600], ["M9", 114.920, 71.800], ["M9", 114.920, 75.000], ["M9", 114.920, 78.200], ["M9", 114.920, 81.400], ["M9", 158.120, 68.600], ["M9", 158.120, 71.800], ["M9", 158.120, 75.000], ["M9", 158.120, 78.200], ["M9", 158.120, 81.400], ["M9", 168.920, 68.600], ["M9", 168.920, 71.800], ["M9", 168.920, 75.000], ["M9", 168.920, 78.200], ["M9", 168.920, 81.400], ["M9", 208.664, 68.600], ["M9", 208.664, 71.800], ["M9", 208.664, 75.000], ["M9", 208.664, 78.200], ["M9", 208.664, 81.400], ["M9", 219.464, 68.600], ["M9", 219.464, 71.800], ["M9", 219.464, 75.000], ["M9", 219.464, 78.200], ["M9", 219.464, 81.400], ["M9", 262.664, 68.600], ["M9", 262.664, 71.800], ["M9", 262.664, 75.000], ["M9", 262.664, 78.200], ["M9", 262.664, 81.400], ["M9", 305.864, 68.600], ["M9", 305.864, 71.800], ["M9", 305.864, 75.000], ["M9", 305.864, 78.200], ["M9", 305.864, 81.400], ["M9", 316.664, 68.600], ["M9", 316.664, 71.800], ["M9", 316.664, 75.000], ["M9", 316.664, 78.200], ["M9", 316.664, 81.400], ["M9", 17.720, 118.600], ["M9", 17.720, 121.800], ["M9", 17.720, 125.000], ["M9", 17.720, 128.200], ["M9", 17.720, 131.400], ["M9", 6.460, 117.800], ["M9", 6.460, 119.400], ["M9", 6.460, 121.000], ["M9", 6.460, 122.600], ["M9", 6.460, 124.200], ["M9", 6.460, 125.800], ["M9", 6.460, 127.400], ["M9", 6.460, 129.000], ["M9", 6.460, 130.600], ["M9", 6.460, 132.200], ["M9", 60.920, 118.600], ["M9", 60.920, 121.800], ["M9", 60.920, 125.000], ["M9", 60.920, 128.200], ["M9", 60.920, 131.400], ["M9", 114.920, 118.600], ["M9", 114.920, 121.800], ["M9", 114.920, 125.000], ["M9", 114.920, 128.200], ["M9", 114.920, 131.400], ["M9", 158.120, 118.600], ["M9", 158.120, 121.800], ["M9", 158.120, 125.000], ["M9", 158.120, 128.200], ["M9", 158.120, 131.400], ["M9", 168.920, 118.600], ["M9", 168.920, 121.800], ["M9", 168.920, 125.000], ["M9", 168.920, 128.200], ["M9", 168.920, 131.400], ["M9", 208.664, 118.600], ["M9", 208.664, 121.800], ["M9", 208.664, 125.000], ["M9", 208.664, 128.200], ["M9", 208.664, 131.400], ["M9", 219.464, 118.600], ["M9", 219.464, 121.800], ["M9", 219.464, 125.000], ["M9", 219.464, 128.200], ["M9", 219.464, 131.400], ["M9", 262.664, 118.600], ["M9", 262.664, 121.800], ["M9", 262.664, 125.000], ["M9", 262.664, 128.200], ["M9", 262.664, 131.400], ["M9", 305.864, 118.600], ["M9", 305.864, 121.800], ["M9", 305.864, 125.000], ["M9", 305.864, 128.200], ["M9", 305.864, 131.400], ["M9", 316.664, 118.600], ["M9", 316.664, 121.800], ["M9", 316.664, 125.000], ["M9", 316.664, 128.200], ["M9", 316.664, 131.400]]
-sources.VSS = [["M9", 34.520, 18.600], ["M9", 34.520, 21.800], ["M9", 34.520, 25.000], ["M9", 34.520, 28.200], ["M9", 34.520, 31.400], ["M9", 45.320, 18.600], ["M9", 45.320, 21.800], ["M9", 45.320, 25.000], ["M9", 45.320, 28.200], ["M9", 45.320, 31.400], ["M9", 88.520, 18.600], ["M9", 88.520, 21.800], ["M9", 88.520, 25.000], ["M9", 88.520, 28.200], ["M9", 88.520, 31.400], ["M9", 131.720, 18.600], ["M9", 131.720, 21.800], ["M9", 131.720, 25.000], ["M9", 131.720, 28.200], ["M9", 131.720, 31.400], ["M9", 142.520, 18.600], ["M9", 142.520, 21.800], ["M9", 142.520, 25.000], ["M9", 142.520, 28.200], ["M9", 142.520, 31.400], ["M9", 182.264, 18.600], ["M9", 182.264, 21.800], ["M9", 182.264, 25.000], ["M9", 182.264, 28.200], ["M9", 182.264, 31.400], ["M9", 193.064, 18.600], ["M9", 193.064, 21.800], ["M9", 193.064, 25.000], ["M9", 193.064, 28.200], ["M9", 193.064, 31.400], ["M9", 236.264, 18.600], ["M9", 236.264, 21.800], ["M9", 236.264, 25.000], ["M9", 236.264, 28.200], ["M9", 236.264, 31.400], ["M9", 290.264, 18.600], ["M9", 290.264, 21.800], ["M9", 290.264, 25.000], ["M9", 290.264, 28.200], ["M9", 290.264, 31.400], ["M9", 333.464, 18.600], ["M9", 333.464, 21.800], ["M9", 333.464, 25.000], ["M9", 333.464, 28.200], ["M9", 333.464, 31.400], ["M9", 34.520, 68.600], ["M9", 34.520, 71.800], ["M9", 34.520, 75.000], ["M9", 34.520, 78.200], ["M9", 34.520, 81.400], ["M9", 45.320, 68.600], ["M9", 45.320, 71.800], ["M9", 45.320, 75.000], ["M9", 45.320, 78.200], ["M9", 45.320, 81.400], ["M9", 88.520, 68.600], ["M9", 88.520, 71.800], ["M9", 88.520, 75.000], ["M9", 88.520, 78.200], ["M9", 88.520, 81.400], ["M9", 131.720, 68.600], ["M9", 131.720, 71.800], ["M9", 131.720, 75.000], ["M9", 131.720, 78.200], ["M9", 131.720, 81.400], ["M9", 142.520, 68.600], ["M9", 142.520, 71.800], ["M9", 142.520, 75.000], ["M9", 142.520, 78.200], ["M9", 142.520, 81.400], ["M9", 182.264, 68.600], ["M9", 182.264, 71.800], ["M9", 182.264, 75.000], ["M9", 182.264, 78.200], ["M9", 182.264, 81.400], ["M9", 193.064, 68.600], ["M9", 193.064, 71.800], ["M9", 193.064, 75.000], ["M9", 193.064, 78.200], ["M9", 193.064, 81.400], ["M9", 236.264, 68.600], ["M9", 236.264, 71.800], ["M9", 236.264, 75.000], ["M9", 236.264, 78.200], ["M9", 236.264, 81.400], ["M9", 290.264, 68.600], ["M9", 290.264, 71.800], ["M9", 290.264, 75.000], ["M9", 290.264, 78.200], ["M9", 290.264, 81.400], ["M9", 333.464, 68.600], ["M9", 333.464, 71.800], ["M9", 333.464, 75.000], ["M9", 333.464, 78.200], ["M9", 333.464, 81.400], ["M9", 34.520, 118.600], ["M9", 34.520, 121.800], ["M9", 34.520, 125.000], ["M9", 34.520, 128.200], ["M9", 34.520, 131.400], ["M9", 45.320, 118.600], ["M9", 45.320, 121.800], ["M9", 45.320, 125.000], ["M9", 45.320, 128.200], ["M9", 45.320, 131.400], ["M9", 88.520, 118.600], ["M9", 88.520, 121.800], ["M9", 88.520, 125.000], ["M9", 88.520, 128.200], ["M9", 88.520, 131.400], ["M9", 131.720, 118.600], ["M9", 131.720, 121.800], ["M9", 131.720, 125.000], ["M9", 131.720, 128.200], ["M9", 131.720, 131.400], ["M9", 142.520, 118.600], ["M9", 142.520, 121.800], ["M9", 142.520, 125.000], ["M9", 142.520, 128.200], ["M9", 142.520, 131.400], ["M9", 182.264, 118.600], ["M9", 182.264, 121.800], ["M9", 182.264, 125.000], ["M9", 182.264, 128.200], ["M9", 182.264, 131.400], ["M9", 193.064, 118.600], ["M9", 193.064, 121.800], ["M9", 193.064, 125.000], ["M9", 193.064, 128.200], ["M9", 193.064, 131.400], ["M9", 236.264, 118.600], ["M9", 236.264, 121.800], ["M9", 236.264, 125.000], ["M9", 236.264, 128.200], ["M9", 236.264, 131.400], ["M9", 290.264, 118.600], ["M9", 290.264, 121.800], ["M9", 290.264, 125.000], ["M9", 290.264, 128.200], ["M9", 290.264, 131.400], ["M9", 333.464, 118.600], ["M9", 333.464, 121.800], ["M9", 333.464, 125.000], ["M9", 333.464, 128.200], ["M9", 333.464, 131.400]]
+sources.VDD = [["M9", 6.460, 17.800], ["M9", 6.460, 19.400], ["M9", 6.460, 21.000], ["M9", 6.460, 22.600], ["M9", 6.460, 24.200], ["M9", 6.460, 25.800], ["M9", 6.460, 27.400], ["M9", 6.460, 29.000], ["M9", 6.460, 30.600], ["M9", 6.460, 32.200], ["M9", 64.414, 18.600], ["M9", 64.414, 21.800], ["M9", 64.414, 25.000], ["M9", 64.414, 28.200], ["M9", 64.414, 31.400], ["M9", 107.614, 18.600], ["M9", 107.614, 21.800], ["M9", 107.614, 25.000], ["M9", 107.614, 28.200], ["M9", 107.614, 31.400], ["M9", 118.414, 18.600], ["M9", 118.414, 21.800], ["M9", 118.414, 25.000], ["M9", 118.414, 28.200], ["M9", 118.414, 31.400], ["M9", 161.614, 18.600], ["M9", 161.614, 21.800], ["M9", 161.614, 25.000], ["M9", 161.614, 28.200], ["M9", 161.614, 31.400], ["M9", 212.158, 18.600], ["M9", 212.158, 21.800], ["M9", 212.158, 25.000], ["M9", 212.158, 28.200], ["M9", 212.158, 31.400], ["M9", 255.358, 18.600], ["M9", 255.358, 21.800], ["M9", 255.358, 25.000], ["M9", 255.358, 28.200], ["M9", 255.358, 31.400], ["M9", 266.158, 18.600], ["M9", 266.158, 21.800], ["M9", 266.158, 25.000], ["M9", 266.158, 28.200], ["M9", 266.158, 31.400], ["M9", 309.358, 18.600], ["M9", 309.358, 21.800], ["M9", 309.358, 25.000], ["M9", 309.358, 28.200], ["M9", 309.358, 31.400], ["M9", 320.158, 18.600], ["M9", 320.158, 21.800], ["M9", 320.158, 25.000], ["M9", 320.158, 28.200], ["M9", 320.158, 31.400], ["M9", 6.460, 67.800], ["M9", 6.460, 69.400], ["M9", 6.460, 71.000], ["M9", 6.460, 72.600], ["M9", 6.460, 74.200], ["M9", 6.460, 75.800], ["M9", 6.460, 77.400], ["M9", 6.460, 79.000], ["M9", 6.460, 80.600], ["M9", 6.460, 82.200], ["M9", 64.414, 68.600], ["M9", 64.414, 71.800], ["M9", 64.414, 75.000], ["M9", 64.414, 78.200], ["M9", 64.414, 81.400], ["M9", 107.614, 68.600], ["M9", 107.614, 71.800], ["M9", 107.614, 75.000], ["M9", 107.614, 78.200], ["M9", 107.614, 81.400], ["M9", 118.414, 68.600], ["M9", 118.414, 71.800], ["M9", 118.414, 75.000], ["M9", 118.414, 78.200], ["M9", 118.414, 81.400], ["M9", 161.614, 68.600], ["M9", 161.614, 71.800], ["M9", 161.614, 75.000], ["M9", 161.614, 78.200], ["M9", 161.614, 81.400], ["M9", 212.158, 68.600], ["M9", 212.158, 71.800], ["M9", 212.158, 75.000], ["M9", 212.158, 78.200], ["M9", 212.158, 81.400], ["M9", 255.358, 68.600], ["M9", 255.358, 71.800], ["M9", 255.358, 75.000], ["M9", 255.358, 78.200], ["M9", 255.358, 81.400], ["M9", 266.158, 68.600], ["M9", 266.158, 71.800], ["M9", 266.158, 75.000], ["M9", 266.158, 78.200], ["M9", 266.158, 81.400], ["M9", 309.358, 68.600], ["M9", 309.358, 71.800], ["M9", 309.358, 75.000], ["M9", 309.358, 78.200], ["M9", 309.358, 81.400], ["M9", 320.158, 68.600], ["M9", 320.158, 71.800], ["M9", 320.158, 75.000], ["M9", 320.158, 78.200], ["M9", 320.158, 81.400], ["M9", 6.460, 117.800], ["M9", 6.460, 119.400], ["M9", 6.460, 121.000], ["M9", 6.460, 122.600], ["M9", 6.460, 124.200], ["M9", 6.460, 125.800], ["M9", 6.460, 127.400], ["M9", 6.460, 129.000], ["M9", 6.460, 130.600], ["M9", 6.460, 132.200], ["M9", 64.414, 118.600], ["M9", 64.414, 121.800], ["M9", 64.414, 125.000], ["M9", 64.414, 128.200], ["M9", 64.414, 131.400], ["M9", 107.614, 118.600], ["M9", 107.614, 121.800], ["M9", 107.614, 125.000], ["M9", 107.614, 128.200], ["M9", 107.614, 131.400], ["M9", 118.414, 118.600], ["M9", 118.414, 121.800], ["M9", 118.414, 125.000], ["M9", 118.414, 128.200], ["M9", 118.414, 131.400], ["M9", 161.614, 118.600], ["M9", 161.614, 121.800], ["M9", 161.614, 125.000], ["M9", 161.614, 128.200], ["M9", 161.614, 131.400], ["M9", 212.158, 118.600], ["M9", 212.158, 121.800], ["M9", 212.158, 125.000], ["M9", 212.158, 128.200], ["M9", 212.158, 131.400], ["M9", 255.358, 118.600], ["M9", 255.358, 121.800], ["M9", 255.358, 125.000], ["M9", 255.358, 128.200], ["M9", 255.358, 131.400], ["M9", 266.158, 118.600], ["M9", 266.158, 121.800], ["M9", 266.158, 125.000], ["M9", 266.158, 128.200], ["M9", 266.158, 131.400], ["M9", 309.358, 118.600], ["M9", 309.358, 121.800], ["M9", 309.358, 125.000], ["M9", 309.358, 128.200], ["M9", 309.358, 131.400], ["M9", 320.158, 118.600], ["M9", 320.158, 121.800], ["M9", 320.158, 125.000], ["M9", 320.158, 128.200], ["M9", 320.158, 131.400]]
+sources.VSS = [["M9", 38.014, 18.600], ["M9", 38.014, 21.800], ["M9", 38.014, 25.000], ["M9", 38.014, 28.200], ["M9", 38.014, 31.400], ["M9", 81.214, 18.600], ["M9", 81.214, 21.800], ["M9", 81.214, 25.000], ["M9", 81.214, 28.200], ["M9", 81.214, 31.400], ["M9", 92.014, 18.600], ["M9", 92.014, 21.800], ["M9", 92.014, 25.000], ["M9", 92.014, 28.200], ["M9", 92.014, 31.400], ["M9", 135.214, 18.600], ["M9", 135.214, 21.800], ["M9", 135.214, 25.000], ["M9", 135.214, 28.200], ["M9", 135.214, 31.400], ["M9", 185.758, 18.600], ["M9", 185.758, 21.800], ["M9", 185.758, 25.000], ["M9", 185.758, 28.200], ["M9", 185.758, 31.400], ["M9", 239.758, 18.600], ["M9", 239.758, 21.800], ["M9", 239.758, 25.000], ["M9", 239.758, 28.200], ["M9", 239.758, 31.400], ["M9", 282.958, 18.600], ["M9", 282.958, 21.800], ["M9", 282.958, 25.000], ["M9", 282.958, 28.200], ["M9", 282.958, 31.400], ["M9", 293.758, 18.600], ["M9", 293.758, 21.800], ["M9", 293.758, 25.000], ["M9", 293.758, 28.200], ["M9", 293.758, 31.400], ["M9", 336.958, 18.600], ["M9", 336.958, 21.800], ["M9", 336.958, 25.000], ["M9", 336.958, 28.200], ["M9", 336.958, 31.400], ["M9", 38.014, 68.600], ["M9", 38.014, 71.800], ["M9", 38.014, 75.000], ["M9", 38.014, 78.200], ["M9", 38.014, 81.400], ["M9", 81.214, 68.600], ["M9", 81.214, 71.800], ["M9", 81.214, 75.000], ["M9", 81.214, 78.200], ["M9", 81.214, 81.400], ["M9", 92.014, 68.600], ["M9", 92.014, 71.800], ["M9", 92.014, 75.000], ["M9", 92.014, 78.200], ["M9", 92.014, 81.400], ["M9", 135.214, 68.600], ["M9", 135.214, 71.800], ["M9", 135.214, 75.000], ["M9", 135.214, 78.200], ["M9", 135.214, 81.400], ["M9", 185.758, 68.600], ["M9", 185.758, 71.800], ["M9", 185.758, 75.000], ["M9", 185.758, 78.200], ["M9", 185.758, 81.400], ["M9", 239.758, 68.600], ["M9", 239.758, 71.800], ["M9", 239.758, 75.000], ["M9", 239.758, 78.200], ["M9", 239.758, 81.400], ["M9", 282.958, 68.600], ["M9", 282.958, 71.800], ["M9", 282.958, 75.000], ["M9", 282.958, 78.200], ["M9", 282.958, 81.400], ["M9", 293.758, 68.600], ["M9", 293.758, 71.800], ["M9", 293.758, 75.000], ["M9", 293.758, 78.200], ["M9", 293.758, 81.400], ["M9", 336.958, 68.600], ["M9", 336.958, 71.800], ["M9", 336.958, 75.000], ["M9", 336.958, 78.200], ["M9", 336.958, 81.400], ["M9", 38.014, 118.600], ["M9", 38.014, 121.800], ["M9", 38.014, 125.000], ["M9", 38.014, 128.200], ["M9", 38.014, 131.400], ["M9", 81.214, 118.600], ["M9", 81.214, 121.800], ["M9", 81.214, 125.000], ["M9", 81.214, 128.200], ["M9", 81.214, 131.400], ["M9", 92.014, 118.600], ["M9", 92.014, 121.800], ["M9", 92.014, 125.000], ["M9", 92.014, 128.200], ["M9", 92.014, 131.400], ["M9", 135.214, 118.600], ["M9", 135.214, 121.800], ["M9", 135.214, 125.000], ["M9", 135.214, 128.200], ["M9", 135.214, 131.400], ["M9", 185.758, 118.600], ["M9", 185.758, 121.800], ["M9", 185.758, 125.000], ["M9", 185.758, 128.200], ["M9", 185.758, 131.400], ["M9", 239.758, 118.600], ["M9", 239.758, 121.800], ["M9", 239.758, 125.000], ["M9", 239.758, 128.200], ["M9", 239.758, 131.400], ["M9", 282.958, 118.600], ["M9", 282.958, 121.800], ["M9", 282.958, 125.000], ["M9", 282.958, 128.200], ["M9", 282.958, 131.400], ["M9", 293.758, 118.600], ["M9", 293.758, 121.800], ["M9", 293.758, 125.000], ["M9", 293.758, 128.200], ["M9", 293.758, 131.400], ["M9", 336.958, 118.600], ["M9", 336.958, 121.800], ["M9", 336.958, 125.000], ["M9", 336.958, 128.200], ["M9", 336.958, 131.400]]
 
 [[mode]]
 name = "func"

@@ -3,15 +3,15 @@
 # timing of the routed pair.
 set port_latency {
   func {
-    SS {clk_core {407.6 468.7} clk_ring {229.9 269.0}}
-    TT {clk_core {320.8 368.6} clk_ring {186.5 218.3}}
-    FF {clk_core {271.8 311.8} clk_ring {162.3 189.9}}
-    any {clk_core {271.8 468.7} clk_ring {162.3 269.0}}
+    SS {clk_core {412.8 476.3} clk_ring {231.3 270.2}}
+    TT {clk_core {333.1 384.0} clk_ring {186.5 218.0}}
+    FF {clk_core {288.6 332.3} clk_ring {161.5 188.7}}
+    any {clk_core {288.6 476.3} clk_ring {161.5 270.2}}
   }
   shift {
-    SS {clk_core {407.6 468.7} clk_ring {229.9 269.0}}
-    TT {clk_core {320.8 368.6} clk_ring {186.5 218.3}}
-    FF {clk_core {271.8 311.8} clk_ring {162.3 189.9}}
-    any {clk_core {271.8 468.7} clk_ring {162.3 269.0}}
+    SS {clk_core {412.8 476.3} clk_ring {231.3 270.2}}
+    TT {clk_core {333.1 384.0} clk_ring {186.5 218.0}}
+    FF {clk_core {288.6 332.3} clk_ring {161.5 188.7}}
+    any {clk_core {288.6 476.3} clk_ring {161.5 270.2}}
   }
 }
