@@ -25,7 +25,7 @@ M4 and M6 pitches. The pair places its instances 8.64 um from its die corner
 for the same reason. Every signal pin is 0.192 um long and lies on the
 platform's tracks of its layer.
 
-.. list-table:: Outline and pins of the block's abstract (run 9)
+.. list-table:: Outline and pins of the block's abstract (run 10c)
    :header-rows: 1
    :widths: 14 40 14 32
 
@@ -103,7 +103,7 @@ directly off the abutment slacks in `Timing across the abutment`_. The
 pair's clock tap drives both instances from one branch point over branches
 of equal length and is checked to keep them within 5 ps of each other.
 
-.. list-table:: Clock insertion from the pin (run 9)
+.. list-table:: Clock insertion from the pin (run 10c)
    :header-rows: 1
    :widths: 13 9 22 22 17 17
 
@@ -115,40 +115,40 @@ of equal length and is checked to keep them within 5 ps of each other.
      - Port register farthest from that mean, sign-off (ps)
    * - clk_core
      - SS
-     - 240.1 to 335.6
-     - 366.9
-     - 287.5
-     - 55.6
+     - 249.6 to 321.8
+     - 340.9
+     - 286.8
+     - 29.8
    * - clk_core
      - TT
-     - 185.1 to 267.3
+     - 200.7 to 265.8
      - not measured
-     - 218.4
-     - 51.4
+     - 228.6
+     - 27.2
    * - clk_core
      - FF
-     - 154.3 to 229.9
-     - not measured
-     - 179.9
-     - 50.5
+     - 172.3 to 236.0
+     - 248.1
+     - 196.6
+     - 30.1
    * - clk_ring
      - SS
-     - 85.7 to 112.5
-     - 136.8
-     - 116.3
-     - 9.9
+     - 79.9 to 114.9
+     - 138.2
+     - 116.9
+     - 18.0
    * - clk_ring
      - TT
-     - 68.7 to 92.9
+     - 63.4 to 93.5
      - not measured
-     - 89.9
-     - 9.5
+     - 89.3
+     - 15.3
    * - clk_ring
      - FF
-     - 58.9 to 81.8
+     - 54.1 to 81.5
      - not measured
-     - 75.8
-     - 9.5
+     - 74.5
+     - 13.7
 
 The three measurements differ in what they count. The views count from the
 clock edge at the pin with a 20 ps input transition and no derate. The
@@ -156,40 +156,47 @@ project's clock check (``make check-clock``) takes the late arrival with the
 5% derate and counts through the BUFx4 driver that the constraints give the
 clock port. Sign-off's clocks check gives the mean over the port registers
 and the largest distance of one of them from it. The latest clk_core sinks
-are the coefficient input registers, which are also the port registers
-farthest from the mean (design review, finding 19).
+are slope-unit registers. The coefficient input registers hang one stage
+early from the quadrant buffer and are the earliest port registers at SS.
 
 Timing across the abutment
 --------------------------
 
 The pair's flat timing (``make flat-timing``) reads the routed netlists and
 parasitics of both levels and times the paths between the two instances
-against the registers themselves.
+against the registers themselves, in both modes. The shift mode has the same
+hold slack at every group and at least 691 ps of setup slack.
 
-.. list-table:: Flat timing of the pair on the block of run 9
+.. list-table:: Flat timing of the pair on the block of run 10c, functional mode
    :header-rows: 1
-   :widths: 50 15 35
+   :widths: 50 25 25
 
    * - Paths
-     - Corner
-     - Worst slack (ps)
-   * - West instance to east instance, setup
-     - SS
-     - +322.9
-   * - West instance to east instance, hold
-     - FF
-     - +83.1
-   * - Whole pair, setup
-     - SS
-     - +0.8
-   * - Whole pair, hold
-     - FF
-     - -3.1 (scan_in_e[2] into u_east)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Pixel stream, west instance to east instance
+     - +290.2
+     - +123.4
+   * - Result chain, west instance to east instance
+     - +417.7
+     - +114.7
+   * - Register ring, west instance to east instance
+     - +4,614.5
+     - +74.6
+   * - Coefficient ports of either instance
+     - +90.7
+     - +24.3
+   * - Scan ports of either instance
+     - +232.5
+     - +17.0
+   * - Whole pair
+     - +13.5
+     - +2.6
 
 The pass-through paths between neighbours close with a wide margin at both
-corners. The one miss starts at a scan input port of the pair, whose delay
-the pair's constraints set. In the chip these paths start at the chip's scan
-logic and are timed there.
+corners. The worst path of the whole pair lies inside one instance and equals
+the block's own sign-off slack. The per-group figures and worst paths are in
+the run record of the pair's flat timing (runs/pair_r10c_flat_timing.rst).
 
 Resets
 ======
@@ -344,7 +351,7 @@ Power
 The block's supply pins are vertical M9 straps over its whole height. The
 chip's grid must land an M9 strap on each of them.
 
-.. list-table:: Supply pins of the block's abstract (run 9)
+.. list-table:: Supply pins of the block's abstract (run 10c)
    :header-rows: 1
    :widths: 12 12 14 14 48
 
@@ -357,27 +364,29 @@ chip's grid must land an M9 strap on each of them.
      - 15
      - 1.6
      - 10.8
-     - centres at x = 8.28 + 10.8 k, from y = 1.071 to 129.879
+     - centres at x = 11.774 + 10.8 k, from y = 1.071 to 129.879
    * - VSS
-     - 16
+     - 15
      - 1.6
      - 10.8
-     - centres at x = 5.08 + 10.8 k, from y = 1.071 to 129.879
+     - centres at x = 8.574 + 10.8 k, from y = 1.071 to 129.879
 
 The block width is not a multiple of the strap pitch, so the straps of each
 instance are shifted against those of its west neighbour, and no single M9
-pitch across the row meets them all. The pair lays one M9 strap on each
-supply pin of each instance and joins them through its M8. The abstract
-gives the block's M8 straps as obstructions, and the pair's M8 straps
-run in the gaps between them, 1.0 um clear, as wide metal requires.
+pitch across the row meets them all. The pair lays a 3.2 um M9 strap on each
+supply pin of each instance and joins them through M8 straps of 1.44 um, two
+in each gap between the block's own M8 straps, which the abstract gives as
+obstructions.
 
 The static drop of 3% per rail is shared between the block and the grid
 above it (block specification, Power). The pair stands for the chip grid.
-It was analysed with a bump of each rail every 50 um, VSS half a pitch east
-of VDD, each bump modelled as one source point on the nearest M9 strap of
-its net, with no pad size.
+It was analysed with the bumps of each rail on a 50 um pitch, VSS half a
+pitch east of VDD, and each bump a 16 um square pad that feeds every M9
+strap of its net under it. The pair's own drop counts both instances'
+current, drawn at their M8-to-M9 via arrays in the shares of the block's own
+analysis (``make pair-ir``).
 
-.. list-table:: Static IR drop per rail (run 9)
+.. list-table:: Static IR drop per rail (run 10c)
    :header-rows: 1
    :widths: 24 12 14 14 36
 
@@ -388,35 +397,40 @@ its net, with no pad size.
      - Analysis
    * - talca_wfs
      - 0.5%
-     - 0.72%
-     - 0.92%
-     - sign-off ir, fed over the block's M9 pins, worst at the even
+     - 0.445%
+     - 0.361%
+     - sign-off ir, fed over the block's M9 pins, worst at the odd
        accumulator bank
    * - talca_wfs_pair
      - 2.5%
-     - 0.12%
-     - 0.13%
-     - sign-off ir of the pair on the block's views, with the pair's own
-       cells only
+     - 1.39%
+     - 1.26%
+     - the project's check with both instances' current at their via
+       arrays
 
-Both figures are open. The block's drop is above its share, and VSS drops
-more than VDD under the same load, which points to a fault of the grid. The
-pair's figure leaves out the current of its two instances and so bounds
-nothing (design review, finding 18).
+Sign-off's own ir check of the pair reads 0.109% and 0.123%. It draws each
+instance's current at the instance's mid-height, under the middle row of
+pads, so that figure is close to the drop of the pair's own cells and does
+not bound the drop into the instances.
 
-.. list-table:: Power of one instance (run 9 sign-off, workload run, functional mode, TT)
+.. list-table:: Power of one instance (run 10c sign-off, workload run, functional mode, TT)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Total
-     - 65.7 mW
+     - 66.7 mW
    * - Memories
      - 54.7 mW
+   * - Clock network
+     - 3.3 mW
+   * - Leakage
+     - 1.0 mW
 
 The workload is the testbench run ``+test=workload``, back-to-back frames
-on a single instance with the coefficient stream always valid.
+on a single instance with the coefficient stream always valid. The pair's
+sign-off counts each instance at 65.7 mW, the figure of run 9.
 
 Scan
 ====
@@ -428,7 +442,7 @@ the clock gates on, and scan_en selects the scan input of each scan flop.
 In the functional mode the chip ties scan_mode and scan_en to 0, as the
 views and sign-off assume.
 
-.. list-table:: Scan chains (run 9)
+.. list-table:: Scan chains (run 10c)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -442,8 +456,8 @@ views and sign-off assume.
      - clk_ring
      - 125
 
-The chains are stitched by the flow after placement, so only the netlist
-holds them. In the RTL scan_out is tied to 0, which a chip simulation on the
+The chains are stitched by the flow after placement and restitched after
+the clock tree, leaf by leaf, so only the netlist holds them. In the RTL scan_out is tied to 0, which a chip simulation on the
 RTL will see. The project's scan simulation (``make check-scan``) shifts
 through each chain of the routed netlist. The scan ports are timed by
 budgets of the project, 3.0 ns in the shift mode and 330 ps in the
@@ -460,7 +474,7 @@ OpenROAD, one session for each corner, from the routed database, its
 extracted parasitics and the characterisation constraints
 (flow/talca_wfs/constraints/views.sdc), which hold scan_mode at 0.
 
-.. list-table:: Views and their checks (run 9)
+.. list-table:: Views and their checks (run 10c)
    :header-rows: 1
    :widths: 20 26 36 18
 
@@ -483,8 +497,12 @@ extracted parasitics and the characterisation constraints
      - talca_wfs_slow.lib, talca_wfs_typical.lib, talca_wfs_fast.lib
      - the routed block's setup, hold and clock-to-output at each port
        (``make liberty-check``), within 10 ps
-     - setup, hold and late clock-to-output within 3 ps, early
-       clock-to-output up to 183 ps off (design review, finding 16)
+     - setup, hold and late clock-to-output within 10 ps at every
+       corner. Early clock-to-output is up to 31.3 ps (SS), 24.9 ps (TT)
+       and 22.5 ps (FF) later than the block's, because the block's early
+       paths take the low end of each cell's pin capacitance range, which
+       one table an arc cannot carry. Hold read from the views is
+       optimistic by that much, and flat timing of the pair stands in.
    * - Netlist
      - talca_wfs.v
      - sign-off equivalence with the RTL, the testbench on the netlist

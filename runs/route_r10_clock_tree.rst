@@ -81,3 +81,61 @@ and 68.1 ps of skew, and sign-off's clocks check passes at every corner
 (port registers 31.1 ps from their mean, clock slew 43.1 ps at TT). The
 latest sinks, 5.8 ps over 350 ps, are the result chain's entry registers.
 Hold repair added 1,025 buffers at the tree and 562 at global route.
+
+Run 10c: hold after global route
+--------------------------------
+
+Run 10b missed hold at two memory data pins, which global route had repaired
+with 50 ps of margin and which lost it when the hold buffers were legalized
+and their nets rerouted::
+
+    u_coef_buffer/word_data[73]$_DFF_P_/QN to u_coef_buffer/u_coef_bank1/u_macro/wd_in[73]   -4.7 ps at FF
+
+Global route now repairs slew and capacitance with a 20% margin, and repairs
+hold a second time after the hold buffers are legalized and their nets
+rerouted (commit b604553). Run 10c is that flow restarted from the clock
+tree database of run 10b, so placement and tree are the same. The second
+repair found nothing to do at the global router's estimate, and the routed
+block met hold at every endpoint. The ECO stage swapped 37 cells to SLVT
+for setup and 3 clock leaf buffers to SLVT for hold, and the slew check left
+nothing over its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless named)
+     - Run 10b
+     - Run 10c
+   * - Setup slack at SS
+     - +9.7 ps
+     - +13.5 ps
+   * - Hold slack at FF
+     - -4.7 ps (2 endpoints)
+     - +2.6 ps
+   * - Hold buffers, global route
+     - 562
+     - 463 (and 49 slew buffers)
+   * - Insertion at SS, project's clock check
+     - 287.7 to 355.8 ps
+     - 275.3 to 340.9 ps
+   * - Skew at SS, project's clock check
+     - 68.1 ps
+     - 65.6 ps
+   * - Port registers from their mean, SS / TT / FF
+     - 31.1 ps at the worst corner
+     - 29.8 / 27.2 / 30.1 ps
+   * - Clock slew at TT
+     - 43.1 ps
+     - 43.2 ps
+   * - IR drop, VDD / VSS
+     - 0.445% / 0.361%
+     - 0.445% / 0.361%
+   * - Verdict
+     - FAIL (hold)
+     - PASS
+
+The latest sinks moved 15 ps earlier between the two runs with the same tree
+and placement. The three leaf buffers that the ECO stage made SLVT and the
+rerouted clock wires account for part of it, but the split was not measured.
+The hold-buffer count at the tree stage stayed at 1,025, so the total of
+1,537 is still above the aim of well under 1,000.

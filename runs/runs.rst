@@ -21,6 +21,7 @@ run  record                               stage reached       WNS (ps)  TNS (ps)
 9    route_r9_first_gds.rst               GDS, sign-off       +0.7      0.0       +0.3       0         0           5,557.9     0.39%  first full sign-off of both levels
 10a  route_r10_clock_tree.rst             GDS, sign-off       +14.1     0.0       -0.9       0         0           not kept    n/a    interim tree, old grid
 10b  route_r10_clock_tree.rst             GDS, sign-off       +9.7      0.0       -4.7       0         0           5,447.2     n/a    own tree, memory grids
+10c  route_r10_clock_tree.rst             GDS, sign-off       +13.5     0.0       +2.6       0         0           5,442.6     n/a    second hold repair at global route
 ===  ===================================  ==================  ========  ========  =========  ========  ==========  ==========  =====  ==============================
 
 The placement of run 7 (``make place``), with macros in grey and cells coloured by

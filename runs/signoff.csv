@@ -15,16 +15,18 @@ talca_wfs,setup_slack_ns,0.013458
 talca_wfs,synth_cells,38113
 talca_wfs,timed_endpoints,18932
 talca_wfs,wire_length_um,277499
+talca_wfs_pair,bench_frame_latency_cycles,284
+talca_wfs_pair,bench_macs_per_cycle,8
 talca_wfs_pair,cell_area_um2,42.457
 talca_wfs_pair,core_area_um2,52221.8
 talca_wfs_pair,die_area_um2,52765.1
 talca_wfs_pair,excepted_endpoints,16
 talca_wfs_pair,exceptions,8
-talca_wfs_pair,hold_slack_ns,-0.382443
+talca_wfs_pair,hold_slack_ns,0.023031
 talca_wfs_pair,max_delays_ns,5.941
 talca_wfs_pair,period_ns,0.941
-talca_wfs_pair,power_mw,0.315183
-talca_wfs_pair,setup_slack_ns,-0.375392
+talca_wfs_pair,power_mw,131.704
+talca_wfs_pair,setup_slack_ns,0.089239
 talca_wfs_pair,synth_cells,556
 talca_wfs_pair,timed_endpoints,1366
-talca_wfs_pair,wire_length_um,6135.81
+talca_wfs_pair,wire_length_um,6140.06

@@ -10,78 +10,82 @@ gain of up to eight dithered probe modes and rewrites the per-mode compensation 
 frames. Eight instances abut in a row on the controller chip; the level talca_wfs_pair
 holds two of them.
 
-![Routed talca_wfs](runs/route_talca_wfs.png)
+![talca_wfs, run 10c](runs/route_talca_wfs_units.png)
 
-The routed block (run 9), wires on M3 to M7: coefficient banks along the north edge as
-two mirrored pairs, accumulator banks and mode table to the east, the dot unit in the
-bank channels, the rest of the logic in the southern band.
+The routed block of run 10c, cells coloured by unit and memories outlined:
+coefficient banks along the north edge as two mirrored pairs, accumulator banks
+and mode table to the east, the dot unit in the bank channels, the rest of the
+logic in the southern band.
 
 ## State
 
-Neither level is signed off. Run 10b (block flow of commit 67f4c39, RTL of commit
-42ccc08) passes 25 sign-off checks of talca_wfs, clocks, ir, drc and electrical among
-them, and fails slack by 4.7 ps of hold at two memory data pins (SIGNOFF FAIL, listed
-in signoff/pending). The pair was rebuilt on run 10b's views with the grid of commit
-b604553; its full sign-off was started on them and had not ended when this state was
-written, so the pair's figures below come from run 9's views. The RTL changed after the
-freeze for the Liberty check's report (every output from one register, commit 42ccc08).
+Both levels are signed off at their targets. Run 10c (block flow of commit
+b604553, RTL of commit 42ccc08) gives SIGNOFF PASS for talca_wfs, and the pair
+built on that block's views gives SIGNOFF PASS for talca_wfs_pair (pair flow of
+commit 9eaec58), with the levels check finding the block's passing run. The
+project's own checks pass apart from the Liberty check, whose early
+clock-to-output misses are a limit of the view format (see Known weaknesses).
+The RTL changed after the freeze for the Liberty check's report (every output
+from one register, commit 42ccc08).
 
 ## Targets and measured results
 
-Figures of the block come from run 9 (runs/route_r9_first_gds.rst) on the flow of
-commit 0614047, those of the pair from the pair flow of the same commit on the block's
-views of run 9. "signoff" names the full `signoff run` of that commit.
+"signoff" is the full `signoff run` of a level in build/signoff/NAME, run 10c.
+The block's run is that of commit b604553 (runs/route_r10_clock_tree.rst), the
+pair's that of commit 9eaec58 on the block's views of run 10c. runs/signoff.csv
+holds both runs' recorded figures.
 
 | target | specification | measured | where (commit, run) | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 941 ps, slack >= 0 | +9.7 ps (signoff, all modes and corners) | 67f4c39, run 10b, signoff | met |
-| hold at FF | slack >= 0 | -4.7 ps at 2 of 9,324 endpoints (wd_in[73] of coefficient banks 0 and 1) | 67f4c39, run 10b, signoff | open |
-| clock insertion from the corner pin | at most 350 ps | 287.7 to 355.8 ps (clk_core, SS, extracted) | 67f4c39, run 10b, check-clock | open by 5.8 ps (u_result_chain entry registers) |
-| clock skew | at most 80 ps | 68.1 ps (check-clock), 61.9 ps (signoff) | 67f4c39, run 10b | met |
-| port registers near the mean arrival (signoff clocks) | within 47 ps | 31.1 ps | 67f4c39, run 10b, signoff | met |
-| clock pin slew at TT (signoff clocks) | at most 60 ps | 43.1 ps | 67f4c39, run 10b, signoff | met |
-| hold buffers | well under 1,000 (issue aim) | 1,025 at the tree, 562 at global route | 67f4c39, run 10b, flow logs | open |
-| static IR drop, block | 0.5% | 0.445% VDD, 0.361% VSS | 67f4c39, run 10b, signoff | met |
-| slew, capacitance, fanout | within limits | pass | 67f4c39, run 10b, signoff electrical | met |
-| routing, DRC, LVS, equivalence, crossings, gate-level simulation | clean | pass | 67f4c39, run 10b, signoff | met |
-| cells | about 39,000 planned, at most 78,000 | 38,113 synthesized | 67f4c39, run 10b, signoff | met |
-| die area | at most 22,200 um2 | 22,176 um2 (169.344 x 130.950 um), core 21,532 um2 | 67f4c39, run 10b, signoff goals | met |
-| power at TT | recorded | 66.7 mW | 67f4c39, run 10b, signoff | recorded |
-| MACs per cycle, frame latency, pass-through | 7.99, 560 cycles, 3 cycles | 8.000, 282, 2 | 67f4c39, run 10b, signoff bench | met |
-| bench, coverage, mutants, block | every run; 90%; 85% and 70% | 12 of 12; 99.1% lines, 97.7% branches; 30 of 30, 20 of 20 | 67f4c39, run 10b, signoff | met |
-| bench, coverage, mutants, pair | same bars | 12 of 12; 99.3% lines, 98.0% branches; 27 of 30, 19 of 20 | b3e8147, signoff --only (runs/bench_r10_outputs_pair.rst) | met |
-| pair port budgets (signoff slack) | slack >= 0 | +25 ps input hold, +32 ps output setup at SS | 8b031c8, run 9 views, signoff --only sdc,slack | met on run 9's views; not yet judged on run 10b's |
-| two abutted instances, flat timing | slack >= 0 | setup +0.8 ps at SS; hold -4.1 ps at FF at scan_in_e[2] before the block's 16 ps input hold margin | 8b031c8, run 9 views, flat-timing | open until run on run 10b's pair |
-| static IR drop, pair, blocks' current counted | 2.5% | 1.74% VDD, 1.03% VSS (project check; signoff's own figure 0.11%/0.12% does not bound it) | f2b3f0d, run 9 views, pair-ir | met on run 9's views |
-| Liberty views against the routed block | within 10 ps | run 9: early clock-to-output up to 183 ps (reset gating, removed) and up to 28.5 ps (pin-capacitance ranges that one table an arc cannot carry) | 7a0964b, run 9, liberty-check | open; not yet run on run 10b |
-| ECO stage that adds cells | converges with 0 violations | not converged (8 violations left in the best trial) | runs/eco_r10_incremental.rst | open |
+| core clock, setup at SS | 941 ps, slack >= 0 | +13.5 ps (all modes and corners) | b604553, run 10c, signoff | met |
+| hold at SS, TT and FF | slack >= 0 | +2.6 ps at FF | b604553, run 10c, signoff | met |
+| clock insertion from the corner pin | at most 350 ps at SS | 275.3 to 340.9 ps (clk_core, extracted) | b604553, run 10c, check-clock | met |
+| clock skew | at most 80 ps | 65.6 ps (check-clock), 59.9 ps (signoff) | b604553, run 10c | met |
+| port registers near the mean arrival (signoff clocks) | within 47 ps | 29.8 / 27.2 / 30.1 ps at SS / TT / FF | b604553, run 10c, signoff | met |
+| clock pin slew at TT (signoff clocks) | at most 60 ps | 43.2 ps | b604553, run 10c, signoff | met |
+| hold buffers | well under 1,000 | 1,025 at the tree, 463 at global route | b604553, run 10c, flow logs | open |
+| static IR drop, block | 0.5% | 0.445% VDD, 0.361% VSS | b604553, run 10c, signoff | met |
+| slew, capacitance, fanout | within limits | pass | b604553, run 10c, signoff electrical | met |
+| routing, DRC, LVS, equivalence, crossings, gate-level simulation | clean | pass | b604553, run 10c, signoff | met |
+| cells | about 39,000 planned, at most 78,000 | 38,113 synthesized, 40,283 placed | b604553, run 10c, signoff | met |
+| die area | at most 22,200 um2 | 22,176 um2 (169.344 x 130.950 um), core 21,532 um2 | b604553, run 10c, signoff goals | met |
+| SLVT share | at most 25% of the cells | pass | b604553, run 10c, check-slvt | met |
+| power at TT, workload | recorded | 66.7 mW (memories 54.7 mW) | b604553, run 10c, signoff | recorded |
+| MACs per cycle, frame latency, pass-through | 7.99, 560 cycles, 3 cycles | 8.000, 282, 2 | b604553, run 10c, signoff bench | met |
+| bench, coverage, mutants, block | every run; 90%; 85% and 70% | 12 of 12 tests; 99.1% lines, 97.7% branches; 100% and 100% | b604553, run 10c, signoff | met |
+| bench, coverage, mutants, pair | same bars | 12 of 12 tests; 99.3% lines, 98.0% branches; 90% (27 of 30) and 95% (19 of 20) | 9eaec58, run 10c, signoff | met |
+| pair port budgets (signoff slack) | slack >= 0 | setup +89.2 ps (coef_e_ready), hold +23.0 ps (scan_in_w[8]) | 9eaec58, run 10c, signoff | met |
+| two abutted instances, flat timing | slack >= 0 at SS and FF, both modes | +13.5 ps setup, +2.6 ps hold (inside one instance); across the abutment +290.2 / +123.4 ps (pixel), +417.7 / +114.7 ps (result), +4,614.5 / +74.6 ps (ring) | 9eaec58, run 10c, flat-timing (runs/pair_r10c_flat_timing.rst) | met |
+| static IR drop, pair, blocks' current counted | 2.5% | 1.39% VDD, 1.26% VSS (project check); signoff 0.109% / 0.123% | 9eaec58, run 10c, pair-ir and signoff | met |
+| Liberty views against the routed block | within 10 ps | setup, hold and late clock-to-output within 10 ps; early clock-to-output up to 31.3 ps (SS), 24.9 (TT), 22.5 (FF) | 9eaec58, run 10c, liberty-check | open (view format) |
+| ECO stage that adds cells | converges with 0 violations | not converged; the router crashes while writing back a route of 0 violations | runs/eco_r10_incremental.rst | open |
 
 The early sign-off (`signoff run --early`) of both levels runs in CI on the stitched
 database of talca_wfs and on the pair's synthesized netlist.
 
 ## Known weaknesses
 
-- Hold misses by 4.7 ps at FF at two memory data pins (run 10b), and the latest clock
-  sink is 5.8 ps over 350 ps. Global route now repairs hold again after legalizing
-  (commit b604553); that flow has not been run yet.
-- The pair has not been signed off on run 10b's views, and its flat timing and the
-  Liberty check have not been run on them.
-- The ECO stage only swaps cells between LVT and SLVT. A detailed route after an
-  incremental global route rerouted every net over the existing wires, so repairs that
-  add cells go back to the routing stages.
-- The scan chains are stitched in placement order before the tree. 2,810 hold buffers
-  were needed, most of them on scan inputs between flops behind different clock gates.
-- The Liberty views hold one clock-to-output table an arc, taken from the late path.
-  Setup, hold and late clock-to-output agree with the routed block within 3 ps at SS,
-  TT and FF, but the early clock-to-output of the outputs behind the reset gating
-  differs by up to 183 ps (pix_out_valid at SS), so hold at the next level is
-  optimistic there. Flat timing of the pair is the check that stands in.
-- The pair has no registers of its own, so its port budgets count from the ideal clock
-  edge and the blocks' own clock insertion counts against them: sign-off's slack of
-  the pair fails at its ports. Flat timing through both instances is the project's
-  check of the abutment.
-- The pair's bench covers 80.8% of lines and 73.7% of branches; it runs the pair's
-  workload, while the block's own bench covers the same RTL at 99.1% and 97.7%.
+- The Liberty views hold one clock-to-output table an arc. The block's early paths
+  take the low end of each cell's pin capacitance range, which write_timing_model
+  leaves out, so the views' early clock-to-output is up to 31.3 ps later than the
+  routed block's at SS (135 figures over 10 ps), 24.9 ps at TT and 22.5 ps at FF.
+  Hold at the next level read from the views is optimistic by that much. Flat
+  timing of the pair, which reads the routed netlists, is the check that stands in:
+  the hold slack across the abutment is at least +74.6 ps at FF.
+- The ECO stage only swaps cells between LVT and SLVT. The held-net form of an
+  ECO that adds hold buffers routed to 0 violations in 14 minutes, but the
+  detailed router failed while writing its result back to the database, so
+  repairs that add cells go back to the routing stages.
+- 1,488 hold buffers (1,025 at the tree, 463 at global route), above the aim of
+  well under 1,000. The input ports hold 16 ps before the mean arrival to cover
+  the chip tap's spread, which raised the tree stage's count from 974 to 1,358 in
+  the trials on run 9's placement; how the rest divide between scan and data paths
+  was not counted.
+- Hold at FF ends at +2.6 ps in the block. Flat timing of the pair finds the same
+  path with the same slack, so no margin is left for a chip timing run that differs
+  from sign-off's.
+- The three SPEF views are the same nominal extraction, because the kit has one set
+  of extraction rules.
 - The macros have typical Liberty views only; every timing figure through them is an
   estimate.
 - The planned size is about 39,000 cells, corrected from the requirement's 50,000 by
@@ -90,6 +94,9 @@ database of talca_wfs and on the pair's synthesized netlist.
   moves it. The locked cell limit of 78,000 is twice that size to allow for synthesis
   settings, so the size check alone is loose. The die-area goal and the floorplan check
   bound the size (design review, finding 20).
+- coef_ready can still be high at the first clk_core edge of a core reset, so one
+  word can be taken there; it is discarded. This departs for one edge from the
+  requirement that no port accepts a transfer in reset (specification, Resets).
 - The coefficient stream must lead the pixel stream by about four sweeps for a core reset
   within a frame's last quads to realign to the right frame (specification, "Resets").
 
@@ -120,14 +127,17 @@ stage's saved database and is redone only when the content of its inputs changes
 | target | what it builds or checks |
 |---|---|
 | `make gds` | talca_wfs from synthesis to GDS, ECO stage included |
-| `make views` | the block's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS |
+| `make views` | the hand-off views of the routed block in build/talca_wfs/views: GDS, LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF at each corner, SDC of each mode |
 | `make pair` | talca_wfs_pair on the block's views, to GDS |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each, then the project's own checks and their bad-input tests |
+| `make port-latency` | the pair's port latency table from flat timing of the routed pair, to be committed after the block or the pair's clock taps change |
+| `make pictures` | the pictures of the routed block by unit, its clock tree and the pair, in build/talca_wfs/pictures |
 
 The project's own checks (`make checks`) are the scan shift simulation, clock
 insertion and skew from the corner pin, outline and utilization, west and east pin
 matching, SLVT share, the four-state reset simulation, the Liberty views against the
-routed block, and flat timing of the pair. Each has a `-test` target that plants a
+routed block, flat timing of the pair, and the pair's IR drop with each instance's
+current drawn at its own M8-to-M9 via arrays. Each has a `-test` target that plants a
 fault and must see the check fail.
 
 ## Test command
@@ -137,17 +147,20 @@ fault and must see the check fail.
 It runs the model's unit tests, regenerates the directed cases and compares them with
 the committed ones, runs the four-state reset check and its bad-input test, runs
 `signoff run signoff/talca_wfs.toml --only lock,design,bench,coverage,mutants` and
-`signoff run signoff/talca_wfs_pair.toml --only lock,design,bench`, takes talca_wfs
+`signoff run signoff/talca_wfs_pair.toml --only lock,design,bench,coverage,mutants`, takes talca_wfs
 through global placement and scan stitching (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), runs
 `signoff run --early` on both levels, and holds the stitched design to the floorplan
-and scan targets with the check's own bad-input test. From a clean clone it passed in 25
-minutes on this machine (commit 87805be), while sign-off runs shared the machine.
+and scan targets with the check's own bad-input test. The bench runs and the flow go
+side by side. From a clean clone it passed in 1,703 s on this machine (commit
+c4c9e68), while detailed routes shared the machine.
 
 ## RTL freeze
 
-The RTL is frozen at commit ac65605, the last change to rtl/. The routed block of
-run 9 has a die of 169.344 x 130.950 um (22,176 um2) and a core of 21,532 um2. The
-locked goal of a die area of at most 22,200 um2 holds this outline from the freeze on.
-After the freeze an RTL change needs a reason from a report, a review row or a failing
-test.
+The RTL was frozen at commit ac65605. It changed once after the freeze, at commit
+42ccc08, because the Liberty check's report showed outputs with two launch paths:
+every output now comes from one register, which the reset clears. The bench,
+coverage and mutants were run again on it. The routed block of run 9 had a die of
+169.344 x 130.950 um (22,176 um2) and a core of 21,532 um2, and the locked goal of a
+die area of at most 22,200 um2 holds this outline from the freeze on. After the
+freeze an RTL change needs a reason from a report, a review row or a failing test.
