@@ -41,3 +41,70 @@ database.
 
 Not run: check_placement, a fresh extraction and the spoiled-wire comparison
 of a result, since none was written.
+
+Further trials on run 10b
+-------------------------
+
+Two more forms ran on run 10b's routed database (5_3_fill.odb) at four
+threads. The swap-only step ran first and left hold at -8.5 ps from a fresh
+extraction. The repair then added 31 hold buffers with an 8 ps margin (62
+changed nets). The 92 nets whose M3-and-below wires crossed a new buffer were
+freed too, so 154 nets were routed.
+
+With every other net held as a special net in the same session, the route
+reached 0 violations in 14 minutes (260, 38, 24, 1, 1, 0), and then failed
+inside the router's write-back, twice, at the same step::
+
+    odb::dbITerm::setAccessPoint <- drt::io::Writer::updateDbAccessPoints <- Writer::updateDb <- TritonRoute::endFR
+
+Pin access covered only the regular nets, and the router wrote access points
+for pins of held nets that it had never accessed. The earlier out-of-memory
+end was most likely the same fault. Clearing the stored access points before
+the route stopped the crash, but the write-back then removed the held nets'
+wires (40,893 nets left unrouted).
+
+In a scratch session read from the patched DEF, with the held nets as
+special nets, the same 154 nets routed to 0 violations in 18 minutes (246,
+36, 13, 1, 1, 0) and their wires were copied back into the database. The
+result passed check_placement, the wire comparison (119 nets changed, all
+among the 154) and the antenna check, and read +9.7 ps setup and +8.1 ps hold
+from a fresh extraction. It failed the router's DRC check of the whole die
+with 21 markers that the input does not have, all corner spacing between a
+rerouted net and a held one::
+
+    Corner Spacing on M2 at (91.7920, 84.9420) - (91.7950, 84.9600): u_dot_unit/_01549_ u_dot_unit/net2887
+
+The router does not check corner spacing against special-net wires, so its
+own count of 0 did not cover them. A second route of the 36 nets named in
+the markers cleared those 21 and made 14 new ones. Note that the routed input
+alone has 471 markers in the router's own check, which sign-off's drc does
+not count, so the stage is judged on markers that the input does not have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Nets routed
+     - Violations by iteration
+     - Result
+   * - held nets, same session
+     - 154
+     - 260, 38, 24, 1, 1, 0
+     - router crash in its write-back
+   * - held nets, access points cleared
+     - 154
+     - 0 at the end
+     - held nets' wires removed
+   * - held nets, scratch session from the DEF
+     - 154
+     - 246, 36, 13, 1, 1, 0
+     - database written, 21 new corner-spacing markers
+   * - second route of the marked nets
+     - 36
+     - not kept
+     - 14 new markers
+
+The flow's ECO stage stays swap-only. Not tried: freeing both nets of every
+new marker until none is left, and keeping the held nets near the new cells
+as regular nets in the scratch session. The stage's time on an idle machine
+is not known, because every trial shared the machine with a detailed route.

@@ -39,6 +39,16 @@ views of run 9 (the pair's own wires and grid, instances outlined):
 
 .. image:: route_talca_wfs_pair.png
 
+Run 10c, from ``make pictures``: the routed block with cells coloured by unit
+and the memories outlined, the clock tree of clk_core with each sink coloured
+by its insertion at SS, and the routed pair with both instances drawn by unit.
+
+.. image:: route_talca_wfs_units.png
+
+.. image:: route_talca_wfs_clock_tree.png
+
+.. image:: route_talca_wfs_pair_units.png
+
 The RTL changed between runs 1, 2 and 3 while its units were being finished, so the
 rows compare flows only roughly. The cell counts of the first synthesis are in
 ``trial_synthesis.rst``.

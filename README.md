@@ -58,7 +58,7 @@ holds both runs' recorded figures.
 | two abutted instances, flat timing | slack >= 0 at SS and FF, both modes | +13.5 ps setup, +2.6 ps hold (inside one instance); across the abutment +290.2 / +123.4 ps (pixel), +417.7 / +114.7 ps (result), +4,614.5 / +74.6 ps (ring) | 9eaec58, run 10c, flat-timing (runs/pair_r10c_flat_timing.rst) | met |
 | static IR drop, pair, blocks' current counted | 2.5% | 1.39% VDD, 1.26% VSS (project check); signoff 0.109% / 0.123% | 9eaec58, run 10c, pair-ir and signoff | met |
 | Liberty views against the routed block | within 10 ps | setup, hold and late clock-to-output within 10 ps; early clock-to-output up to 31.3 ps (SS), 24.9 (TT), 22.5 (FF) | 9eaec58, run 10c, liberty-check | open (view format) |
-| ECO stage that adds cells | converges with 0 violations | not converged; the router crashes while writing back a route of 0 violations | runs/eco_r10_incremental.rst | open |
+| ECO stage that adds cells | converges with 0 violations | not converged; the best form writes a database with 21 new corner-spacing markers | runs/eco_r10_incremental.rst | open |
 
 The early sign-off (`signoff run --early`) of both levels runs in CI on the stitched
 database of talca_wfs and on the pair's synthesized netlist.
@@ -72,10 +72,11 @@ database of talca_wfs and on the pair's synthesized netlist.
   Hold at the next level read from the views is optimistic by that much. Flat
   timing of the pair, which reads the routed netlists, is the check that stands in:
   the hold slack across the abutment is at least +74.6 ps at FF.
-- The ECO stage only swaps cells between LVT and SLVT. The held-net form of an
-  ECO that adds hold buffers routed to 0 violations in 14 minutes, but the
-  detailed router failed while writing its result back to the database, so
-  repairs that add cells go back to the routing stages.
+- The ECO stage only swaps cells between LVT and SLVT. The best trial of a stage
+  that adds hold buffers routed 154 nets in a scratch session with the other nets
+  held, and wrote a database that met hold (+8.1 ps), but left 21 corner-spacing
+  markers against held wires (runs/eco_r10_incremental.rst). Repairs that add cells
+  go back to the routing stages.
 - 1,488 hold buffers (1,025 at the tree, 463 at global route), above the aim of
   well under 1,000. The input ports hold 16 ps before the mean arrival to cover
   the chip tap's spread, which raised the tree stage's count from 974 to 1,358 in
@@ -99,6 +100,16 @@ database of talca_wfs and on the pair's synthesized netlist.
   requirement that no port accepts a transfer in reset (specification, Resets).
 - The coefficient stream must lead the pixel stream by about four sweeps for a core reset
   within a frame's last quads to realign to the right frame (specification, "Resets").
+
+## Release 1.0
+
+Release 1.0 is commit 749b3ee (tag release-1.0). Its figures are those of the
+targets table above, from the sign-off runs of run 10c, and `signoff run --release`
+gives SIGNOFF PASS on both levels on the same databases (runs/release_1.0.rst).
+Open at the release, with their figures and causes under Known weaknesses: the
+Liberty views' early clock-to-output (up to 31.3 ps at SS, a limit of one table an
+arc), the ECO stage that adds cells, the hold-buffer count (1,488) and the block's
+hold margin (+2.6 ps at FF).
 
 ## Layout of the repository
 
