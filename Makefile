@@ -164,7 +164,9 @@ ci-verify:
 signoff-block: gds
 	signoff run signoff/talca_wfs.toml -j 6
 
-signoff-pair: pair signoff-block
+# The pair's levels check reads the block's own run, which is made only when it is missing.
+signoff-pair: pair
+	@test -f build/signoff/talca_wfs/report.json || $(MAKE) --no-print-directory signoff-block
 	signoff run signoff/talca_wfs_pair.toml -j 6
 
 checks: gds views pair

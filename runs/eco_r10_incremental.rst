@@ -108,3 +108,47 @@ The flow's ECO stage stays swap-only. Not tried: freeing both nets of every
 new marker until none is left, and keeping the held nets near the new cells
 as regular nets in the scratch session. The stage's time on an idle machine
 is not known, because every trial shared the machine with a detailed route.
+
+Rounds on the new markers
+-------------------------
+
+Each round freed both nets of every new marker (clock nets aside), routed
+them in the scratch session and copied their wires back, and then checked
+the whole die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets freed
+     - Violations by iteration
+     - New markers after
+   * - stage
+     - 154 routed
+     - 246, 36, 13, 1, 1, 0
+     - 21
+   * - 1
+     - 36
+     - 223, 29, 11, 0
+     - 14
+   * - 2
+     - 18
+     - 129, 24, 4, 1, 1, 0
+     - 3
+   * - 3
+     - 6
+     - 31, 1, 0
+     - 2
+
+After round 3 the database passes check_placement, antennas and the wire
+comparison, and reads +9.7 ps setup and +8.1 ps hold from a fresh
+extraction. The two markers left are those of round 1 again::
+
+    new Corner Spacing on M2 at (46.4990, 38.2320) - (46.5020, 38.2500): batch_pop u_slope_unit/_2211_
+    new Corner Spacing on M3 at (92.9700, 53.7890) - (92.9880, 53.7920): u_dot_unit/_02840_ u_dot_unit/net2887
+
+batch_pop and u_dot_unit/net2887 swap between two routes, each time against
+a different held net, because only the newest pair is freed. Freeing every
+net that a marker net has met in earlier rounds (eight nets here) has not
+been run. Round 1 also rerouted one clock net, which the stage otherwise
+holds.

@@ -67,3 +67,55 @@ Open items
 
 CI passed on commit 749b3ee from a clean clone in 1,777 s, while detailed
 routes shared the machine.
+
+Last make signoff from a clean checkout
+---------------------------------------
+
+``make signoff`` ran from a clean clone of commit 9eaec58 started at 15:46,
+with an empty build folder, on a machine shared with the release runs, CI
+and the ECO trials. Before its pair stage the clone was fast-forwarded to
+749b3ee, whose changes since 9eaec58 are records and documents only (the
+pair's recorded figures among them), so that no stage's inputs changed. The
+block reached GDS after 2 h 10 min.
+
+The clean build does not repeat run 10c exactly. Up to detailed placement
+every database is the same, byte for byte. The clock tree stage's last
+detailed placement mirrored one instance fewer (12,446 against 12,447), and
+from there global route found 218 setup and 244 hold endpoints to repair
+where run 10c found 205 and 255, and inserted 773 hold buffers against 463.
+The flow's own final report then read -5.2 ps of hold at FF (run 10c: +2.6),
+on a scan input path that sign-off times in the shift mode at its own budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10c
+     - Clean make signoff
+   * - talca_wfs verdict
+     - PASS
+     - PASS
+   * - Setup slack
+     - +13.5 ps
+     - +3.9 ps
+   * - Hold slack
+     - +2.6 ps
+     - +4.1 ps
+   * - Hold buffers, tree and global route
+     - 1,025 and 463
+     - 1,025 and 775
+   * - Cell area
+     - 5,442.6 um2
+     - 5,465.5 um2
+   * - Power at TT
+     - 66.7 mW
+     - 66.8 mW
+
+Both runs pass, but the setup and hold margins move by up to 10 ps between
+two builds of the same commit, which is more than either margin. The cause
+of the one differing mirror was not found.
+
+The Makefile's pair target also ran the block's sign-off a second time,
+because it named the block's sign-off as a prerequisite, which cost about
+25 minutes. The pair's sign-off now runs the block's only when its report
+is missing.

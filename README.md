@@ -25,7 +25,8 @@ built on that block's views gives SIGNOFF PASS for talca_wfs_pair (pair flow of
 commit 9eaec58), with the levels check finding the block's passing run. The
 project's own checks pass apart from the Liberty check, whose early
 clock-to-output misses are a limit of the view format (see Known weaknesses).
-The RTL changed after the freeze for the Liberty check's report (every output
+Still open are an ECO stage that can add cells and the hold-buffer count. The RTL
+changed after the freeze for the Liberty check's report (every output
 from one register, commit 42ccc08).
 
 ## Targets and measured results
@@ -58,7 +59,7 @@ holds both runs' recorded figures.
 | two abutted instances, flat timing | slack >= 0 at SS and FF, both modes | +13.5 ps setup, +2.6 ps hold (inside one instance); across the abutment +290.2 / +123.4 ps (pixel), +417.7 / +114.7 ps (result), +4,614.5 / +74.6 ps (ring) | 9eaec58, run 10c, flat-timing (runs/pair_r10c_flat_timing.rst) | met |
 | static IR drop, pair, blocks' current counted | 2.5% | 1.39% VDD, 1.26% VSS (project check); signoff 0.109% / 0.123% | 9eaec58, run 10c, pair-ir and signoff | met |
 | Liberty views against the routed block | within 10 ps | setup, hold and late clock-to-output within 10 ps; early clock-to-output up to 31.3 ps (SS), 24.9 (TT), 22.5 (FF) | 9eaec58, run 10c, liberty-check | open (view format) |
-| ECO stage that adds cells | converges with 0 violations | not converged; the best form writes a database with 21 new corner-spacing markers | runs/eco_r10_incremental.rst | open |
+| ECO stage that adds cells | converges with 0 violations | not converged; the best form, with three rounds on its markers, leaves 2 corner-spacing markers | runs/eco_r10_incremental.rst | open |
 
 The early sign-off (`signoff run --early`) of both levels runs in CI on the stitched
 database of talca_wfs and on the pair's synthesized netlist.
@@ -75,7 +76,8 @@ database of talca_wfs and on the pair's synthesized netlist.
 - The ECO stage only swaps cells between LVT and SLVT. The best trial of a stage
   that adds hold buffers routed 154 nets in a scratch session with the other nets
   held, and wrote a database that met hold (+8.1 ps), but left 21 corner-spacing
-  markers against held wires (runs/eco_r10_incremental.rst). Repairs that add cells
+  markers against held wires; three rounds on the marked nets brought them to 2
+  (runs/eco_r10_incremental.rst). Repairs that add cells
   go back to the routing stages.
 - 1,488 hold buffers (1,025 at the tree, 463 at global route), above the aim of
   well under 1,000. The input ports hold 16 ps before the mean arrival to cover
