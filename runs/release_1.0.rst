@@ -95,6 +95,12 @@ on a scan input path that sign-off times in the shift mode at its own budget.
    * - talca_wfs verdict
      - PASS
      - PASS
+   * - talca_wfs_pair verdict
+     - PASS
+     - PASS
+   * - Pair setup and hold slack
+     - +89.2 and +23.0 ps
+     - +71.5 and +23.5 ps
    * - Setup slack
      - +13.5 ps
      - +3.9 ps
@@ -111,7 +117,14 @@ on a scan input path that sign-off times in the shift mode at its own budget.
      - 66.7 mW
      - 66.8 mW
 
-Both runs pass, but the setup and hold margins move by up to 10 ps between
+Both levels pass in both builds::
+
+    SIGNOFF PASS talca_wfs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS talca_wfs_pair: 28 passed; not applicable: lock, frozen, antenna, rebuilt, goals, faults
+
+The lock check is not applicable in the clone, which has no copy of the
+locked limits beside it. Both recorded runs compared their figures with
+runs/signoff.csv and passed. Both builds pass, but the setup and hold margins move by up to 10 ps between
 two builds of the same commit, which is more than either margin. The cause
 of the one differing mirror was not found.
 

@@ -84,6 +84,10 @@ database of talca_wfs and on the pair's synthesized netlist.
   the chip tap's spread, which raised the tree stage's count from 974 to 1,358 in
   the trials on run 9's placement; how the rest divide between scan and data paths
   was not counted.
+- Two builds of the same commit differ from the clock tree stage on (one instance
+  mirrored differently), and their setup and hold slack differ by up to 10 ps
+  (+13.5 / +2.6 ps in run 10c, +3.9 / +4.1 ps from a clean checkout). The cause
+  was not found.
 - Hold at FF ends at +2.6 ps in the block. Flat timing of the pair finds the same
   path with the same slack, so no margin is left for a chip timing run that differs
   from sign-off's.
@@ -107,7 +111,10 @@ database of talca_wfs and on the pair's synthesized netlist.
 
 Release 1.0 is commit 749b3ee (tag release-1.0). Its figures are those of the
 targets table above, from the sign-off runs of run 10c, and `signoff run --release`
-gives SIGNOFF PASS on both levels on the same databases (runs/release_1.0.rst).
+gives SIGNOFF PASS on both levels on the same databases. A `make signoff` from a
+clean checkout of the same design files gave SIGNOFF PASS on both levels as well,
+with a layout that differs from run 10c's after the clock tree stage, setup +3.9 ps
+and hold +4.1 ps in the block (runs/release_1.0.rst).
 Open at the release, with their figures and causes under Known weaknesses: the
 Liberty views' early clock-to-output (up to 31.3 ps at SS, a limit of one table an
 arc), the ECO stage that adds cells, the hold-buffer count (1,488) and the block's
