@@ -132,3 +132,22 @@ The Makefile's pair target also ran the block's sign-off a second time,
 because it named the block's sign-off as a prerequisite, which cost about
 25 minutes. The pair's sign-off now runs the block's only when its report
 is missing.
+
+The project's checks in the same clean build passed the scan shift
+simulation, outline, pin matching, SLVT share, both four-state reset checks,
+flat timing in both modes (the committed port latency table of run 10c still
+within 5 ps of the clean build's registers) and the pair's IR drop (1.39% and
+1.26%). Two failed::
+
+    clock_insertion: FAIL clk_core latency 350.7 ps at u_slope_unit/frame_abandoned$_SDFFE_PP0P_/CLK is above 350 ps
+    clock_insertion: FAIL clk_core skew 81.4 ps is above 80 ps
+    liberty_check: FAIL slow: 136 port figures differ by more than 10 ps
+
+The Liberty check fails as in run 10c, on early clock-to-output only. The
+clock check passed in run 10c (275.3 to 340.9 ps, 65.6 ps of skew) and misses
+in the clean build by 0.7 ps of insertion and 1.4 ps of skew, with the
+earliest sink now the mode table's memory clock pin (269.3 ps). The tree is
+the same up to its last detailed placement, so the difference comes from the
+routing stages and from the ECO stage, which made three leaf buffers SLVT in
+run 10c and one in the clean build. The insertion and skew targets are
+therefore met by one build and not by the other, and are listed as open.

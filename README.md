@@ -25,7 +25,8 @@ built on that block's views gives SIGNOFF PASS for talca_wfs_pair (pair flow of
 commit 9eaec58), with the levels check finding the block's passing run. The
 project's own checks pass apart from the Liberty check, whose early
 clock-to-output misses are a limit of the view format (see Known weaknesses).
-Still open are an ECO stage that can add cells and the hold-buffer count. The RTL
+Still open are an ECO stage that can add cells, the hold-buffer count, and the
+clock check in a clean build, which misses insertion and skew by 0.7 and 1.4 ps. The RTL
 changed after the freeze for the Liberty check's report (every output
 from one register, commit 42ccc08).
 
@@ -40,8 +41,8 @@ holds both runs' recorded figures.
 |---|---|---|---|---|
 | core clock, setup at SS | 941 ps, slack >= 0 | +13.5 ps (all modes and corners) | b604553, run 10c, signoff | met |
 | hold at SS, TT and FF | slack >= 0 | +2.6 ps at FF | b604553, run 10c, signoff | met |
-| clock insertion from the corner pin | at most 350 ps at SS | 275.3 to 340.9 ps (clk_core, extracted) | b604553, run 10c, check-clock | met |
-| clock skew | at most 80 ps | 65.6 ps (check-clock), 59.9 ps (signoff) | b604553, run 10c | met |
+| clock insertion from the corner pin | at most 350 ps at SS | 275.3 to 340.9 ps (clk_core, extracted); 269.3 to 350.7 ps in the clean build | b604553, run 10c and clean make signoff, check-clock | met in run 10c, open by 0.7 ps in the clean build |
+| clock skew | at most 80 ps | 65.6 ps (check-clock), 59.9 ps (signoff); 81.4 ps (check-clock) in the clean build | b604553, run 10c and clean make signoff | met in run 10c, open by 1.4 ps in the clean build |
 | port registers near the mean arrival (signoff clocks) | within 47 ps | 29.8 / 27.2 / 30.1 ps at SS / TT / FF | b604553, run 10c, signoff | met |
 | clock pin slew at TT (signoff clocks) | at most 60 ps | 43.2 ps | b604553, run 10c, signoff | met |
 | hold buffers | well under 1,000 | 1,025 at the tree, 463 at global route | b604553, run 10c, flow logs | open |
@@ -87,7 +88,8 @@ database of talca_wfs and on the pair's synthesized netlist.
 - Two builds of the same commit differ from the clock tree stage on (one instance
   mirrored differently), and their setup and hold slack differ by up to 10 ps
   (+13.5 / +2.6 ps in run 10c, +3.9 / +4.1 ps from a clean checkout). The cause
-  was not found.
+  was not found. The clean build also misses the project's clock check by 0.7 ps
+  of insertion (350.7 ps) and 1.4 ps of skew (81.4 ps), which run 10c meets.
 - Hold at FF ends at +2.6 ps in the block. Flat timing of the pair finds the same
   path with the same slack, so no margin is left for a chip timing run that differs
   from sign-off's.
