@@ -119,8 +119,9 @@ with a layout that differs from run 10c's after the clock tree stage, setup +3.9
 and hold +4.1 ps in the block (runs/release_1.0.rst).
 Open at the release, with their figures and causes under Known weaknesses: the
 Liberty views' early clock-to-output (up to 31.3 ps at SS, a limit of one table an
-arc), the ECO stage that adds cells, the hold-buffer count (1,488) and the block's
-hold margin (+2.6 ps at FF).
+arc), the ECO stage that adds cells, the hold-buffer count (1,488), the block's
+hold margin (+2.6 ps at FF) and the clock check of a clean build (350.7 ps, 81.4 ps
+of skew).
 
 ## Layout of the repository
 
