@@ -181,16 +181,18 @@ proc split_group {sinks limit} {
 proc region_distance {a b} {
   return [expr {abs([string index $a 0] - [string index $b 0]) + abs([string index $a 1] - [string index $b 1])}]
 }
-# A gate gets a copy in every region that holds at least eight of its registers, so
-# that gated and free registers pass the same number of stages. Fewer go to the
-# nearest copy.
+# A gate gets a copy in every region that holds two or more of its registers, so that
+# gated and free registers pass the same number of stages and no leaf reaches into a
+# far region. A lone register goes to the nearest copy, because the builder puts no
+# buffer on a net with one sink.
+set smallest_copy 2
 set copies {}
 set leaf_nets {}
 dict for {gate groups} $gates {
   set kept {}
   set largest ""
   dict for {region sinks} $groups {
-    if {[llength $sinks] >= $smallest_group} {
+    if {[llength $sinks] >= $smallest_copy} {
       lappend kept $region
     }
     if {$largest eq "" || [llength $sinks] > [llength [dict get $groups $largest]]} {
@@ -255,7 +257,6 @@ set middle_x [expr {$width / 2}]
 set middle_y [expr {$height / 2}]
 set trunk [clock_buffer clock_root BUFx24_ASAP7_75t_L $pin_x $pin_y $root]
 set trunk [clock_buffer clock_trunk BUFx24_ASAP7_75t_L [expr {($pin_x + $middle_x) / 2}] [expr {($pin_y + $middle_y) / 2}] $trunk]
-set middle [clock_buffer clock_middle BUFx24_ASAP7_75t_L $middle_x $middle_y $trunk]
 
 set quadrants {}
 set taps 0
@@ -272,6 +273,9 @@ for {set column 0} {$column < $columns} {incr column} {
     if {![dict exists $quadrants $quadrant]} {
       set x [expr {(2 * ($column / 2) + 1) * $width / 4}]
       set y [expr {(2 * ($row / 2) + 1) * $height / 4}]
+      # Each quadrant has a middle buffer of its own, so that its wire is a net of its
+      # own. On one shared net the west quadrants came 30 ps after the east ones at SS.
+      set middle [clock_buffer clock_middle_$quadrant BUFx24_ASAP7_75t_L $middle_x $middle_y $trunk]
       dict set quadrants $quadrant [clock_buffer clock_quadrant_$quadrant BUFx16f_ASAP7_75t_L $x $y $middle]
     }
     if {[dict exists $early $region]} {
@@ -307,6 +311,16 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 puts "cts: [dict size $quadrants] quadrants, $taps region taps"
+
+# The trunk nets are routed at twice the width and spacing. Without the rule the
+# global router took the trunk and some middle nets through M2 or round crowded
+# tracks, and one quadrant came up to 35 ps after the others.
+create_ndr -name clock_trunk -width {*2} -spacing {*2}
+foreach net [$block getNets] {
+  if {[regexp {^clock_(root|trunk|middle|quadrant|tap)_} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
 detailed_placement
 
 # The platform's clock wire is 51 ohm/um. The trunks run on M5 and above, at 19.
@@ -452,7 +466,9 @@ report_worst_slack -min -digits 1
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 set_dont_use $slvt_cells
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $delay_cells
 
 detailed_placement
 optimize_mirroring

@@ -26,7 +26,9 @@ estimate_parasitics -global_routing
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 set_dont_use $slvt_cells
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_repaired.rpt
@@ -34,7 +36,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_conges
 # Legalizing the hold buffers and rerouting their nets cost up to 16 ps of hold at
 # the memories' data pins (run 10), so hold is repaired again on the new routes.
 estimate_parasitics -global_routing
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

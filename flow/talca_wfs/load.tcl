@@ -35,6 +35,9 @@ foreach pattern $::env(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells $pattern]
 }
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+# Hold repair takes the HB delay cells, which the platform bars with the other *xp*
+# cells. One HB4xp67 gives about three BUFx2 of delay at FF in 1.4 times the area of one.
+set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
 
 # wire parasitics, and routing layers once there are tracks
 source $platform_dir/setRC.tcl

@@ -26,7 +26,9 @@ set_dont_use $slvt_cells
 
 # Hold at the fast corner, still with ideal clocks: the memories ask for 50 ps of
 # hold on every input, which no tree latency will give back.
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0
+set_dont_use $delay_cells
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
