@@ -706,13 +706,22 @@ turned so that their clock pins face south.
 
 clk_core is distributed by a tree of the flow's own design. A BUFx24 at the
 south-west pin drives a trunk with one repeater to the middle of the die.
-From there an H-tree of BUFx16f buffers carries the clock to four quadrant
-points and sixteen region taps, all at the same wire length from the pin.
-Each tap drives a copy of every clock gate that has at least eight registers
-in its region, and one buffer for the region's ungated registers, so that
-gated and ungated registers pass the same number of stages. The clock tree
-builder adds only the leaf clusters below them. A register more than 40 um
-from its leaf gets a buffer of its own.
+There four BUFx24, one for each quadrant, drive the four quadrant points, and
+each quadrant's BUFx16f drives four region taps, all at the same wire length
+from the pin. Every quadrant has a net of its own from the middle, and the
+nets from the pin down to the taps are routed at twice the spacing (rule
+clock_trunk). Wires of twice the width break the kit's rect-only rule at
+their bends and vias. On one shared middle net, without the rule, the router
+took the west branches round crowded tracks and through M2, and the west
+quadrants came 30 to 35 ps after the east ones.
+
+Each tap drives a copy of every clock gate that has two or more registers in
+its region, and one buffer for the region's ungated registers, so that gated
+and ungated registers pass the same number of stages. A gate's lone register
+in a region goes to the nearest copy, because the clock tree builder puts no
+buffer on a net with one sink. The builder adds only the leaf clusters below
+the copies and buffers. A register more than 40 um from its leaf gets a
+buffer of its own.
 
 Registers that capture an input port hang from the quadrant buffer, one
 stage early. Their inputs have no hold margin against the mean arrival,
@@ -720,6 +729,15 @@ while their setup has hundreds of picoseconds to spare. The port registers
 have no clock gate of their own: the coefficient, pixel, result and ring
 registers at the pins are loaded by enables or every cycle, so they stay on
 the ungated branches and sit near the mean arrival as one group.
+
+Hold is repaired at placement (ideal clocks, for the memories' 50 ps hold),
+after the tree and twice at global route, with a margin of 10 ps from the
+tree on. The repair may use the HB delay cells (HB1xp67 to HB4xp67), which
+the platform bars together with the other xp cells. One HB4xp67 gives about
+the delay of three BUFx2 at FF in 1.4 times the area of one. Most of the
+hold cells are on the input ports, whose budgets let the data change 16 ps
+before the mean arrival, so that each input needs about 20 to 35 ps of delay
+at FF even with its register one stage early.
 
 The memory clock pins leave the net while the tree is built. Each then gets
 a buffer of its own one level above the nearest ungated leaf, so that it
@@ -789,7 +807,7 @@ with both instances' netlists and parasitics. The earlier early figure and the
 later late figure of the two instances are used. A timing session that names
 no corner takes the earliest and latest figures of all corners.
 
-.. list-table:: Virtual clock latency in ps, early to late, equal in both modes (run 10c)
+.. list-table:: Virtual clock latency in ps, early to late, equal in both modes (run 11)
    :header-rows: 1
 
    * - Corner
@@ -800,42 +818,42 @@ no corner takes the earliest and latest figures of all corners.
    * - SS
      - clk_core
      - 150.6 to 172.5
-     - 262.3 to 303.8
-     - 412.8 to 476.3
+     - 239.7 to 281.6
+     - 390.3 to 454.2
    * - TT
      - clk_core
      - 123.5 to 141.6
-     - 209.6 to 242.3
-     - 333.1 to 384.0
+     - 191.6 to 224.6
+     - 315.1 to 366.3
    * - FF
      - clk_core
      - 107.8 to 123.6
-     - 180.8 to 208.7
-     - 288.6 to 332.3
+     - 165.6 to 193.9
+     - 273.4 to 317.5
    * - SS
      - clk_ring
-     - 139.4 to 160.7
-     - 92.0 to 109.4
-     - 231.3 to 270.2
+     - 139.2 to 160.7
+     - 92.5 to 110.0
+     - 231.7 to 270.7
    * - TT
      - clk_ring
-     - 113.5 to 131.1
-     - 73.0 to 86.8
-     - 186.5 to 218.0
+     - 113.4 to 131.2
+     - 73.5 to 87.4
+     - 186.8 to 218.6
    * - FF
      - clk_ring
-     - 98.6 to 114.0
-     - 62.9 to 74.6
-     - 161.5 to 188.7
+     - 98.5 to 114.0
+     - 63.4 to 75.2
+     - 161.8 to 189.2
 
 The latency is set for each corner because one figure would be kind at some
 corner. The SS early figure used at FF would give every input's hold check
-124.2 ps that the registers do not have, and the FF late figure used at SS
-would do the same by 144.0 ps to input setup and output hold.
+116.9 ps that the registers do not have, and the FF late figure used at SS
+would do the same by 136.7 ps to input setup and output hold.
 
 The block insertion counts from the instance's clock pin. The block's own
-sign-off reads its mean arrival a few picoseconds later (286.8 ps against
-283.0 ps for clk_core at SS), because its constraints drive the clock pin
+sign-off reads its mean arrival a few picoseconds later (264.4 ps against
+260.7 ps for clk_core at SS), because its constraints drive the clock pin
 through a BUFx4. In the pair that buffer is the tap's leaf buffer, which the
 tap figure already contains, so adding the block's own figure would count the
 budgets from a point after the registers.

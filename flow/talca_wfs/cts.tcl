@@ -312,10 +312,11 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 puts "cts: [dict size $quadrants] quadrants, $taps region taps"
 
-# The trunk nets are routed at twice the width and spacing. Without the rule the
-# global router took the trunk and some middle nets through M2 or round crowded
-# tracks, and one quadrant came up to 35 ps after the others.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# The trunk nets are routed at twice the spacing. Without the rule the global router
+# took the trunk and some middle nets through M2 or round crowded tracks, and one
+# quadrant came up to 35 ps after the others. A double width as well left 120
+# rect-only markers at the wide wires' bends and vias (run 11).
+create_ndr -name clock_trunk -spacing {*2}
 foreach net [$block getNets] {
   if {[regexp {^clock_(root|trunk|middle|quadrant|tap)_} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]

@@ -16,9 +16,7 @@ puts [format "eco: before, setup %.1f ps at slow, hold %.1f ps at fast" $setup_b
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
 
-# pins over their slew limit at either corner, from the timer's own report; a swap to
-# SLVT of their drivers moved none of them under the limit (run 10a), so they are
-# only counted here
+# pins over their slew limit at either corner, from the timer's own report
 proc slew_violators {} {
   set pins {}
   foreach corner {slow fast} {
@@ -95,6 +93,22 @@ foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $eco
   }
 }
 puts "eco: $swaps cells swapped back to LVT for hold"
+
+# A pin over its slew limit gets the SLVT twin of its net's driver. This moved no pin
+# under the limit in run 10a, where they were 10 ps and more over, and serves pins
+# that end within a few picoseconds of it (run 11: one reset fanout pin at the limit).
+set swaps 0
+foreach name [slew_violators] {
+  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [twin $inst SL]
+    if {$master ne "" && [string match *_L [[$inst getMaster] getName]]} {
+      $inst swapMaster $master
+      incr swaps
+    }
+  }
+}
+puts "eco: $swaps drivers swapped to SLVT for slew"
 
 # A hold miss with no SLVT cell on its data path, such as an input port into its
 # first flop or a memory's data pin, gets its capture clock earlier: the leaf buffer

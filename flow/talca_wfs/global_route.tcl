@@ -43,6 +43,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# The hold cells' legalization lengthened a scan enable net beyond the slew limit
+# (run 11), so slew and capacitance are repaired once more on the final routes.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 repair_antennas -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS)/5_1_antennas.rpt
