@@ -152,3 +152,48 @@ a different held net, because only the newest pair is freed. Freeing every
 net that a marker net has met in earlier rounds (eight nets here) has not
 been run. Round 1 also rerouted one clock net, which the stage otherwise
 holds.
+
+Stepped route on the clean build (run 11)
+-----------------------------------------
+
+A further form ran on the routed database of the clean build of commit
+f724c9c (5_3_fill.odb) at four threads. The swap step made 53 cells and one
+clock leaf buffer SLVT and left hold at -7.1 ps. repair_timing -hold with an
+8 ps margin then added 34 hold buffers, and removed the wires of the 34 nets
+that it split itself, so the router had 68 nets to connect, all with guides.
+No DRT-1231 stop occurred.
+
+The stock incremental form (fillers removed, unchanged cells locked around
+detailed_placement, global_route -end_incremental, detailed_route) assigned
+tracks for the whole die again and left 621 violations after its first pass
+of 18 minutes, mostly M1 and M2 spacing, like the stalled trial above. It
+was stopped. A stepped route (detailed_route -single_step_dr, one pass in
+the stock first mode, then passes over the markers alone with drt::step_dr)
+went 621, 43, 1, 1, 0 in 44 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Input
+     - After the stepped route
+   * - Router's violations by pass
+     - -
+     - 621, 43, 1, 1, 0
+   * - Whole-die markers of the router's own check
+     - 517
+     - 508 (13 gone, 4 new)
+   * - Nets whose wires changed
+     - -
+     - 399 (34 split, 365 untouched, 105 of them clock nets)
+   * - Setup at SS, hold at FF, fresh extraction (ps)
+     - -11.9, -11.6 (swap step's input)
+     - +4.4, +6.5
+
+check_placement and the antenna check passed. The four new markers are
+end-of-line spacing on M4 at (91.11, 87.79) on u_dot_unit/net2874, a net
+that the ECO did not touch but the router rerouted. Not run: the GDS, and
+sign-off of the result, because the stage's database came from a build in
+another checkout whose stamps did not match. The stage still reroutes
+hundreds of untouched nets, clock nets among them, which a [frozen] run
+would count. The flow's ECO stage stays swap-only.

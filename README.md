@@ -10,57 +10,58 @@ gain of up to eight dithered probe modes and rewrites the per-mode compensation 
 frames. Eight instances abut in a row on the controller chip; the level talca_wfs_pair
 holds two of them.
 
-![talca_wfs, run 10c](runs/route_talca_wfs_units.png)
+![talca_wfs, run 11](runs/route_talca_wfs_units.png)
 
-The routed block of run 10c, cells coloured by unit and memories outlined:
+The routed block of run 11, cells coloured by unit and memories outlined:
 coefficient banks along the north edge as two mirrored pairs, accumulator banks
 and mode table to the east, the dot unit in the bank channels, the rest of the
 logic in the southern band.
 
 ## State
 
-Both levels are signed off at their targets. Run 10c (block flow of commit
-b604553, RTL of commit 42ccc08) gives SIGNOFF PASS for talca_wfs, and the pair
-built on that block's views gives SIGNOFF PASS for talca_wfs_pair (pair flow of
-commit 9eaec58), with the levels check finding the block's passing run. The
+Both levels are signed off at their targets. Run 11 (flow of commit
+66db1a5, RTL of commit 42ccc08) gives SIGNOFF PASS for talca_wfs, and the
+pair built on that block's views gives SIGNOFF PASS for talca_wfs_pair, with
+the levels check finding the block's passing run. Every stage of run 11 ran
+from synthesis in a fresh checkout. Two clean builds of the previous commit gave
+byte-identical databases, so the flow repeats at its pinned thread count, but a
+second build of 66db1a5 was not run. The
 project's own checks pass apart from the Liberty check, whose early
 clock-to-output misses are a limit of the view format (see Known weaknesses).
-Still open are an ECO stage that can add cells, the hold-buffer count, and the
-clock check in a clean build, which misses insertion and skew by 0.7 and 1.4 ps. The RTL
-changed after the freeze for the Liberty check's report (every output
-from one register, commit 42ccc08).
+Still open is an ECO stage that can add cells. The RTL changed after the
+freeze for the Liberty check's report (every output from one register, commit
+42ccc08).
 
 ## Targets and measured results
 
-"signoff" is the full `signoff run` of a level in build/signoff/NAME, run 10c.
-The block's run is that of commit b604553 (runs/route_r10_clock_tree.rst), the
-pair's that of commit 9eaec58 on the block's views of run 10c. runs/signoff.csv
-holds both runs' recorded figures.
+"signoff" is the full `signoff run` of a level in build/signoff/NAME, run 11,
+on the flow of commit 66db1a5 (runs/route_r11_clock_trunk.rst).
+runs/signoff.csv holds both levels' recorded figures.
 
 | target | specification | measured | where (commit, run) | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 941 ps, slack >= 0 | +13.5 ps (all modes and corners) | b604553, run 10c, signoff | met |
-| hold at SS, TT and FF | slack >= 0 | +2.6 ps at FF | b604553, run 10c, signoff | met |
-| clock insertion from the corner pin | at most 350 ps at SS | 275.3 to 340.9 ps (clk_core, extracted); 269.3 to 350.7 ps in the clean build | b604553, run 10c and clean make signoff, check-clock | met in run 10c, open by 0.7 ps in the clean build |
-| clock skew | at most 80 ps | 65.6 ps (check-clock), 59.9 ps (signoff); 81.4 ps (check-clock) in the clean build | b604553, run 10c and clean make signoff | met in run 10c, open by 1.4 ps in the clean build |
-| port registers near the mean arrival (signoff clocks) | within 47 ps | 29.8 / 27.2 / 30.1 ps at SS / TT / FF | b604553, run 10c, signoff | met |
-| clock pin slew at TT (signoff clocks) | at most 60 ps | 43.2 ps | b604553, run 10c, signoff | met |
-| hold buffers | well under 1,000 | 1,025 at the tree, 463 at global route | b604553, run 10c, flow logs | open |
-| static IR drop, block | 0.5% | 0.445% VDD, 0.361% VSS | b604553, run 10c, signoff | met |
-| slew, capacitance, fanout | within limits | pass | b604553, run 10c, signoff electrical | met |
-| routing, DRC, LVS, equivalence, crossings, gate-level simulation | clean | pass | b604553, run 10c, signoff | met |
-| cells | about 39,000 planned, at most 78,000 | 38,113 synthesized, 40,283 placed | b604553, run 10c, signoff | met |
-| die area | at most 22,200 um2 | 22,176 um2 (169.344 x 130.950 um), core 21,532 um2 | b604553, run 10c, signoff goals | met |
-| SLVT share | at most 25% of the cells | pass | b604553, run 10c, check-slvt | met |
-| power at TT, workload | recorded | 66.7 mW (memories 54.7 mW) | b604553, run 10c, signoff | recorded |
-| MACs per cycle, frame latency, pass-through | 7.99, 560 cycles, 3 cycles | 8.000, 282, 2 | b604553, run 10c, signoff bench | met |
-| bench, coverage, mutants, block | every run; 90%; 85% and 70% | 12 of 12 tests; 99.1% lines, 97.7% branches; 100% and 100% | b604553, run 10c, signoff | met |
-| bench, coverage, mutants, pair | same bars | 12 of 12 tests; 99.3% lines, 98.0% branches; 90% (27 of 30) and 95% (19 of 20) | 9eaec58, run 10c, signoff | met |
-| pair port budgets (signoff slack) | slack >= 0 | setup +89.2 ps (coef_e_ready), hold +23.0 ps (scan_in_w[8]) | 9eaec58, run 10c, signoff | met |
-| two abutted instances, flat timing | slack >= 0 at SS and FF, both modes | +13.5 ps setup, +2.6 ps hold (inside one instance); across the abutment +290.2 / +123.4 ps (pixel), +417.7 / +114.7 ps (result), +4,614.5 / +74.6 ps (ring) | 9eaec58, run 10c, flat-timing (runs/pair_r10c_flat_timing.rst) | met |
-| static IR drop, pair, blocks' current counted | 2.5% | 1.39% VDD, 1.26% VSS (project check); signoff 0.109% / 0.123% | 9eaec58, run 10c, pair-ir and signoff | met |
-| Liberty views against the routed block | within 10 ps | setup, hold and late clock-to-output within 10 ps; early clock-to-output up to 31.3 ps (SS), 24.9 (TT), 22.5 (FF) | 9eaec58, run 10c, liberty-check | open (view format) |
-| ECO stage that adds cells | converges with 0 violations | not converged; the best form, with three rounds on its markers, leaves 2 corner-spacing markers | runs/eco_r10_incremental.rst | open |
+| core clock, setup at SS | 941 ps, slack >= 0 | +5.7 ps (all modes and corners) | 66db1a5, run 11, signoff | met |
+| hold at SS, TT and FF | slack >= 0 | +3.5 ps at FF | 66db1a5, run 11, signoff | met |
+| clock insertion from the corner pin | at most 350 ps at SS | 260.1 to 317.5 ps (clk_core, extracted) | 66db1a5, run 11, check-clock | met |
+| clock skew | at most 80 ps | 57.4 ps (check-clock), 51.2 ps (signoff) | 66db1a5, run 11 | met |
+| port registers near the mean arrival (signoff clocks) | within 47 ps | 25.0 / 19.9 / 16.7 ps at SS / TT / FF | 66db1a5, run 11, signoff | met |
+| clock pin slew at TT (signoff clocks) | at most 60 ps | 37.0 ps | 66db1a5, run 11, signoff | met |
+| hold buffers | well under 1,000 | 824 HB4xp67 delay cells (203 at placement, 484 at the tree, 137 at global route) | 66db1a5, run 11, flow logs | met |
+| static IR drop, block | 0.5% | 0.445% VDD, 0.361% VSS | 66db1a5, run 11, signoff | met |
+| slew, capacitance, fanout | within limits | pass | 66db1a5, run 11, signoff electrical | met |
+| routing, DRC, LVS, equivalence, crossings, gate-level simulation | clean | pass | 66db1a5, run 11, signoff | met |
+| cells | about 39,000 planned, at most 78,000 | 38,113 synthesized, 39,449 placed | 66db1a5, run 11, signoff | met |
+| die area | at most 22,200 um2 | 22,176 um2 (169.344 x 130.950 um), core 21,532 um2 | 66db1a5, run 11, signoff goals | met |
+| SLVT share | at most 25% of the cells | 0.48% (191 of 39,449) | 66db1a5, run 11, check-slvt | met |
+| power at TT, workload | recorded | 66.4 mW (memories 54.7 mW) | 66db1a5, run 11, signoff | recorded |
+| MACs per cycle, frame latency, pass-through | 7.99, 560 cycles, 3 cycles | 8.000, 282, 2 | 66db1a5, run 11, signoff bench | met |
+| bench, coverage, mutants, block | every run; 90%; 85% and 70% | 12 of 12 tests; 99.1% lines, 97.7% branches; 100% and 100% | 66db1a5, run 11, signoff | met |
+| bench, coverage, mutants, pair | same bars | 12 of 12 tests; 99.3% lines, 98.0% branches; 90% (27 of 30) and 95% (19 of 20) | 66db1a5, run 11, signoff | met |
+| pair port budgets (signoff slack) | slack >= 0 | setup +49.1 ps (coef_w_data[32]), hold +22.4 ps (scan_in_w[8]) | 66db1a5, run 11, signoff | met |
+| two abutted instances, flat timing | slack >= 0 at SS and FF, both modes | +5.7 ps setup, +8.3 ps hold (inside one instance); across the abutment +273.5 / +141.9 ps (pixel), +360.4 / +109.3 ps (result), +4,608.0 / +77.7 ps (ring) | 66db1a5, run 11, flat-timing | met |
+| static IR drop, pair, blocks' current counted | 2.5% | 1.40% VDD, 1.26% VSS (project check); signoff 0.110% / 0.123% | 66db1a5, run 11, pair-ir and signoff | met |
+| Liberty views against the routed block | within 10 ps | setup, hold and late clock-to-output within 10 ps; early clock-to-output up to 32.4 ps (SS), 25.6 (TT), 22.9 (FF) | 66db1a5, run 11, liberty-check | open (view format) |
+| ECO stage that adds cells | converges with 0 violations | not converged; a stepped route of 34 hold buffers reached 0 router violations but left 4 new end-of-line markers and rerouted 365 untouched nets | runs/eco_r10_incremental.rst | open |
 
 The early sign-off (`signoff run --early`) of both levels runs in CI on the stitched
 database of talca_wfs and on the pair's synthesized netlist.
@@ -69,30 +70,28 @@ database of talca_wfs and on the pair's synthesized netlist.
 
 - The Liberty views hold one clock-to-output table an arc. The block's early paths
   take the low end of each cell's pin capacitance range, which write_timing_model
-  leaves out, so the views' early clock-to-output is up to 31.3 ps later than the
-  routed block's at SS (135 figures over 10 ps), 24.9 ps at TT and 22.5 ps at FF.
+  leaves out, so the views' early clock-to-output is up to 32.4 ps later than the
+  routed block's at SS (136 figures over 10 ps), 25.6 ps at TT and 22.9 ps at FF
+  (run 11).
   Hold at the next level read from the views is optimistic by that much. Flat
   timing of the pair, which reads the routed netlists, is the check that stands in:
-  the hold slack across the abutment is at least +74.6 ps at FF.
-- The ECO stage only swaps cells between LVT and SLVT. The best trial of a stage
-  that adds hold buffers routed 154 nets in a scratch session with the other nets
-  held, and wrote a database that met hold (+8.1 ps), but left 21 corner-spacing
-  markers against held wires; three rounds on the marked nets brought them to 2
-  (runs/eco_r10_incremental.rst). Repairs that add cells
-  go back to the routing stages.
-- 1,488 hold buffers (1,025 at the tree, 463 at global route), above the aim of
-  well under 1,000. The input ports hold 16 ps before the mean arrival to cover
-  the chip tap's spread, which raised the tree stage's count from 974 to 1,358 in
-  the trials on run 9's placement; how the rest divide between scan and data paths
-  was not counted.
-- Two builds of the same commit differ from the clock tree stage on (one instance
-  mirrored differently), and their setup and hold slack differ by up to 10 ps
-  (+13.5 / +2.6 ps in run 10c, +3.9 / +4.1 ps from a clean checkout). The cause
-  was not found. The clean build also misses the project's clock check by 0.7 ps
-  of insertion (350.7 ps) and 1.4 ps of skew (81.4 ps), which run 10c meets.
-- Hold at FF ends at +2.6 ps in the block. Flat timing of the pair finds the same
-  path with the same slack, so no margin is left for a chip timing run that differs
-  from sign-off's.
+  the hold slack across the abutment is at least +77.7 ps at FF (run 11).
+- The ECO stage only swaps cells between LVT and SLVT, and gives a pin over its
+  slew limit the SLVT twin of its driver. The best trial of a stage that adds hold
+  buffers (34 buffers on the clean build of f724c9c, stepped detailed route) reached
+  0 router violations in 44 minutes but left 4 new end-of-line markers on one
+  untouched net and rerouted 365 untouched nets, 105 of them clock nets
+  (runs/eco_r10_incremental.rst). Repairs that add cells go back to the routing
+  stages.
+- Setup ends at +5.7 ps at SS and hold at +3.5 ps at FF in the block. Hold inside
+  a block read 4 to 6 ps worse in flat timing elsewhere, so the block's own hold
+  margin leaves little for a chip timing run that differs from sign-off's.
+- Hold cells: the input ports hold 16 ps before the mean arrival to cover the chip
+  tap's spread, so each input still needs 20 to 35 ps of delay at FF with its
+  register one stage early. 460 of the 824 hold cells are on input ports.
+- Run 10c, the run of release 1.0, was not reproduced by any later build. Its tree
+  database came from run 10b, and how that one database came to differ was not
+  found. Two clean builds of f724c9c gave identical databases and figures.
 - The three SPEF views are the same nominal extraction, because the kit has one set
   of extraction rules.
 - The macros have typical Liberty views only; every timing figure through them is an
@@ -111,17 +110,18 @@ database of talca_wfs and on the pair's synthesized netlist.
 
 ## Release 1.0
 
-Release 1.0 is commit 749b3ee (tag release-1.0). Its figures are those of the
-targets table above, from the sign-off runs of run 10c, and `signoff run --release`
+Release 1.0 is commit 749b3ee (tag release-1.0). Its figures were those of the
+sign-off runs of run 10c (runs/release_1.0.rst), and `signoff run --release`
 gives SIGNOFF PASS on both levels on the same databases. A `make signoff` from a
 clean checkout of the same design files gave SIGNOFF PASS on both levels as well,
 with a layout that differs from run 10c's after the clock tree stage, setup +3.9 ps
 and hold +4.1 ps in the block (runs/release_1.0.rst).
-Open at the release, with their figures and causes under Known weaknesses: the
-Liberty views' early clock-to-output (up to 31.3 ps at SS, a limit of one table an
-arc), the ECO stage that adds cells, the hold-buffer count (1,488), the block's
-hold margin (+2.6 ps at FF) and the clock check of a clean build (350.7 ps, 81.4 ps
-of skew).
+Open at the release were the Liberty views' early clock-to-output (up to 31.3 ps
+at SS, a limit of one table an arc), the ECO stage that adds cells, the hold-buffer
+count (2,131 with the placement stage's 331, of which the release notes counted
+only the tree and global route), the block's hold margin (+2.6 ps at FF) and the
+clock check of a clean build (350.7 ps, 81.4 ps of skew). Run 11 closes the clock
+check and the hold-buffer count.
 
 ## Layout of the repository
 
