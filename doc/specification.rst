@@ -739,6 +739,17 @@ hold cells are on the input ports, whose budgets let the data change 16 ps
 before the mean arrival, so that each input needs about 20 to 35 ps of delay
 at FF even with its register one stage early.
 
+The routed block passes an ECO stage in two passes, each on a fresh extraction.
+The repair pass swaps cells between the LVT and SLVT flavours, which share
+footprint and pins. Where setup at SS is then under 8 ps or hold at FF under
+8 ps, it resizes cells for setup and adds hold buffers, legalizes only the new
+and resized cells, and routes the changed nets after an incremental global
+route, with the router's stock first pass followed by passes over its
+violations alone. The final pass swaps flavours only, so that no wire moves.
+The margins of 8 ps cover the flow's extraction, which read hold 4.3 ps below
+sign-off at FF in run 11, and the route of the changed nets, which reroutes
+some neighbours and clock nets too and moved hold by 0.8 ps in run 12.
+
 The memory clock pins leave the net while the tree is built. Each then gets
 a buffer of its own one level above the nearest ungated leaf, so that it
 arrives with that leaf's registers. A leaf behind a clock gate is never used,
@@ -807,7 +818,7 @@ with both instances' netlists and parasitics. The earlier early figure and the
 later late figure of the two instances are used. A timing session that names
 no corner takes the earliest and latest figures of all corners.
 
-.. list-table:: Virtual clock latency in ps, early to late, equal in both modes (run 11)
+.. list-table:: Virtual clock latency in ps, early to late, equal in both modes (run 12)
    :header-rows: 1
 
    * - Corner
@@ -818,33 +829,33 @@ no corner takes the earliest and latest figures of all corners.
    * - SS
      - clk_core
      - 150.6 to 172.5
-     - 239.7 to 281.6
-     - 390.3 to 454.2
+     - 240.0 to 282.0
+     - 390.5 to 454.5
    * - TT
      - clk_core
      - 123.5 to 141.6
-     - 191.6 to 224.6
-     - 315.1 to 366.3
+     - 191.8 to 224.9
+     - 315.3 to 366.6
    * - FF
      - clk_core
      - 107.8 to 123.6
-     - 165.6 to 193.9
-     - 273.4 to 317.5
+     - 165.8 to 194.2
+     - 273.6 to 317.8
    * - SS
      - clk_ring
-     - 139.2 to 160.7
-     - 92.5 to 110.0
-     - 231.7 to 270.7
+     - 139.4 to 160.7
+     - 92.6 to 110.1
+     - 232.0 to 270.8
    * - TT
      - clk_ring
-     - 113.4 to 131.2
+     - 113.5 to 131.1
      - 73.5 to 87.4
-     - 186.8 to 218.6
+     - 187.0 to 218.6
    * - FF
      - clk_ring
-     - 98.5 to 114.0
-     - 63.4 to 75.2
-     - 161.8 to 189.2
+     - 98.6 to 114.0
+     - 63.5 to 75.3
+     - 162.0 to 189.3
 
 The latency is set for each corner because one figure would be kind at some
 corner. The SS early figure used at FF would give every input's hold check
@@ -852,8 +863,8 @@ corner. The SS early figure used at FF would give every input's hold check
 would do the same by 136.7 ps to input setup and output hold.
 
 The block insertion counts from the instance's clock pin. The block's own
-sign-off reads its mean arrival a few picoseconds later (264.4 ps against
-260.7 ps for clk_core at SS), because its constraints drive the clock pin
+sign-off reads its mean arrival a few picoseconds later (264.7 ps against
+261.0 ps for clk_core at SS), because its constraints drive the clock pin
 through a BUFx4. In the pair that buffer is the tap's leaf buffer, which the
 tap figure already contains, so adding the block's own figure would count the
 budgets from a point after the registers.

@@ -2,8 +2,24 @@ source $::env(FLOW_SCRIPTS)/routed_load.tcl
 
 set block [ord::get_db_block]
 
+# The stage runs twice. The repair pass swaps flavours, resizes cells for setup and adds
+# hold buffers, and routes the changed nets; the final pass, on a fresh extraction of
+# that route, swaps flavours only, so that no wire moves.
+set eco_pass $::env(ECO_PASS)
+if {$eco_pass ni {repair final}} {
+  error "eco: ECO_PASS is '$eco_pass', not repair or final"
+}
+
 # hold margin that the swaps aim at
 set eco_hold_margin 2
+# Margins below which the repair pass resizes cells for setup and adds hold buffers.
+# The flow's extraction read setup as sign-off did and hold 4.3 ps below it at FF
+# (run 11: +5.7 and -0.8 ps after the swaps, against sign-off's +5.7 and +3.5 ps),
+# and the route of the changed nets, which reroutes some neighbours and clock nets
+# too, moves both again (run 12: setup +8.5 to +8.8 ps, hold +8.3 to +7.5 ps). Both
+# margins are 8 ps, so that sign-off keeps a few picoseconds after either difference.
+set eco_setup_margin 8
+set eco_buffer_margin 8
 
 # parasitics of the routed database, extracted in a session of their own
 set spef $::env(ECO_SPEF)
@@ -37,17 +53,20 @@ proc slew_violators {} {
 set slew_before [llength [slew_violators]]
 puts "eco: before, $slew_before pins over their slew limit"
 
-if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $slew_before == 0} {
+if {$eco_pass eq "repair"} {
+  set enough [expr {$setup_before >= $eco_setup_margin && $hold_before >= $eco_buffer_margin}]
+} else {
+  set enough [expr {$setup_before >= 0 && $hold_before >= $eco_hold_margin}]
+}
+if {$enough && $slew_before == 0} {
   puts "eco: nothing to repair"
   write_stage_db
-  return
+  exit 0
 }
 
-# The routed database is changed only by swapping cells between the LVT and SLVT
-# flavours, which share their footprint and pins, so no wire moves. A detailed route
-# after an incremental global route rerouted every net over the old wires here
-# (over a million violations in its first iteration), so repairs that add cells wait
-# for a new run of the routing stages.
+# First the cells are swapped between the LVT and SLVT flavours, which share their
+# footprint and pins, so no wire moves. In the repair pass, misses left after that get
+# resized cells and hold buffers, with an incremental route of the changed nets (below).
 proc twin {inst flavour} {
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_(L|SL)$} $name "_ASAP7_75t_$flavour" twin_name] || $twin_name eq $name} {
@@ -131,6 +150,165 @@ for {set round 0} {$round < 5 && [worst_slack -min -corner fast] < 0} {incr roun
 puts "eco: $swaps clock leaf buffers swapped to SLVT for hold"
 
 
-puts [format "eco: after, setup %.1f ps at slow, hold %.1f ps at fast, %d pins over their slew limit" [worst_slack -max -corner slow] [worst_slack -min -corner fast] [llength [slew_violators]]]
+puts [format "eco: after the swaps, setup %.1f ps at slow, hold %.1f ps at fast" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+
+# Hold buffers and resized cells on the routed block: fill out, incremental global
+# route around the repair, legalization of the new and resized cells only, the wires
+# of every net whose pins changed or moved destroyed, and a detailed route.
+proc eco_time {label} {
+  puts "eco: [clock format [clock seconds] -format %H:%M:%S] $label"
+}
+# each signal net's pins, with their cells' master, place and orientation
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+# The detailed route of the changed nets. On this routed block the router's stock
+# strategy took 18 minutes at four threads for its first pass alone, as long as a pass
+# on an empty block, and left 621 violations, which is where an earlier trial stalled
+# (629, 245, 236, 229, 228 in over an hour). So the route runs step by step: the stock
+# first pass, then only passes that reroute the nets of the violations, until none is
+# left. Run 12 (7 hold buffers, 23 nets to route) went 841, 39, 2, 2, 0 in 29 minutes
+# at eight threads. The first pass reroutes nets near the changed ones as well, clock
+# nets among them (532 nets' wires changed in run 12).
+proc eco_drvs {} {
+  if {[catch {drt::detailed_route_num_drvs} count]} {
+    return -1
+  }
+  return $count
+}
+proc eco_route {} {
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -single_step_dr \
+    -output_drc $::env(REPORTS)/5_4_eco_drc.rpt \
+    -or_seed 1 \
+    -verbose 1
+  # size offset maze_iterations drc_cost marker_cost fixed_shape_cost marker_decay ripup_mode follow_guide.
+  # Ripup mode 3 repeats the stock first pass on this database (215 violations at 30%,
+  # as the stock route); mode 1 rips up every wire (15,679 at 30%); mode 0 reroutes the
+  # nets of the violations only.
+  drt::step_dr 7 0 3 8 0 8 1.0 3 1
+  set violations [eco_drvs]
+  eco_time "first pass, $violations violations"
+  set offsets {0 -1 -2 -3 -4 -5 -6}
+  for {set step 0} {$step < 21 && $violations != 0} {incr step} {
+    set scale [expr {$step < 7 ? 1 : 2}]
+    drt::step_dr 7 [lindex $offsets [expr {$step % 7}]] 8 [expr {8 * $scale}] [expr {32 * $scale}] [expr {8 * $scale}] 0.95 0 0
+    set violations [eco_drvs]
+    eco_time "marker pass $step, $violations violations"
+  }
+  drt::step_end
+  if {$violations != 0} {
+    write_stage_db
+    error "eco: the route left $violations violations"
+  }
+}
+
+if {$eco_pass eq "repair" && ([worst_slack -max -corner slow] < $eco_setup_margin || [worst_slack -min -corner fast] < $eco_buffer_margin)} {
+  eco_time "repair on the routed block, setup margin $eco_setup_margin ps, hold margin $eco_buffer_margin ps"
+  set pins_before [net_pins]
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  # setup: cells resized or swapped to SLVT in place, no buffers, so that a repair
+  # adds no long new nets
+  if {[worst_slack -max -corner slow] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal -skip_last_gasp
+  }
+  # hold: the HB delay cells and LVT buffers
+  set_dont_use $slvt_cells
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $eco_buffer_margin
+  set_dont_use $delay_cells
+  unset_dont_use $slvt_cells
+  eco_time [format "after the repair, setup %.1f ps at slow, hold %.1f ps at fast (changed nets estimated)" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+
+  # new cells and cells of another master are legalized; the rest stay locked
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $changed] new or resized cells, [llength $locked] cells locked"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # wires of the nets whose pins changed or moved
+  set destroyed {}
+  dict for {name list} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend destroyed $name
+    }
+  }
+  puts "eco: wires of [llength $destroyed] more nets destroyed"
+  global_route -end_incremental
+  eco_time "global route done"
+
+  # the nets left for the router (repair_timing already took the wires of the nets it split)
+  set unrouted {}
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend unrouted [$net getName]
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  puts "eco: [llength $unrouted] nets to route, $unguided of them without guides"
+  set stream [open $::env(REPORTS)/5_4_eco_nets.txt w]
+  puts $stream [join [lsort $unrouted] "\n"]
+  close $stream
+
+  eco_route
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas -ratio_margin 10
+    eco_route
+    incr rounds
+  }
+  check_antennas -report_file $::env(REPORTS)/5_4_eco_antennas.rpt
+  if {![design_is_routed]} {
+    error "eco: nets are left unrouted"
+  }
+
+  # fill of both flavours, as fill.tcl
+  set fillers {}
+  foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  eco_time "fill done"
+}
+
+puts [format "eco: after the %s pass, setup %.1f ps at slow, hold %.1f ps at fast, %d pins over their slew limit (changed nets estimated)" $eco_pass [worst_slack -max -corner slow] [worst_slack -min -corner fast] [llength [slew_violators]]]
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1
 write_stage_db

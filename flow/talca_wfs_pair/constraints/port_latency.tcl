@@ -3,15 +3,15 @@
 # timing of the routed pair.
 set port_latency {
   func {
-    SS {clk_core {390.3 454.2} clk_ring {231.7 270.7}}
-    TT {clk_core {315.1 366.3} clk_ring {186.8 218.6}}
-    FF {clk_core {273.4 317.5} clk_ring {161.8 189.2}}
-    any {clk_core {273.4 454.2} clk_ring {161.8 270.7}}
+    SS {clk_core {390.5 454.5} clk_ring {232.0 270.8}}
+    TT {clk_core {315.3 366.6} clk_ring {187.0 218.6}}
+    FF {clk_core {273.6 317.8} clk_ring {162.0 189.3}}
+    any {clk_core {273.6 454.5} clk_ring {162.0 270.8}}
   }
   shift {
-    SS {clk_core {390.3 454.2} clk_ring {231.7 270.7}}
-    TT {clk_core {315.1 366.3} clk_ring {186.8 218.6}}
-    FF {clk_core {273.4 317.5} clk_ring {161.8 189.2}}
-    any {clk_core {273.4 454.2} clk_ring {161.8 270.7}}
+    SS {clk_core {390.5 454.5} clk_ring {232.0 270.8}}
+    TT {clk_core {315.3 366.6} clk_ring {187.0 218.6}}
+    FF {clk_core {273.6 317.8} clk_ring {162.0 189.3}}
+    any {clk_core {273.6 454.5} clk_ring {162.0 270.8}}
   }
 }
