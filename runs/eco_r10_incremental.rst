@@ -197,3 +197,7 @@ sign-off of the result, because the stage's database came from a build in
 another checkout whose stamps did not match. The stage still reroutes
 hundreds of untouched nets, clock nets among them, which a [frozen] run
 would count. The flow's ECO stage stays swap-only.
+
+Run 12 put the stepped route into the flow's ECO stage, with a final pass of
+flavour swaps on a fresh extraction, and took its result through GDS and
+sign-off (eco_r12_hold_buffers.rst).

@@ -24,6 +24,7 @@ run  record                               stage reached       WNS (ps)  TNS (ps)
 10c  route_r10_clock_tree.rst             GDS, sign-off       +13.5     0.0       +2.6       0         0           5,442.6     n/a    second hold repair at global route
 10d  route_r11_clock_trunk.rst            GDS, sign-off       +3.9      0.0       +4.1       0         0           5,465.5     n/a    clean build of f724c9c, twice
 11   route_r11_clock_trunk.rst            GDS, sign-off       +5.7      0.0       +3.5       0         0           5,427.7     n/a    balanced trunk, HB hold cells
+12   eco_r12_hold_buffers.rst             GDS, sign-off       +8.8      0.0       +7.5       0         0           5,428.5     n/a    ECO stage adds hold buffers
 ===  ===================================  ==================  ========  ========  =========  ========  ==========  ==========  =====  ==============================
 
 The placement of run 7 (``make place``), with macros in grey and cells coloured by
@@ -41,7 +42,7 @@ views of run 9 (the pair's own wires and grid, instances outlined):
 
 .. image:: route_talca_wfs_pair.png
 
-Run 11, from ``make pictures``: the routed block with cells coloured by unit
+Run 12, from ``make pictures``: the routed block with cells coloured by unit
 and the memories outlined, the clock tree of clk_core with each sink coloured
 by its insertion at SS, and the routed pair with both instances drawn by unit.
 
