@@ -103,7 +103,7 @@ directly off the abutment slacks in `Timing across the abutment`_. The
 pair's clock tap drives both instances from one branch point over branches
 of equal length and is checked to keep them within 5 ps of each other.
 
-.. list-table:: Clock insertion from the pin (run 10c)
+.. list-table:: Clock insertion from the pin (run 12)
    :header-rows: 1
    :widths: 13 9 22 22 17 17
 
@@ -115,40 +115,40 @@ of equal length and is checked to keep them within 5 ps of each other.
      - Port register farthest from that mean, sign-off (ps)
    * - clk_core
      - SS
-     - 249.6 to 321.8
-     - 340.9
-     - 286.8
-     - 29.8
+     - 232.8 to 301.0
+     - 319.1
+     - 264.7
+     - 26.4
    * - clk_core
      - TT
-     - 200.7 to 265.8
+     - 187.8 to 241.5
      - not measured
-     - 228.6
-     - 27.2
+     - 211.0
+     - 21.4
    * - clk_core
      - FF
-     - 172.3 to 236.0
-     - 248.1
-     - 196.6
-     - 30.1
+     - 161.6 to 208.3
+     - 218.9
+     - 181.8
+     - 18.3
    * - clk_ring
      - SS
-     - 79.9 to 114.9
-     - 138.2
-     - 116.9
-     - 18.0
+     - 79.9 to 116.8
+     - 140.2
+     - 117.5
+     - 18.8
    * - clk_ring
      - TT
-     - 63.4 to 93.5
+     - 63.1 to 95.4
      - not measured
-     - 89.3
-     - 15.3
+     - 89.9
+     - 16.2
    * - clk_ring
      - FF
-     - 54.1 to 81.5
+     - 53.7 to 83.2
      - not measured
-     - 74.5
-     - 13.7
+     - 75.1
+     - 14.7
 
 The three measurements differ in what they count. The views count from the
 clock edge at the pin with a 20 ps input transition and no derate. The
@@ -165,9 +165,9 @@ Timing across the abutment
 The pair's flat timing (``make flat-timing``) reads the routed netlists and
 parasitics of both levels and times the paths between the two instances
 against the registers themselves, in both modes. The shift mode has the same
-hold slack at every group and at least 691 ps of setup slack.
+hold slack at every group and at least 676 ps of setup slack.
 
-.. list-table:: Flat timing of the pair on the block of run 10c, functional mode
+.. list-table:: Flat timing of the pair on the block of run 12, functional mode
    :header-rows: 1
    :widths: 50 25 25
 
@@ -175,28 +175,29 @@ hold slack at every group and at least 691 ps of setup slack.
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - Pixel stream, west instance to east instance
-     - +290.2
-     - +123.4
+     - +273.6
+     - +142.7
    * - Result chain, west instance to east instance
-     - +417.7
-     - +114.7
+     - +359.8
+     - +109.5
    * - Register ring, west instance to east instance
-     - +4,614.5
-     - +74.6
+     - +4,565.9
+     - +84.9
    * - Coefficient ports of either instance
-     - +90.7
-     - +24.3
+     - +19.8
+     - +24.7
    * - Scan ports of either instance
-     - +232.5
-     - +17.0
+     - +215.4
+     - +27.0
    * - Whole pair
-     - +13.5
-     - +2.6
+     - +8.8
+     - +7.5
 
 The pass-through paths between neighbours close with a wide margin at both
 corners. The worst path of the whole pair lies inside one instance and equals
 the block's own sign-off slack. The per-group figures and worst paths are in
-the run record of the pair's flat timing (runs/pair_r10c_flat_timing.rst).
+the run record of the pair's flat timing (runs/pair_r10c_flat_timing.rst);
+``make flat-timing`` prints them for the build at hand.
 
 Resets
 ======
