@@ -123,5 +123,6 @@ and spacing markers of one clock leaf net on M2 at (69.47, 39.87), the fifth
 a corner spacing marker on M2 at (138.62, 67.82) between two nets of the
 output unit. Sign-off's drc, which ran its deck on 48 of the die's 238
 windows, passed, and does not judge 17 of the rules that the deck reports
-(64,338 markers of stock blocks too); whether it would flag these five in
-another draw of windows was not run.
+(64,338 markers of stock blocks too). Three more draws of windows
+(``signoff run --only drc --seed`` 2, 3 and 4 on run 12's GDS) passed as
+well; whether their windows held the five places was not read.

@@ -87,7 +87,8 @@ database of talca_wfs and on the pair's synthesized netlist.
   pass on the result, and the port registers moved 1.4 to 1.6 ps further from the
   mean arrival. The router's whole-die check of its own rules reads 5 markers on
   the result that its input does not have (528 against 523), on M2 at two places;
-  sign-off's drc, which checks a fifth of the die's windows, passed.
+  sign-off's drc, which checks a fifth of the die's windows, passed, and so did
+  three more draws of its windows.
 - Setup ends at +8.8 ps at SS and hold at +7.5 ps at FF in the block (run 12).
   Hold inside a block read 4 to 6 ps worse in flat timing elsewhere, so the
   block's own hold margin covers about that much of a chip timing run that differs
