@@ -182,8 +182,8 @@ through global placement and scan stitching (failing on an unconstrained endpoin
 constraint that matches nothing, an illegal macro or an unconnected supply), runs
 `signoff run --early` on both levels, and holds the stitched design to the floorplan
 and scan targets with the check's own bad-input test. The bench runs and the flow go
-side by side. From a clean clone it passed in 1,703 s on this machine (commit
-c4c9e68), while detailed routes shared the machine.
+side by side. From a clean clone with an empty HOME it passed in 766 s on this
+machine (commit 8191b90), with no other build running.
 
 ## RTL freeze
 
