@@ -644,14 +644,21 @@ The trial synthesis gives about 4,730 um2 of standard cells, and the macros
 take 6,882 um2. Utilization is defined as cells plus macros over the core
 area, so 54% gives a core of about 21,500 um2. With a margin of 1.08 um
 around the core and an outline aspect ratio of 1.3 (width to height), the
-block is about 170 x 130 um. The floorplan derives these sizes from the
-synthesized netlist. The width is a whole number of 1.728 um, the least common
-multiple of the site width and the M1 to M7 pitches, so that an instance
-abutted to the east lands on the same sites and tracks. The width nearest to
-the target core area is taken, which moves the aspect ratio by less than one
-step (169.344 x 130.950 um, 1.293, in run 9). That outline is the one of the
-RTL freeze, and the goal of a die area of at most 22,200 um2 in the locked
-limits holds it from then on. Each memory is moved down by whole rows, at most
+block is about 170 x 130 um. The height is a whole number of rows and the
+width a whole number of 1.728 um, the least common multiple of the site width
+and the M1 to M7 pitches, so that an instance abutted to the east lands on the
+same sites and tracks. The width nearest to the target core area is taken,
+which moves the aspect ratio by less than one step. On the synthesized netlist
+of the RTL freeze this gives a die of 169.344 x 130.950 um (1.293) and a core
+of 167.184 x 128.790 um.
+
+From the RTL freeze on, that outline is stated in the floorplan stage
+(DIE_OUTLINE in the flow settings) rather than derived, so a change of the
+netlist can't move it. The stage still derives the outline from the
+synthesized area and keeps it in the database, and the floorplan check fails
+where the database's die or core differs from the stated outline or where the
+derivation differs from it. The goal of a die area of at most 22,200 um2 in
+the locked limits holds the outline too. Each memory is moved down by whole rows, at most
 seven, until its M4 pins lie on the M4 tracks.
 
 The four coefficient banks stand along the north edge as two mirrored pairs.

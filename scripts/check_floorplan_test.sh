@@ -4,7 +4,7 @@
 set -u
 
 status=0
-for fault in macro_orientation east_pin_track scan_chain open_supply; do
+for fault in macro_orientation east_pin_track scan_chain open_supply outline; do
   log="$LOGS/check_floorplan_$fault.log"
   if CHECK_BREAK=$fault openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > "$log" 2>&1; then
     echo "check_floorplan_test: $fault passed the check"

@@ -47,6 +47,8 @@ export FAST_VT = LVT SLVT
 export CORE_UTILIZATION = 54
 export OUTLINE_RATIO = 1.3
 export CORE_MARGIN = 1.08
+# the outline of the RTL freeze, width and height in um
+export DIE_OUTLINE = 169.344 130.950
 export MACRO_HALO = 2.0
 export MACRO_CHANNEL = 18.4
 

@@ -16,7 +16,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline: width over height fixed, core at the target utilization
+# The outline of the RTL freeze is stated. The derivation from the synthesized area is
+# kept beside it as a block property, which the floorplan check compares with the die.
 set ratio $::env(OUTLINE_RATIO)
 set margin $::env(CORE_MARGIN)
 set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
@@ -24,23 +25,23 @@ set b [expr {-2.0 * $margin * ($ratio + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
 set height [expr {(-$b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
 
-# The width is a whole number of 1.728 um, the least common multiple of the site and
-# of the M1 to M7 pitches, so that an abutted copy lands on the same sites and tracks.
-# On that grid the ratio can't be exact: the width nearest to the core area is taken,
-# which keeps the utilization and moves the ratio by at most half a step.
+# height on whole rows, width on 1.728 um, the common multiple of the site and the M1 to M7 pitches
 set row_height 0.27
 set abutment_step 1.728
 set height [expr {round($height / $row_height) * $row_height}]
 set width [expr {$core_area / ($height - 2.0 * $margin) + 2.0 * $margin}]
 set width [expr {round($width / $abutment_step) * $abutment_step}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_area $width $height]
+set derived [format "%.3f %.3f" $width $height]
+lassign $::env(DIE_OUTLINE) die_width die_height
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, derived die %s um, stated die %.3f x %.3f um" \
+  $cell_area $macro_area [join $derived " x "] $die_width $die_height]
 
 initialize_floorplan \
-  -die_area [list 0 0 $width $height] \
-  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
   -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
+odb::dbStringProperty_create $block derived_die $derived
 
 set core [$block getCoreArea]
 set real_core [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
