@@ -176,9 +176,9 @@ signoff-pair: pair
 
 checks: gds views pair
 	@failed=0; \
-	for target in check-scan check-clock check-outline check-pins check-slvt liberty-check flat-timing reset-xcheck pair-ir \
+	for target in check-scan check-clock check-outline check-pins check-slvt liberty-check flat-timing reset-xcheck pair-ir pair-config \
 	              check-scan-test check-clock-test check-outline-test check-pins-test check-slvt-test \
-	              liberty-check-test flat-timing-test reset-xcheck-test pair-ir-test; do \
+	              liberty-check-test flat-timing-test reset-xcheck-test pair-ir-test pair-power-test; do \
 	  $(MAKE) --no-print-directory $$target || { echo "checks: $$target failed"; failed=1; }; \
 	done; \
 	exit $$failed

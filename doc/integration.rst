@@ -431,7 +431,9 @@ not bound the drop into the instances.
 
 The workload is the testbench run ``+test=workload``, back-to-back frames
 on a single instance with the coefficient stream always valid. The pair's
-sign-off counts each instance at 65.7 mW, the figure of run 9.
+sign-off counts each instance at the block's own sign-off figure, taken
+from its report (66.4 mW in run 12), and ``make pair-config`` fails where the
+configuration and the block's report differ.
 
 Scan
 ====

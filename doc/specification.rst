@@ -945,7 +945,7 @@ top straps drops very little, while a grid fed from bumps drops most of the
 budget, so the larger share goes to the pair (finding 11 of the design
 review).
 
-Each talca_wfs instance draws 65.7 mW at TT (93.8 mA at 0.7 V) on
+Each talca_wfs instance draws 66.4 mW at TT (94.9 mA at 0.7 V, run 12) on
 22,176 um2, so the pair draws 3.0 W/mm2 and each bump of a rail feeds about
 7.5 mW on the chip's 50 um grid. The bumps of each rail stand on a 50 um
 pitch, VSS half a pitch east of VDD, and each bump is a 16 um square pad that

@@ -19,7 +19,7 @@ define pair_stage
 	  "INPUT_DB=$(PAIR_OUT)/$(3) OUTPUT_DB=$(PAIR_OUT)/$(4) $(PAIR_OPENROAD) $(PAIR_FLOW)/$(2) 2>&1 | tee $(PAIR_LOGS)/$(1).log"
 endef
 
-.PHONY: pair pair-floorplan pair-pdn pair-clock-tap pair-place pair-route pair-final pair-gds pair-bumps pair-ir pair-ir-test
+.PHONY: pair pair-floorplan pair-pdn pair-clock-tap pair-place pair-route pair-final pair-gds pair-config pair-power-test pair-ir pair-ir-test
 
 pair-floorplan: pair-synth $(PAIR_VIEWS_TARGET)
 	@mkdir -p $(PAIR_OUT) $(PAIR_LOGS)
@@ -68,11 +68,16 @@ pair-gds: pair-final
 
 pair: pair-gds
 
-# The bump points in signoff/talca_wfs_pair.toml follow the M9 straps, so they are
-# written again from the final database and must equal the configuration's.
-pair-bumps: pair-final
+# The pair's power configuration is taken from the builds: the bump points follow the
+# M9 straps of the final database, and each instance draws the block's sign-off power.
+# Both must equal the committed configuration's.
+pair-config: pair-final
 	INPUT_DB=$(PAIR_OUT)/6_final.odb openroad -exit -no_init $(PAIR_FLOW)/bumps.tcl | grep '^sources' > $(PAIR_REPORTS)/bumps.toml
 	grep '^sources' signoff/talca_wfs_pair.toml | diff - $(PAIR_REPORTS)/bumps.toml
+	scripts/pair_power.py --config signoff/talca_wfs_pair.toml --report build/signoff/talca_wfs/report.json
+
+pair-power-test:
+	scripts/pair_power_test.sh build/signoff/talca_wfs/report.json build/checks/pair_power_test
 
 # The pair's drop with each instance's current drawn at its own M8-to-M9 via arrays, in
 # the shares of the block's sign-off solve. Sign-off's ir check of the pair draws it at

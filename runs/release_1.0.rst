@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 749b3ee, tagged release-1.0. Its design, flow and
+Release 1.0 is commit 749b3ee. Its design, flow and
 constraints are those of run 10c: the block's flow of commit b604553 restarted
 from run 10b's clock tree database, the pair's flow of commit 9eaec58 on that
 block's views. Later commits add only records and documents.

@@ -117,7 +117,7 @@ database of talca_wfs and on the pair's synthesized netlist.
 
 ## Release 1.0
 
-Release 1.0 is commit 749b3ee (tag release-1.0). Its figures were those of the
+Release 1.0 is commit 749b3ee. Its figures were those of the
 sign-off runs of run 10c (runs/release_1.0.rst), and `signoff run --release`
 gives SIGNOFF PASS on both levels on the same databases. A `make signoff` from a
 clean checkout of the same design files gave SIGNOFF PASS on both levels as well,
