@@ -9,7 +9,11 @@ design after the change. Findings 12 to 15 concern the unit interfaces and
 the register ring and were settled when those interfaces were fixed.
 Findings 16 to 20 were found on the first routed block and its pair (run 9).
 They concern the hand-off views, the pair's constraints and power analysis,
-the clock tree and the size limit.
+the clock tree and the size limit. Findings 21 to 23 were found when the plan
+for release 1.1 was reviewed after run 12. They concern the coefficient port
+at the start of a core reset, the way release 1.1 is built, and the route of
+the ECO stage. Finding 21 changed the specification's wording only, and the
+RTL stays as it was.
 
 Instances are counted from the west end of the row, 0 to 7. Testbench runs
 are named by their plusarg, and runs of the pair testbench are marked as
@@ -276,6 +280,50 @@ the RTL's assertions active.
        allow for synthesis settings. The outline goal (die area at most
        22,200 um2) and the floorplan check bound the size.
      - The die_area_um2 goal of signoff. ``make check-floorplan``.
+   * - 21
+     - Gating coef_ready with rst_core_n. The pin is asynchronous to
+       clk_core, so a gate cannot stop the transfer that it aims at. A fall
+       shortly before an edge reaches the fabric after that edge, and the
+       word is still taken. A fall a little earlier changes coef_ready inside
+       the setup and hold window of the fabric's register that samples it,
+       which has no synchronizer and can go metastable.
+     - high
+     - No gate and no ECO. coef_ready stays a registered output. The
+       specification defines the start of a core reset at the coefficient
+       port as the first clk_core edge that samples rst_core_n low. The word
+       offered at that edge is discarded with every word before the next
+       coef_first, and coef_ready is low from the next edge until the reset
+       ends (specification, Resets).
+     - ``+test=resets`` and ``+test=realign``, with every core reset in
+       mid-traffic and coef_valid high at its first edge, and the check of
+       every run that no word is taken after that edge until the reset ends.
+       ``+test=resets`` with a coef_first word taken at the first edge,
+       which leaves coef_seen at 0.
+   * - 22
+     - Correcting the router's own DRC markers at their cause before an ECO
+       on the released database. The correction changes the frozen flow, so
+       make builds another base database, the clock trunk moves, and the
+       ECO's comparison with the frozen design either fails or is made
+       against a database that was never signed off.
+     - high
+     - Release 1.1 is not an ECO. It is a full build of the frozen RTL with
+       the flow's corrections, signed off anew at both levels.
+     - ``make signoff`` from a clean checkout at both levels, and the
+       router's whole-die check on the routed block (record
+       runs/release_1.1.rst, to be written).
+   * - 23
+     - Route of the changed nets in the ECO stage. A route that may also
+       change the neighbours of the changed nets reroutes clock nets with
+       them, so a clock tree that must stay as it was fails its comparison,
+       and the pair's port latency table moves. In run 12, 7 hold buffers
+       and 3 swapped cells changed the wires of 244 clock nets, all 25 nets
+       of the clock trunk among them.
+     - medium
+     - From release 1.1 on, the ECO stage holds the wires of every clock net
+       and routes only the nets that it changed. The wires of every other
+       net are compared before and after the stage.
+     - The ECO stage's log of rerouted nets, with no clock net among them,
+       and ``make check-clock`` on its result.
 
 The review found no fault in the 8-MAC and 128-bit rates, the single-port
 coefficient banks, the widths of the product sum and the accumulator, the

@@ -600,9 +600,11 @@ must accept both.
    * - Core reset alone
      - Reset during traffic on any port
      - Transfers on pix, res and coef are not accepted while the core is in
-       reset. A ring transfer in progress is answered with status 10, and a
-       write may already have taken effect. Realignment and the reset's
-       other effects are given in the block specification.
+       reset. A coefficient word offered at the first edge of the reset
+       completes its handshake and is discarded (see Resets at the ports). A
+       ring transfer in progress is answered with status 10, and a write may
+       already have taken effect. Realignment and the reset's other effects
+       are given in the block specification.
    * - Ring reset alone
      - Reset during a ring transfer
      - The taken request and its response are lost. The order is free for a
@@ -616,14 +618,26 @@ Resets at the ports
 Every output port is driven by one register through its port buffer, and
 the domain's reset clears the registers of the handshake outputs. The reset
 is asserted asynchronously inside the block, but these registers are cleared
-at the first rising edge of the domain's clock after the pin falls. Until
-that edge an output keeps the value of the cycle before, so coef_ready can
-still be high at that one edge. A coefficient word taken there is discarded,
-like every word before the next coef_first (see the coefficient stream
-above). From that edge on, every handshake output is low until the reset
-ends. The valid bit of every input register is cleared by its domain's
-reset, so pix, res and ring words on the pins during reset are lost. The data
-and flag bits of the input registers are not reset.
+at the first rising edge of the domain's clock that samples the pin low.
+Until that edge an output keeps the value of the cycle before, and from the
+next edge on every handshake output is low until the reset ends. The valid
+bit of every input register is cleared by its domain's reset, so pix, res
+and ring words on the pins during reset are lost. The data and flag bits of
+the input registers are not reset.
+
+At the coefficient port a core reset starts at the first rising edge of
+clk_core that samples rst_core_n low. coef_ready still holds the cycle
+before at that edge, so a word offered there completes its handshake as the
+edge clears the port register. The word is discarded with every word before
+the next coef_first (see the coefficient stream above). From the next edge
+on coef_ready is low until the reset ends, and no word is taken.
+
+coef_ready is not gated with rst_core_n. The pin is asynchronous, so a gate
+cannot order its fall against the clock edge. A fall just before the edge
+still lets the word through, and the fabric's register that samples
+coef_ready, which has no synchronizer, can then see the change inside its
+setup and hold window and go metastable. coef_ready is therefore a registered
+output that changes only after a clk_core edge.
 
 .. list-table::
    :header-rows: 1
@@ -634,9 +648,9 @@ and flag bits of the input registers are not reset.
      - In reset
    * - coef_ready
      - core reset
-     - Low from the first edge of reset. It rises in the second cycle after
-       the reset ends, so a word offered in the first cycle is taken one
-       cycle later.
+     - Cleared at the first edge of reset and low at every later edge until
+       the reset ends. It rises in the second cycle after the reset ends, so
+       a word offered in the first cycle is taken one cycle later.
    * - pix_out_valid
      - core reset
      - Low from the first edge of reset. Quads that enter after the reset

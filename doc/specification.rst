@@ -986,8 +986,8 @@ inverted pin.
 
 Every output port comes straight from a register through its port buffer.
 The handshake outputs (coef_ready, pix_out_valid, res_out_valid and
-ring_out_valid) are registers that the domain's reset clears, so they fall at
-the first rising edge of the domain's clock after the reset pin falls and
+ring_out_valid) are registers that the domain's reset clears at the first
+rising edge of the domain's clock that samples the reset pin low, and they
 stay low until the reset ends. No gate after the register combines them with
 the reset, because such a gate gives the output a second, faster launch path
 from the synchronizer, and the block's timing view, which keeps one
@@ -998,15 +998,27 @@ rises, the input registers take their first transfer at the third rising
 edge, or the fourth when the synchronizer's first flop resolves late.
 coef_ready resets to 0 and rises one cycle after the reset ends.
 
-Between the falling pin and the first clock edge, a handshake output keeps
-the value of the cycle before. coef_ready can therefore be high at that one
-edge, and a word offered there completes its handshake. The buffer clears
-the word's valid bit at the same edge and discards it, as it discards every
-word up to the next coef_first after a core reset, so the word has no
-effect. This departs from the requirement that no port accepts a transfer
-while the logic behind it is in reset, for that one edge. The alternative, a
-register with an asynchronous clear, brings back a second launch path
-through the clear pin.
+Start of a core reset at the coefficient port
+---------------------------------------------
+
+At the coefficient port a core reset starts at the first rising edge of
+clk_core that samples rst_core_n low. At that edge coef_ready still holds the
+value of the cycle before, so a word offered there completes its handshake
+while the same edge clears the port register. The buffer clears the word's
+valid bit at that edge and discards the word, as it discards every word up
+to the next coef_first after a core reset, so the word never reaches a bank
+or the accumulators. From the next edge on coef_ready is low until the reset
+ends, and no word is taken.
+
+coef_ready is not gated with rst_core_n. The pin is asynchronous to clk_core,
+so no gate can order its fall against the next clock edge. A fall shortly
+before the edge reaches the fabric after the edge and still lets the word
+through. A fall a little earlier changes coef_ready inside the setup and hold
+window of the fabric's register that samples it, which has no synchronizer
+and can go metastable. A gate would also bring back the second launch path
+described above, and so would a register with an asynchronous clear.
+coef_ready therefore stays a registered output that changes only after a
+clk_core edge.
 
 Minimum lengths
 ---------------

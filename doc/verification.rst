@@ -36,6 +36,9 @@ Every run also checks the following:
   reset ends, and ring_out_valid likewise on clk_ring. At that first edge the
   outputs still show the cycle before and are checked as normal traffic.
   coef_ready is high in the second cycle after a core reset,
+- no coefficient word is taken (coef_valid and coef_ready both 1 at a
+  clk_core edge) from the edge after the first edge of a core reset until
+  the reset ends,
 - every quad, upstream result and ring slot leaves the east pins exactly two
   cycles of its own clock after it entered the west pins,
 - the assertions of the RTL hold, among them that no accumulator bank gets
@@ -112,20 +115,25 @@ Runs
        ties and saturation.
    * - ``+test=realign``
      - Core reset in mid-sweep. Core reset within the last 16 quads of a
-       frame with the next frame's first word buffered. Both streams run on.
+       frame with the next frame's first word buffered. Both streams run on,
+       with coef_valid high at the first edge of each reset.
      - First processed frame with zero slopes, every later frame exact,
-       coef_seen and pixel_running set.
+       coef_seen and pixel_running set. The run fails when coef_valid is low
+       at the first edge of a reset, or when no reset takes a word there.
    * - ``+test=resets``
      - Ring reset alone, core reset alone and both, at their minimum
        lengths, in every ring cycle (0 to 17) of a transfer, with both
        streams running. A quad, an upstream result, a coefficient word and a
-       ring request in the first cycle after each reset. Then a core reset
-       whose first edge takes a coefficient word with coef_first = 1.
+       ring request in the first cycle after each reset. Every core reset
+       has coef_valid high at its first edge. Then a core reset whose first
+       edge takes a coefficient word with coef_first = 1.
      - Port checks, outcome of the cut transfer, register contents after
-       each reset. The coefficient word offered in the first cycle after a
-       core reset is taken one cycle later. The coef_first word taken at the
-       first edge of the last reset leaves coef_seen at 0, and the frames
-       after the realignment are exact.
+       each reset. The run fails when coef_valid is low at the first edge of
+       a core reset, or when no core reset takes a word there. The
+       coefficient word offered in the first cycle after a core reset is
+       taken one cycle later. The coef_first word taken at the first edge of
+       the last reset leaves coef_seen at 0, so it starts no sweep, and the
+       frames after the realignment are exact.
    * - ``+test=gain``
      - Cases gain and gain_window2.
      - Gains from frame N applied in frame N+1, probe_gain and probe_comp
@@ -324,9 +332,25 @@ Results
    * - Reset check on the copy without the bank-full reset
      - fails on coef_ready at both levels
      - the check fails
+   * - Testbench with coef_ready forced high after the first edge of each
+       core reset
+     - ``+test=resets`` and ``+test=realign`` fail at that edge
+     - the check fails
 
 These figures come from sign-off's bench, coverage and mutant checks on the
 RTL, with the mutants that sign-off draws, and from the two reset-check
 targets. No line or branch is excluded from coverage. The workload figures
 above come from the same bench runs. The run that produced them is named in
 the README's results table.
+
+The check that no coefficient word is taken after the first edge of a core
+reset was seen to fail once on a fault planted in the testbench and then
+removed. The fault forced coef_ready to 1 from the falling edge of clk_core
+after the first edge of each core reset until just after the next rising
+edge. ``+test=resets +seed=8`` then failed with "coefficient word taken while
+the core is in reset" at the second edge of each of its 37 core resets, next
+to the check of coef_ready itself, and ``+test=realign +seed=7`` failed in the
+same way at both of its resets. With the check's window moved one edge
+earlier instead, and no force, ``+test=realign +seed=7`` failed at the first
+edge of both resets, which shows that the RTL does take the word offered at
+that edge.

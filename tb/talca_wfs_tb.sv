@@ -382,6 +382,13 @@ module talca_wfs_tb;
   longint coef_taken_after_reset = -1;
   int coef_offers_after_reset = 0;
 
+  // the coefficient port at the first edge of the last core reset
+  longint core_reset_first_cycle = 0;
+  bit coef_offered_at_reset = 1'b0;
+  bit coef_taken_at_reset = 1'b0;
+  bit coef_first_at_reset = 1'b0;
+  int coef_resets_with_word = 0;
+
   always @(posedge clk_core) begin : coef_driver
     longint position;
     position = coef_pos;
@@ -597,6 +604,16 @@ module talca_wfs_tb;
       fail("coef_ready of the other instance low in the second cycle after a core reset");
 `endif
 
+    // no word is taken from the edge after the first edge of a core reset until the reset ends
+    if (h_rst[1] && core_cycle > 0 && coef_valid && coef_ready)
+      fail($sformatf("coefficient word taken while the core is in reset (first edge of the reset at cycle %0d)",
+                     core_reset_first_cycle));
+`ifdef TALCA_PAIR
+    if (h_rst[1] && core_cycle > 0 && other_valid && other_ready)
+      fail($sformatf("other instance: coefficient word taken while the core is in reset (first edge at cycle %0d)",
+                     core_reset_first_cycle));
+`endif
+
     // pixel chain, exactly two cycles through each instance
     if (h_pix_valid[pass_depth] && !core_reset_within(1, pass_depth)) begin
       if (!pix_out_valid)
@@ -626,6 +643,10 @@ module talca_wfs_tb;
     // first edge of a reset, after the last results before it
     if (rst_now && !core_reset_seen) begin
       core_reset_seen = 1'b1;
+      core_reset_first_cycle = core_cycle;
+      coef_offered_at_reset = coef_valid;
+      coef_taken_at_reset = coef_valid && coef_ready;
+      coef_first_at_reset = coef_first;
       on_core_reset();
       cut_results();
     end
@@ -1355,6 +1376,21 @@ module talca_wfs_tb;
     @(negedge clk_ring);
     rst_ring_n = 1'b1;
   endtask
+
+  // a core reset in mid-traffic finds a coefficient word offered at its first edge
+  function automatic void check_reset_in_traffic(input string run);
+    if (!coef_offered_at_reset)
+      fail($sformatf("%s: coef_valid low at the first edge of the core reset (cycle %0d), not in mid-traffic", run,
+                     core_reset_first_cycle));
+    else if (coef_taken_at_reset)
+      coef_resets_with_word++;
+  endfunction
+
+  function automatic void check_words_at_reset(input string run, input int resets);
+    note($sformatf("%s: %0d of %0d core resets took a coefficient word at their first edge", run,
+                   coef_resets_with_word, resets));
+    if (coef_resets_with_word == 0) fail($sformatf("%s: no core reset took a coefficient word at its first edge", run));
+  endfunction
 
   task automatic core_reset_min();
     safe_point();
@@ -2275,6 +2311,7 @@ module talca_wfs_tb;
     wait_quad(f, random_range(20, 40));
     core_wait(random_range(0, 40));
     core_reset_min();
+    check_reset_in_traffic("realign");
     realign_requests++;
     reg_write(REG_MODE_BASE, {13'd0, base});
 
@@ -2286,6 +2323,8 @@ module talca_wfs_tb;
       fail("realign: the next frame's first sweep came too late for a reset within the last 16 quads");
     wait_quad(f, frame_len[f] - 3);
     core_reset_min();
+    check_reset_in_traffic("realign");
+    check_words_at_reset("realign", 2);
     realign_requests++;
     reg_write(REG_MODE_BASE, {13'd0, base});
     wait_frames_done(20000);
@@ -2323,6 +2362,7 @@ module talca_wfs_tb;
       if (kind != 1) release_ring_reset_min();
       if (kind != 0) release_core_reset_min();
     join
+    if (kind != 0) check_reset_in_traffic("resets");
 
     // a quad, an upstream result and a ring request in the first cycle after the reset ends
     if (kind != 0) begin
@@ -2382,6 +2422,8 @@ module talca_wfs_tb;
     note("resets: core reset at the edge that takes a coef_first word");
     assert_core_reset();
     release_core_reset_min();
+    if (!coef_taken_at_reset || !coef_first_at_reset)
+      fail("resets: the coef_first word was not taken at the first edge of the core reset");
     reg_read(REG_STATUS, data);
     if (data[2]) fail("resets: a coef_first word taken at the first edge of a core reset set coef_seen");
   endtask
@@ -2422,6 +2464,7 @@ module talca_wfs_tb;
     note($sformatf("resets: %0d core resets with a coefficient word offered in the first cycle after them",
                    coef_offers_after_reset));
     if (coef_offers_after_reset == 0) fail("resets: no coefficient word was offered in the first cycle after a core reset");
+    check_words_at_reset("resets", 2 * (transfer_cycles + 1));
     reset_on_first_word();
 
     // realignment after the last core reset

@@ -109,9 +109,15 @@ database of talca_wfs and on the pair's synthesized netlist.
   moves it. The locked cell limit of 78,000 is twice that size to allow for synthesis
   settings, so the size check alone is loose. The die-area goal and the floorplan check
   bound the size (design review, finding 20).
-- coef_ready can still be high at the first clk_core edge of a core reset, so one
-  word can be taken there; it is discarded. This departs for one edge from the
-  requirement that no port accepts a transfer in reset (specification, Resets).
+- At the coefficient port a core reset starts at the first clk_core edge that
+  samples rst_core_n low. A word offered at that edge completes its handshake and
+  is discarded with every word before the next coef_first, and coef_ready is low
+  from the next edge until the reset ends. coef_ready stays a registered output and
+  is not gated with the pin. The pin is asynchronous, so a gate could not stop the
+  word at an edge just after the fall, and it could change coef_ready inside the
+  setup and hold window of the fabric's register, which can then go metastable
+  (specification, "Start of a core reset at the coefficient port"; design review,
+  finding 21).
 - The coefficient stream must lead the pixel stream by about four sweeps for a core reset
   within a frame's last quads to realign to the right frame (specification, "Resets").
 
