@@ -39,7 +39,7 @@ define own_stage
 	  "INPUT_DB=$(RESULTS)/$(3) OUTPUT_DB=$(RESULTS)/$(4) $(OPENROAD) $(FLOW)/$(2) 2>&1 | tee $(LOGS)/$(1).log"
 endef
 
-.PHONY: cts global_route detail_route fill eco final gds route signoff signoff-block signoff-pair checks
+.PHONY: cts global_route detail_route fill eco eco-wires-test final gds route signoff signoff-block signoff-pair checks
 .PHONY: ci ci-verify synth floorplan scan_swap macros pins tapcell pdn global_place scan_stitch repair detail_place place place_report pair-synth slvt-share ci-flow check-floorplan check-floorplan-test clean
 
 synth:
@@ -97,14 +97,26 @@ fill: detail_route
 	$(call own_stage,5_3_fill,fill.tcl,5_2_detail_route.odb,5_3_fill.odb,$(ROUTED))
 
 # ECO on the routed block, in two passes each on a fresh extraction: the repair pass
-# (flavour swaps, resized cells, hold buffers and a route of the changed nets), then
-# the final pass (flavour swaps only)
+# (flavour swaps, resized cells, hold buffers and a route of the changed nets with
+# every other net held), then the final pass (flavour swaps only). Every net's wires
+# and pins are then compared with the stage's input.
 eco: fill
-	@$(STAGE) 5_4_eco $(RESULTS)/5_4_eco.odb $(COMMON) $(ROUTED) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(RESULTS)/5_3_fill.odb -- \
+	@$(STAGE) 5_4_eco $(RESULTS)/5_4_eco.odb $(COMMON) $(ROUTED) $(FLOW)/extract.tcl $(FLOW)/eco.tcl scripts/eco_wires.py $(RESULTS)/5_3_fill.odb -- \
 	  "INPUT_DB=$(RESULTS)/5_3_fill.odb OUTPUT_SPEF=$(RESULTS)/5_4_eco_before.spef $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log && \
 	   ECO_PASS=repair INPUT_DB=$(RESULTS)/5_3_fill.odb OUTPUT_DB=$(RESULTS)/5_4_eco_repair.odb ECO_SPEF=$(RESULTS)/5_4_eco_before.spef $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log && \
 	   INPUT_DB=$(RESULTS)/5_4_eco_repair.odb OUTPUT_SPEF=$(RESULTS)/5_4_eco_repaired.spef $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract_repaired.log && \
-	   ECO_PASS=final INPUT_DB=$(RESULTS)/5_4_eco_repair.odb OUTPUT_DB=$(RESULTS)/5_4_eco.odb ECO_SPEF=$(RESULTS)/5_4_eco_repaired.spef $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_final.log"
+	   ECO_PASS=final INPUT_DB=$(RESULTS)/5_4_eco_repair.odb OUTPUT_DB=$(RESULTS)/5_4_eco.odb ECO_SPEF=$(RESULTS)/5_4_eco_repaired.spef $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_final.log && \
+	   openroad -python -exit scripts/eco_wires.py $(RESULTS)/5_3_fill.odb $(RESULTS)/5_4_eco.odb $(REPORTS)/5_4_eco_nets.txt 2>&1 | tee $(LOGS)/5_4_eco_wires.log"
+
+# the wire comparison must fail on a result with one clock net's wire taken off
+eco-wires-test: eco
+	@if openroad -python -exit scripts/eco_wires.py $(RESULTS)/5_3_fill.odb $(RESULTS)/5_4_eco.odb $(REPORTS)/5_4_eco_nets.txt --damage > $(LOGS)/5_4_eco_wires_test.log 2>&1; then \
+	  echo "eco-wires-test: a damaged clock net passed the comparison"; exit 1; \
+	elif ! grep -q 'eco_wires: FAIL .* clock nets' $(LOGS)/5_4_eco_wires_test.log; then \
+	  echo "eco-wires-test: the comparison stopped without a finding, see $(LOGS)/5_4_eco_wires_test.log"; exit 1; \
+	else \
+	  grep 'eco_wires: FAIL' $(LOGS)/5_4_eco_wires_test.log; \
+	fi
 
 final: eco
 	@$(STAGE) 6_1_final $(RESULTS)/6_final.odb $(COMMON) $(ROUTED) $(FLOW)/final.tcl $(RESULTS)/5_4_eco.odb -- \
@@ -178,7 +190,7 @@ checks: gds views pair
 	@failed=0; \
 	for target in check-scan check-clock check-outline check-pins check-slvt liberty-check flat-timing reset-xcheck pair-ir pair-config \
 	              check-scan-test check-clock-test check-outline-test check-pins-test check-slvt-test \
-	              liberty-check-test flat-timing-test reset-xcheck-test pair-ir-test pair-power-test; do \
+	              liberty-check-test flat-timing-test reset-xcheck-test pair-ir-test pair-power-test eco-wires-test; do \
 	  $(MAKE) --no-print-directory $$target || { echo "checks: $$target failed"; failed=1; }; \
 	done; \
 	exit $$failed

@@ -10,14 +10,19 @@ if {$eco_pass ni {repair final}} {
   error "eco: ECO_PASS is '$eco_pass', not repair or final"
 }
 
+# the nets that the stage routes, compared with every net's wires after the stage
+if {$eco_pass eq "repair"} {
+  close [open $::env(REPORTS)/5_4_eco_nets.txt w]
+}
+
 # hold margin that the swaps aim at
 set eco_hold_margin 2
 # Margins below which the repair pass resizes cells for setup and adds hold buffers.
 # The flow's extraction read setup as sign-off did and hold 4.3 ps below it at FF
 # (run 11: +5.7 and -0.8 ps after the swaps, against sign-off's +5.7 and +3.5 ps),
-# and the route of the changed nets, which reroutes some neighbours and clock nets
-# too, moves both again (run 12: setup +8.5 to +8.8 ps, hold +8.3 to +7.5 ps). Both
-# margins are 8 ps, so that sign-off keeps a few picoseconds after either difference.
+# and the route of the changed nets moves both again (run 12, before the other nets
+# were held: setup +8.5 to +8.8 ps, hold +8.3 to +7.5 ps). Both margins are 8 ps, so
+# that sign-off keeps a few picoseconds after either difference.
 set eco_setup_margin 8
 set eco_buffer_margin 8
 
@@ -173,43 +178,115 @@ proc net_pins {} {
   return $pins
 }
 
-# The detailed route of the changed nets. On this routed block the router's stock
-# strategy took 18 minutes at four threads for its first pass alone, as long as a pass
-# on an empty block, and left 621 violations, which is where an earlier trial stalled
-# (629, 245, 236, 229, 228 in over an hour). So the route runs step by step: the stock
-# first pass, then only passes that reroute the nets of the violations, until none is
-# left. Run 12 (7 hold buffers, 23 nets to route) went 841, 39, 2, 2, 0 in 29 minutes
-# at eight threads. The first pass reroutes nets near the changed ones as well, clock
-# nets among them (532 nets' wires changed in run 12).
-proc eco_drvs {} {
-  if {[catch {drt::detailed_route_num_drvs} count]} {
-    return -1
+# The detailed route of the changed nets. A route of the whole block with the changed
+# nets unrouted reroutes their neighbours too, clock nets among them (run 12: 532 nets'
+# wires changed for 23 routed, 244 of them clock nets, the whole trunk). So every other
+# routed net is held: its wire is detached and its shapes stand in its place as special
+# wires, which the router keeps as they are, and the router sees only the changed nets.
+# release_nets puts the wires back. Patches (RECT) are read from the raw wire, since
+# the path iterator leaves them out.
+proc hold_nets {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set held {}
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set point [$path_shape cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+
+    # patches: PATH layer, X, Y, then RECT dx1 dy1 dx2 dy2
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+      if {([$wire getOpcode $index] & 31) != 14} continue
+      set ops [lmap offset {-3 -2 -1} {expr {[$wire getOpcode [expr {$index + $offset}]] & 31}}]
+      if {$ops ne {0 4 5}} {
+        error "eco: a patch of [$net getName] does not follow a point of its own path"
+      }
+      set layer [$tech findLayer [$wire getData [expr {$index - 3}]]]
+      set x [$wire getData [expr {$index - 2}]]
+      set y [$wire getData [expr {$index - 1}]]
+      lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] dx1 dy1 dx2 dy2
+      odb::dbSBox_create $swire $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
+      incr shapes
+    }
+
+    # the router reads a guide of a special net as an error (DRT-0218)
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    $net clearGuides
+
+    # Instance pins of a special net crash the router as it writes the access points
+    # (dbITerm::setAccessPoint), so they are disconnected for the route. Block pins
+    # stay connected, since a block pin without a net crashes it too.
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $swire $guides $iterms]
   }
-  return $count
+  puts "eco: [llength $held] nets held, $shapes shapes"
+  return $held
 }
+
+proc release_nets {held} {
+  foreach entry $held {
+    lassign $entry net wire swire guides iterms
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "eco: the router wrote a wire on the held net [$net getName]"
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
+  }
+  puts "eco: [llength $held] nets released"
+}
+
 proc eco_route {} {
   set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -single_step_dr \
+  detailed_route \
     -output_drc $::env(REPORTS)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -or_seed 1 \
     -verbose 1
-  # size offset maze_iterations drc_cost marker_cost fixed_shape_cost marker_decay ripup_mode follow_guide.
-  # Ripup mode 3 repeats the stock first pass on this database (215 violations at 30%,
-  # as the stock route); mode 1 rips up every wire (15,679 at 30%); mode 0 reroutes the
-  # nets of the violations only.
-  drt::step_dr 7 0 3 8 0 8 1.0 3 1
-  set violations [eco_drvs]
-  eco_time "first pass, $violations violations"
-  set offsets {0 -1 -2 -3 -4 -5 -6}
-  for {set step 0} {$step < 21 && $violations != 0} {incr step} {
-    set scale [expr {$step < 7 ? 1 : 2}]
-    drt::step_dr 7 [lindex $offsets [expr {$step % 7}]] 8 [expr {8 * $scale}] [expr {32 * $scale}] [expr {8 * $scale}] 0.95 0 0
-    set violations [eco_drvs]
-    eco_time "marker pass $step, $violations violations"
-  }
-  drt::step_end
+  set violations [drt::detailed_route_num_drvs]
+  eco_time "route done, $violations violations"
   if {$violations != 0} {
-    write_stage_db
     error "eco: the route left $violations violations"
   }
 }
@@ -285,6 +362,7 @@ if {$eco_pass eq "repair" && ([worst_slack -max -corner slow] < $eco_setup_margi
   puts $stream [join [lsort $unrouted] "\n"]
   close $stream
 
+  set held [hold_nets]
   eco_route
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
@@ -293,6 +371,7 @@ if {$eco_pass eq "repair" && ([worst_slack -max -corner slow] < $eco_setup_margi
     incr rounds
   }
   check_antennas -report_file $::env(REPORTS)/5_4_eco_antennas.rpt
+  release_nets $held
   if {![design_is_routed]} {
     error "eco: nets are left unrouted"
   }
