@@ -101,7 +101,7 @@ fill: detail_route
 # every other net held), then the final pass (flavour swaps only). Every net's wires
 # and pins are then compared with the stage's input.
 eco: fill
-	@$(STAGE) 5_4_eco $(RESULTS)/5_4_eco.odb $(COMMON) $(ROUTED) $(FLOW)/extract.tcl $(FLOW)/eco.tcl scripts/eco_wires.py $(RESULTS)/5_3_fill.odb -- \
+	@$(STAGE) 5_4_eco $(RESULTS)/5_4_eco.odb $(COMMON) $(ROUTED) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/route_hold.tcl scripts/eco_wires.py $(RESULTS)/5_3_fill.odb -- \
 	  "INPUT_DB=$(RESULTS)/5_3_fill.odb OUTPUT_SPEF=$(RESULTS)/5_4_eco_before.spef $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log && \
 	   ECO_PASS=repair INPUT_DB=$(RESULTS)/5_3_fill.odb OUTPUT_DB=$(RESULTS)/5_4_eco_repair.odb ECO_SPEF=$(RESULTS)/5_4_eco_before.spef $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log && \
 	   INPUT_DB=$(RESULTS)/5_4_eco_repair.odb OUTPUT_SPEF=$(RESULTS)/5_4_eco_repaired.spef $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract_repaired.log && \
@@ -188,8 +188,8 @@ signoff-pair: pair
 
 checks: gds views pair
 	@failed=0; \
-	for target in check-scan check-clock check-outline check-pins check-slvt liberty-check flat-timing reset-xcheck pair-ir pair-config \
-	              check-scan-test check-clock-test check-outline-test check-pins-test check-slvt-test \
+	for target in check-scan check-clock check-outline check-pins check-slvt check-route check-route-stock liberty-check flat-timing reset-xcheck pair-ir pair-config \
+	              check-scan-test check-clock-test check-outline-test check-pins-test check-slvt-test check-route-test \
 	              liberty-check-test flat-timing-test reset-xcheck-test pair-ir-test pair-power-test eco-wires-test; do \
 	  $(MAKE) --no-print-directory $$target || { echo "checks: $$target failed"; failed=1; }; \
 	done; \

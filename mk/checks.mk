@@ -41,3 +41,32 @@ check-pins-test:
 
 check-slvt-test:
 	scripts/slvt_share_test.sh $(CHECK_DB)
+
+# The router's whole-die check on the final database must read no marker. The kit's
+# stock block, the flow's own gcd design built by the stock flow, is checked the same
+# way for comparison, and its markers are reported, not judged.
+ROUTE_CHECK = openroad -exit -no_init -threads 8
+STOCK_BUILD := build/stock_gcd
+.PHONY: check-route check-route-test check-route-stock
+
+check-route:
+	@mkdir -p $(CHECK_LOGS)
+	ROUTE_CHECK_DB=$(CHECK_DB) ROUTE_CHECK_REPORT=$(CHECK_LOGS)/route_markers.rpt ROUTE_CHECK_THREADS=8 \
+	  $(ROUTE_CHECK) scripts/route_check.tcl 2>&1 | tee $(CHECK_LOGS)/route_check.log
+	@grep -q '^route_check: 0 markers on' $(CHECK_LOGS)/route_check.log || \
+	  { echo "check-route: FAIL the router's check reads markers on $(CHECK_DB)"; exit 1; }
+
+check-route-test:
+	@mkdir -p $(CHECK_LOGS)
+	ROUTE_CHECK_BREAK=1 ROUTE_CHECK_DB=$(CHECK_DB) ROUTE_CHECK_REPORT=$(CHECK_LOGS)/route_markers_test.rpt ROUTE_CHECK_THREADS=8 \
+	  $(ROUTE_CHECK) scripts/route_check.tcl 2>&1 | tee $(CHECK_LOGS)/route_check_test.log
+	@if grep -q '^route_check: 0 markers on' $(CHECK_LOGS)/route_check_test.log || ! grep -q '^route_check: .* Short on' $(CHECK_LOGS)/route_check_test.log; then \
+	  echo "check-route-test: the planted short was not found"; exit 1; \
+	fi
+
+check-route-stock:
+	@mkdir -p $(CHECK_LOGS)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	  WORK_HOME=$(abspath $(STOCK_BUILD)) NUM_CORES=4 > $(CHECK_LOGS)/stock_gcd_flow.log 2>&1
+	ROUTE_CHECK_DB=$(STOCK_BUILD)/results/asap7/gcd/base/6_final.odb ROUTE_CHECK_REPORT=$(CHECK_LOGS)/route_markers_stock.rpt ROUTE_CHECK_THREADS=4 \
+	  $(ROUTE_CHECK) scripts/route_check.tcl 2>&1 | tee $(CHECK_LOGS)/route_check_stock.log
