@@ -751,11 +751,14 @@ The repair pass swaps cells between the LVT and SLVT flavours, which share
 footprint and pins. Where setup at SS is then under 8 ps or hold at FF under
 8 ps, it resizes cells for setup and adds hold buffers, legalizes only the new
 and resized cells, and routes the changed nets after an incremental global
-route, with the router's stock first pass followed by passes over its
-violations alone. The final pass swaps flavours only, so that no wire moves.
-The margins of 8 ps cover the flow's extraction, which read hold 4.3 ps below
-sign-off at FF in run 11, and the route of the changed nets, which reroutes
-some neighbours and clock nets too and moved hold by 0.8 ps in run 12.
+route. For that route every other routed net is held: its shapes are copied
+into special wires, which the router keeps as they are, and its wire is put
+back afterwards, so the router sees only the changed nets and moves no clock
+wire. The stage then compares every net's wires and pins with its input and
+fails where a net that it did not route has changed. The final pass swaps
+flavours only, so that no wire moves. The margins of 8 ps cover the flow's
+extraction, which read hold 4.3 ps below sign-off at FF in run 11, and the
+route of the changed nets, which moved hold by 0.8 ps in run 12.
 
 The memory clock pins leave the net while the tree is built. Each then gets
 a buffer of its own one level above the nearest ungated leaf, so that it

@@ -274,6 +274,11 @@ if {$eco_pass eq "repair" && ([worst_slack -max -corner slow] < $eco_setup_margi
   }
   check_antennas -report_file $::env(REPORTS)/5_4_eco_antennas.rpt
   release_nets $held
+
+  # the held nets lost their parasitics when their pins were disconnected
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
   if {![design_is_routed]} {
     error "eco: nets are left unrouted"
   }
