@@ -472,10 +472,32 @@ Views and what they were checked against
 ========================================
 
 ``make views`` builds the hand-off views from the routed block into
-build/talca_wfs/views. The Liberty views are written by the timing model of
-OpenROAD, one session for each corner, from the routed database, its
-extracted parasitics and the characterisation constraints
+build/talca_wfs/views, and lists every file with its sha256 in
+talca_wfs.sha256. Each corner has two Liberty views, a late (max) one and an
+early (min) one, written in sessions of their own from the routed database,
+its extracted parasitics and the characterisation constraints
 (flow/talca_wfs/constraints/views.sdc), which hold scan_mode at 0.
+
+- The late view, talca_wfs_slow.lib, talca_wfs_typical.lib and
+  talca_wfs_fast.lib, is written by the timing model of OpenROAD
+  (write_timing_model). Its clock-to-output tables follow the late path.
+- The early view, talca_wfs_slow_early.lib, talca_wfs_typical_early.lib and
+  talca_wfs_fast_early.lib (libraries talca_wfs_CORNER_early), is the late
+  view with every clock-to-output table, delay and transition, rise and
+  fall, replaced by the routed block's own early arrival and early slew at
+  the port, timed at each load of the table's index
+  (flow/talca_wfs/views_early.tcl). The parasitics are read again after each
+  load is set, because a load set after them is timed with the reduction
+  made for the one before. Every other group is the late view's: the setup
+  arcs, which no timer reads from a min library, and the hold arcs, which
+  write_timing_model already takes from the block's early data paths.
+
+One clock-to-output table an arc cannot hold both paths: the block's early
+paths take the low end of each cell's pin capacitance range, which
+write_timing_model leaves out, so the late view's clock-to-output is up to
+about 30 ps later than the block's early path (32.4 ps at SS, 25.6 ps at TT
+and 22.9 ps at FF on the block of run 12). Hold at the next level read from
+the late view alone is optimistic by that much.
 
 .. list-table:: Views and their checks (run 10c)
    :header-rows: 1
@@ -496,16 +518,26 @@ extracted parasitics and the characterisation constraints
        every net across the abutment, routing and drc of the pair on the
        abstract
      - 127 of 127 pin pairs, pass
-   * - Liberty at SS, TT and FF
+   * - Liberty at SS, TT and FF, late (max)
      - talca_wfs_slow.lib, talca_wfs_typical.lib, talca_wfs_fast.lib
-     - the routed block's setup, hold and clock-to-output at each port
-       (``make liberty-check``), within 10 ps
-     - setup, hold and late clock-to-output within 10 ps at every
-       corner. Early clock-to-output is up to 31.3 ps (SS), 24.9 ps (TT)
-       and 22.5 ps (FF) later than the block's, because the block's early
-       paths take the low end of each cell's pin capacitance range, which
-       one table an arc cannot carry. Hold read from the views is
-       optimistic by that much, and flat timing of the pair stands in.
+     - the routed block's setup and late clock-to-output at each port
+       (``make liberty-check``, which reads each corner's two views as a
+       min/max pair), within 10 ps
+     - within 10 ps at every corner: setup within 1.4 ps and late
+       clock-to-output within 3.0 ps (SS; 0.8 and 2.2 ps at TT, 0.9 and
+       1.7 ps at FF), on the final routed block (6_final, ECO stage
+       included) of a build of commit 244ebd6 and its extraction
+   * - Liberty at SS, TT and FF, early (min)
+     - talca_wfs_slow_early.lib, talca_wfs_typical_early.lib,
+       talca_wfs_fast_early.lib
+     - the routed block's hold and early clock-to-output at each port
+       (``make liberty-check``), within 10 ps, and the same arcs as the
+       late view
+     - within 10 ps at every corner: hold within 1.4 ps and early
+       clock-to-output within 2.8 ps (SS; 0.8 and 2.2 ps at TT, 0.9 and
+       1.6 ps at FF), same block. The late view read as the early one
+       gave early clock-to-output up to 32.2, 25.2 and 22.6 ps late at SS,
+       TT and FF
    * - Netlist
      - talca_wfs.v
      - sign-off equivalence with the RTL, the testbench on the netlist
@@ -530,3 +562,86 @@ them is an estimate: the block's setup and hold slack, the arrival at the
 memories' clock pins, the power of one instance and both IR drops. The port
 arcs of the block's Liberty views pass through no memory, because every port
 is registered in a flop.
+
+Reading the Liberty views
+-------------------------
+
+A chip reads both views of each corner as a min/max library pair: the late
+view for max paths and setup checks, the early view for min paths and hold
+checks. In OpenSTA or OpenROAD, with the corners defined:
+
+.. code-block:: tcl
+
+   define_corners slow typical fast
+   foreach corner {slow typical fast} {
+     # the kit's cells of the corner, read without -min or -max, then the block
+     read_liberty -corner $corner -max talca_wfs_$corner.lib
+     read_liberty -corner $corner -min talca_wfs_${corner}_early.lib
+   }
+
+With one corner in a session, the same two commands without ``-corner``.
+Other timers have the same pair under their own commands (a library and its
+min version). The instance links to the late view, and each min-path arc is
+taken from its twin in the early view. Where the early view lacks an arc of
+the late one, OpenSTA only warns (Warning 1111, "timing group ... not found
+in cell") and times that min path with the late arc. The views are written
+with the same arcs, and the Liberty check fails on any warning in reading
+them. Read alone, the late view gives every hold check through the block's
+outputs a clock-to-output that is too late by the figures above, and the
+early view gives setup the same error the other way.
+
+The pair flow reads the pair at SS and FF (flow/talca_wfs_pair/load.tcl),
+and its final stage reports setup and hold at both corners.
+
+Sign-off reads one Liberty file a corner for a hardened block, so the pair's
+configuration (signoff/talca_wfs_pair.toml) picks one view at each corner.
+
+.. list-table:: The block's view in the pair's sign-off
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Corner
+     - View
+     - Why
+   * - SS
+     - late
+     - Setup binds at SS. Hold at SS through the block's outputs is read
+       from the late arcs and is optimistic by up to the SS difference
+       between the views (33.7 ps at the index's least load).
+   * - TT
+     - early
+     - Hold must be met at TT as at SS and FF, and the early view is the
+       one that gives it. Setup at TT through the block's outputs is read
+       from the early arcs, optimistic by at most the TT difference between
+       the views (26.4 ps). Setup binds at SS, and the early view's
+       clock-to-output at TT is at least 60 ps shorter than the late view's
+       at SS on every arc, so the TT figure is not the one that decides
+       setup.
+   * - FF
+     - early
+     - Hold binds at FF. Setup at FF through the block's outputs is
+       optimistic by up to 23.5 ps, with the early view's clock-to-output at
+       least 88 ps shorter than the late view's at SS.
+
+The pair's flat timing (``make flat-timing``, `Timing across the
+abutment`_) reads the routed netlists and parasitics of both levels instead
+of the views. It covers what sign-off on the views does not: the instances'
+own paths and registers, the real clock arrival at each port register on
+both sides of the abutment, and the early and late paths through the
+block's outputs at once, setup at SS and hold at FF in both modes. It does
+not time hold at SS or TT, nor setup at TT or FF. Hold at SS with the early
+arcs is printed by the pair flow's final stage
+(build/talca_wfs_pair/logs/final.log), which reads the pair of views, but no
+check fails on it. Hold at TT and setup at TT and FF rest on the view that
+sign-off reads there.
+
+Both views give their clock-to-output at the loads of write_timing_model's
+index, 2.88 to 184.32 fF, and the Liberty check compares them at the
+unloaded port. At 92 and 184 fF the late view's tables are up to 24 ps
+shorter than the block's late path: they match the block timed with each
+load set after its parasitics were read, which keeps the reduction made for
+the unloaded port. There the early view, which reads the parasitics again
+for each load, is up to 13 ps later than the late one. A port of the row
+drives a few fF, where the early view is 7 to 34 ps shorter than the late
+one. The figures of this section are those of the build named in the table
+above.

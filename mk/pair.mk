@@ -8,7 +8,8 @@ PAIR_LOGS = $(PAIR_BUILD)/logs
 PAIR_REPORTS = $(PAIR_BUILD)/reports
 PAIR_VIEWS_TARGET ?= views
 PAIR_COMMON = $(PAIR_FLOW)/config.mk $(PAIR_FLOW)/load.tcl $(BLOCK_VIEWS)/talca_wfs.lef \
-              $(BLOCK_VIEWS)/talca_wfs_slow.lib $(BLOCK_VIEWS)/talca_wfs_fast.lib
+              $(BLOCK_VIEWS)/talca_wfs_slow.lib $(BLOCK_VIEWS)/talca_wfs_slow_early.lib \
+              $(BLOCK_VIEWS)/talca_wfs_fast.lib $(BLOCK_VIEWS)/talca_wfs_fast_early.lib
 PAIR_OPENROAD = PAIR_RESULTS=$(PAIR_OUT) PAIR_REPORTS=$(PAIR_REPORTS) openroad -exit -no_init -threads $(PAIR_THREADS)
 PAIR_STAGE = scripts/run_stage.sh $(PAIR_BUILD)/stamps
 

@@ -20,7 +20,11 @@ VIEW_OPENROAD = openroad -exit -no_init -threads 2
 views: gds
 	@$(MAKE) --no-print-directory do-views
 
-# one openroad session for each corner, so that no view takes another corner's timing
+# One openroad session for each corner and view, so that no view takes another corner's
+# timing. Each corner has a late (max) view, talca_wfs_CORNER.lib, from write_timing_model,
+# and an early (min) view, talca_wfs_CORNER_early.lib: the late view with its
+# clock-to-output tables taken from the block's early paths at the tables' loads
+# (flow/talca_wfs/views_early.tcl). A chip reads the two with read_liberty -max and -min.
 do-views:
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
 	@$(VIEW_STAGE) views_lef $(VIEWS_DIR)/talca_wfs.lef $(FLOW)/views_abstract.tcl $(VIEWS_DB) -- \
@@ -29,6 +33,10 @@ do-views:
 	  $(VIEW_STAGE) views_$$corner $(VIEWS_DIR)/talca_wfs_$$corner.lib $(FLOW)/views.tcl $(VIEWS_SDC) $(VIEWS_DB) $(VIEWS_SPEF) -- \
 	    "VIEW_CORNER=$$corner VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_SDC) VIEWS_DIR=$(VIEWS_DIR) \
 	     $(VIEW_OPENROAD) $(FLOW)/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_$$corner.log" || exit 1; \
+	  $(VIEW_STAGE) views_$${corner}_early $(VIEWS_DIR)/talca_wfs_$${corner}_early.lib $(FLOW)/views.tcl $(FLOW)/views_early.tcl \
+	    $(VIEWS_DIR)/talca_wfs_$$corner.lib $(VIEWS_SDC) $(VIEWS_DB) $(VIEWS_SPEF) -- \
+	    "VIEW_CORNER=$$corner VIEW_EARLY=1 VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_SDC) VIEWS_DIR=$(VIEWS_DIR) \
+	     $(VIEW_OPENROAD) $(FLOW)/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_$${corner}_early.log" || exit 1; \
 	done
 	@$(MAKE) --no-print-directory views-modes views-copies
 
@@ -55,5 +63,9 @@ views-copies:
 	$(if $(VIEWS_GDS),cp -f $(VIEWS_GDS) $(VIEWS_DIR)/talca_wfs.gds)
 	$(if $(VIEWS_NETLIST),cp -f $(VIEWS_NETLIST) $(VIEWS_DIR)/talca_wfs.v)
 	$(if $(VIEWS_SPEF),for corner in $(VIEWS_CORNERS); do cp -f $(VIEWS_SPEF) $(VIEWS_DIR)/talca_wfs_$$corner.spef; done)
+	@for corner in $(VIEWS_CORNERS); do \
+	  test -f $(VIEWS_DIR)/talca_wfs_$$corner.lib -a -f $(VIEWS_DIR)/talca_wfs_$${corner}_early.lib \
+	    || { echo "views: no late and early Liberty of $$corner in $(VIEWS_DIR)"; exit 1; }; \
+	done
 	@cd $(VIEWS_DIR) && sha256sum $$(ls talca_wfs* | grep -v sha256) > talca_wfs.sha256
 	@echo "views: $(VIEWS_DIR) from $(VIEWS_DB)"

@@ -1,7 +1,9 @@
 #!/bin/bash
 # Usage: scripts/liberty_check.sh CORNER...   (slow, typical, fast)
+# Each corner's late view talca_wfs_CORNER.lib gives setup and the late clock-to-output,
+# its early view talca_wfs_CORNER_early.lib hold and the early clock-to-output.
 # Settings from the environment: LIBERTY_DB, LIBERTY_SPEF (empty: placement estimate),
-# LIBERTY_VIEWS (the folder of talca_wfs_CORNER.lib), LIBERTY_SDC, LIBERTY_WORK, LIBERTY_LIMIT_PS.
+# LIBERTY_VIEWS (the folder of both views), LIBERTY_SDC, LIBERTY_WORK, LIBERTY_LIMIT_PS.
 set -u -o pipefail
 
 export LIBERTY_DB=${LIBERTY_DB:-build/talca_wfs/results/6_final.odb}
@@ -17,10 +19,11 @@ status=0
 for corner in "$@"; do
   # one session for each corner and side, so that no figure takes another corner's timing
   export LIBERTY_CORNER=$corner
-  export LIBERTY_VIEW=$views/talca_wfs_$corner.lib
+  export LIBERTY_VIEW_LATE=$views/talca_wfs_$corner.lib
+  export LIBERTY_VIEW_EARLY=$views/talca_wfs_${corner}_early.lib
   export LIBERTY_WORK=$work/$corner
   mkdir -p "$LIBERTY_WORK"
-  rm -f "$LIBERTY_WORK"/block_*.txt "$LIBERTY_WORK/starts_$corner.txt" "$LIBERTY_WORK/wrapper.v"
+  rm -f "$LIBERTY_WORK"/block_*.txt "$LIBERTY_WORK"/compare_*.txt "$LIBERTY_WORK/wrapper.v"
   LIBERTY_SIDE=block openroad -exit -no_init -threads 2 "$script" > "$LIBERTY_WORK/block.log" 2>&1
   block_status=$?
   grep '^liberty_check:' "$LIBERTY_WORK/block.log"
@@ -29,17 +32,6 @@ for corner in "$@"; do
     status=1
     continue
   fi
-
-  # the cells at this corner without their pin capacitance ranges, for the view side's causes
-  tag=$(case $corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac)
-  mkdir -p "$LIBERTY_WORK/without_ranges"
-  for lib in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_${tag}_nldm_*.lib*; do
-    case $lib in *250407*) continue ;; esac
-    gzip -cdf "$lib" | grep -v '_capacitance_range' > "$LIBERTY_WORK/without_ranges/$(basename "${lib%.gz}")"
-  done
-  LIBERTY_SIDE=block_without_ranges openroad -exit -no_init -threads 2 "$script" > "$LIBERTY_WORK/block_without_ranges.log" 2>&1 \
-    || echo "liberty_check: $corner: no figures without pin capacitance ranges, see $LIBERTY_WORK/block_without_ranges.log"
-  grep '^liberty_check:' "$LIBERTY_WORK/block_without_ranges.log"
 
   LIBERTY_SIDE=view sta -no_init -no_splash -exit "$script" > "$LIBERTY_WORK/view.log" 2>&1
   view_status=$?

@@ -1,7 +1,7 @@
-# Usage: scripts/liberty_check.sh, which runs this file three times for one corner:
-#   LIBERTY_SIDE=block in openroad on the routed database, LIBERTY_SIDE=block_without_ranges
-#   on the same with the cells' pin capacitance ranges taken out, then LIBERTY_SIDE=view
-#   in sta on the view, which compares them.
+# Usage: scripts/liberty_check.sh, which runs this file twice for one corner:
+#   LIBERTY_SIDE=block in openroad on the routed database, then LIBERTY_SIDE=view in sta
+#   on the corner's pair of views, the late one read with -max and the early one with
+#   -min as a chip reads them, which compares them.
 
 set corner $::env(LIBERTY_CORNER)
 set side $::env(LIBERTY_SIDE)
@@ -14,7 +14,7 @@ proc stop {message} {
   puts "liberty_check: FAIL $::corner: $message"
   exit 1
 }
-foreach variable {LIBERTY_VIEW LIBERTY_SDC} {
+foreach variable {LIBERTY_VIEW_LATE LIBERTY_VIEW_EARLY LIBERTY_SDC} {
   if {![file exists $::env($variable)]} {
     stop "no file $::env($variable)"
   }
@@ -73,28 +73,16 @@ proc measure {inputs outputs} {
           dict set figures [list output_min [get_name $port] $name $edge] $early
         }
       }
-      # the register that each output's early and late paths start from, in the block
-      if {$::side eq "block"} {
-        foreach delay {min max} {
-          set path [find_timing_paths -path_delay $delay -to $port -group_path_count 1 -endpoint_path_count 1]
-          if {[llength $path]} {
-            dict set ::starts [list [get_name $port] $name] $delay [get_full_name [get_property $path startpoint]]
-          }
-        }
-      }
     }
   }
   return $figures
 }
 
-# The block side runs twice. The second run reads copies of the cells' Liberty without
-# the pin capacitance ranges, of which early paths take the low end, and writes only its
-# figures, against which the view side measures what the ranges alone account for.
-if {$side in {block block_without_ranges}} {
-  set cell_dir [expr {$side eq "block" ? $lib_dir : "$work/without_ranges"}]
+# the routed block, timed as flow/talca_wfs/views.tcl times it for the views
+if {$side eq "block"} {
   foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach lib [glob $cell_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
+      foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
         if {[string match *250407* $lib]} continue
         read_liberty $lib
       }
@@ -104,7 +92,8 @@ if {$side in {block block_without_ranges}} {
     stop "no database $::env(LIBERTY_DB)"
   }
   read_db $::env(LIBERTY_DB)
-  read_sdc $::env(LIBERTY_SDC)
+  # Parasitics before the constraints, as in flow/talca_wfs/views.tcl: an estimate made
+  # while the clocks are ideal leaves the clock nets out.
   if {$::env(LIBERTY_SPEF) ne ""} {
     if {![file exists $::env(LIBERTY_SPEF)]} {
       stop "no parasitics $::env(LIBERTY_SPEF)"
@@ -116,19 +105,9 @@ if {$side in {block block_without_ranges}} {
     estimate_parasitics -placement
     set parasitics "placement estimate"
   }
+  read_sdc $::env(LIBERTY_SDC)
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
-
-  if {$side eq "block_without_ranges"} {
-    set figures [measure [all_inputs -no_clocks] [all_outputs]]
-    set out [open $work/block_without_ranges_$corner.txt w]
-    dict for {key value} $figures {
-      puts $out "$key [format %.2f $value]"
-    }
-    close $out
-    puts "liberty_check: $corner: [dict size $figures] figures of the routed block without pin capacitance ranges"
-    exit 0
-  }
 
   # the wrapper that the view side links, one port for each port of the block
   set buses {}
@@ -156,7 +135,6 @@ if {$side in {block block_without_ranges}} {
   puts $wrapper "  talca_wfs u_view (\n[join $connections ,\n]\n  );\nendmodule"
   close $wrapper
 
-  set starts {}
   set figures [measure [all_inputs -no_clocks] [all_outputs]]
   set out [open $work/block_$corner.txt w]
   puts $out "# [file tail $::env(LIBERTY_DB)], $parasitics"
@@ -164,24 +142,35 @@ if {$side in {block block_without_ranges}} {
     puts $out "$key [format %.2f $value]"
   }
   close $out
-  set out [open $work/starts_$corner.txt w]
-  dict for {key value} $starts {
-    set early [expr {[dict exists $value min] ? [dict get $value min] : "-"}]
-    set late [expr {[dict exists $value max] ? [dict get $value max] : "-"}]
-    puts $out [list {*}$key $early $late]
-  }
-  close $out
   puts "liberty_check: $corner: [dict size $figures] figures of the routed block, $parasitics"
   exit 0
 }
 
-# The view is linked alone in a wrapper and timed under the same constraints, derates
-# included, as the level above times it. Its clock-to-output arcs then get the same 5%
-# as the block's own paths, and its setup and hold arcs none.
+# The pair of views is linked alone in a wrapper and timed under the same constraints as
+# the block. The late view, read with -max, gives setup and the late clock-to-output, and
+# the early view, read with -min, hold and the early clock-to-output. The cell is linked
+# to the late view, and each min-path arc is taken from the early view's twin of it;
+# where the early view lacks that twin, the timer warns and reads the late one, which
+# the check takes as a fault of the early view.
 if {![file exists $work/block_$corner.txt]} {
   stop "no figures of the routed block in $work/block_$corner.txt"
 }
-read_liberty $::env(LIBERTY_VIEW)
+set late_view [file tail $::env(LIBERTY_VIEW_LATE)]
+set early_view [file tail $::env(LIBERTY_VIEW_EARLY)]
+set failures 0
+proc fail {message} {
+  puts "liberty_check: FAIL $::corner: $message"
+  incr ::failures
+}
+foreach {how file} [list -max $::env(LIBERTY_VIEW_LATE) -min $::env(LIBERTY_VIEW_EARLY)] {
+  sta::redirect_string_begin
+  read_liberty $how $file
+  set warnings [sta::redirect_string_end]
+  puts -nonewline $warnings
+  foreach warning [regexp -all -inline -line {^Warning.*$} $warnings] {
+    fail "[file tail $file]: $warning"
+  }
+}
 read_verilog $work/wrapper.v
 link_design talca_wfs_view
 read_sdc $::env(LIBERTY_SDC)
@@ -197,13 +186,7 @@ while {[gets $source line] >= 0} {
   dict set block_figures [lrange $line 0 3] [lindex $line 4]
 }
 close $source
-puts "liberty_check: $corner: [file tail $::env(LIBERTY_VIEW)] against [string range $header 2 end]"
-
-set failures 0
-proc fail {message} {
-  puts "liberty_check: FAIL $::corner: $message"
-  incr ::failures
-}
+puts "liberty_check: $corner: $late_view (setup, c2o_late) and $early_view (hold, c2o_early) against [string range $header 2 end]"
 
 # every figure of either side, the view's against the block's
 set rows {}
@@ -290,70 +273,16 @@ foreach row $rows {
     dict set over $key $row
   }
 }
-# The view holds one clock-to-output table an arc, from the late path. An early figure
-# over the limit is put down to another start register where the block's early path
-# has one. Otherwise the block's figure without the cells' pin capacitance ranges splits
-# the difference into the ranges' part, which the view can't hold, and the rest, which
-# must be within the limit for the ranges to count as the cause.
-set starts {}
-if {[file exists $work/starts_$corner.txt]} {
-  set source [open $work/starts_$corner.txt]
-  while {[gets $source line] >= 0} {
-    dict set starts [lrange $line 0 1] [lrange $line 2 3]
-  }
-  close $source
-}
-set without_ranges {}
-if {[file exists $work/block_without_ranges_$corner.txt]} {
-  set source [open $work/block_without_ranges_$corner.txt]
-  while {[gets $source line] >= 0} {
-    dict set without_ranges [lrange $line 0 3] [lindex $line 4]
-  }
-  close $source
-}
-set causes {}
-set worst_cause {}
+# Setup and the late clock-to-output are the late view's, hold and the early one the
+# early view's.
+set files [list setup $late_view output_max $late_view hold $early_view output_min $early_view]
 if {[dict size $over]} {
   puts "liberty_check: [dict size $over] port figures over $limit ps, view against routed block, ps"
   foreach key [lsort -command {apply {{a b} {
       expr {abs([lindex [dict get $::over $b] 0]) > abs([lindex [dict get $::over $a] 0]) ? 1 : -1}}}} [dict keys $over]] {
     lassign [dict get $over $key] difference view block kind port clock edge
-    set cause ""
-    set class other
-    set figure [list $kind $port $clock $edge]
-    if {$kind eq "output_min" && [dict exists $starts [list $port $clock]]} {
-      lassign [dict get $starts [list $port $clock]] early_start late_start
-      if {$early_start ne $late_start} {
-        set cause "early path from $early_start"
-        set class register
-      } elseif {[dict exists $without_ranges $figure]} {
-        set nominal [dict get $without_ranges $figure]
-        set cause [format "ranges %+.1f, rest %+.1f" [expr {$nominal - $block}] [expr {$view - $nominal}]]
-        if {abs($view - $nominal) <= $limit} {
-          set class capacitance
-        }
-      }
-    }
-    if {$kind eq "output_min"} {
-      dict incr causes $class
-      if {![dict exists $worst_cause $class] || abs($difference) > [dict get $worst_cause $class]} {
-        dict set worst_cause $class [expr {abs($difference)}]
-      }
-    }
     puts [format "liberty_check:   %-9s %-20s %-8s %-4s view %8.1f  block %8.1f  difference %+6.1f  %s" \
-      [dict get $labels $kind] $port $clock $edge $view $block $difference $cause]
-  }
-  if {[dict exists $causes register]} {
-    puts [format "liberty_check: %d early clock-to-output figures, up to %.1f ps, start at another register than the late path, which the view's one table an arc can't hold" \
-      [dict get $causes register] [dict get $worst_cause register]]
-  }
-  if {[dict exists $causes capacitance]} {
-    puts [format "liberty_check: %d early clock-to-output figures, up to %.1f ps, start at the late path's register and come within %s ps once the cells' pin capacitance ranges are taken out. The block's early paths take the low end of each range, which write_timing_model leaves out" \
-      [dict get $causes capacitance] [dict get $worst_cause capacitance] $limit]
-  }
-  if {[dict exists $causes other]} {
-    puts [format "liberty_check: %d early clock-to-output figures, up to %.1f ps, have no known cause" \
-      [dict get $causes other] [dict get $worst_cause other]]
+      [dict get $labels $kind] $port $clock $edge $view $block $difference [dict get $files $kind]]
   }
   fail "[dict size $over] port figures differ by more than $limit ps"
 }

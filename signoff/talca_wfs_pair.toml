@@ -21,11 +21,26 @@ name = "fakeram_256x64"
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# Sign-off reads one Liberty file of the block at each corner, and the block has two: a
+# late (max) view, talca_wfs_CORNER.lib, and an early (min) view, talca_wfs_CORNER_early.lib,
+# which differ only in the clock-to-output arcs, the early ones up to 34, 26 and 23 ps
+# shorter at SS, TT and FF. A chip reads both (read_liberty -max and -min).
+# - slow reads the late view: setup binds at SS. Hold at SS through the block's outputs
+#   is then read from the late arcs, optimistic by up to the SS difference.
+# - typical reads the early view: hold must be met at TT too, and only the early view
+#   gives it. Setup at TT through the outputs is optimistic by up to the TT difference,
+#   with the early clock-to-output at TT at least 60 ps shorter than the late one at SS.
+# - fast reads the early view: hold binds at FF.
+# make flat-timing reads the routed netlists and parasitics of both levels, not the
+# views: it times the instances' own registers and paths and the early and late paths
+# through the outputs at once, but only setup at SS and hold at FF. The pair flow's STA
+# reads both views at SS and FF and prints hold at SS; hold at TT and setup at TT and FF
+# rest on the views read here (doc/integration.rst, "Reading the Liberty views").
 [[macro]]
 name = "talca_wfs"
 lef = "$views/talca_wfs.lef"
 gds = "$views/talca_wfs.gds"
-lib = { slow = "$views/talca_wfs_slow.lib", typical = "$views/talca_wfs_typical.lib", fast = "$views/talca_wfs_fast.lib" }
+lib = { slow = "$views/talca_wfs_slow.lib", typical = "$views/talca_wfs_typical_early.lib", fast = "$views/talca_wfs_fast_early.lib" }
 
 # The chip's bumps feed each rail on a 50 um grid, VSS a half pitch east of VDD. A bump's
 # 16 um pad feeds every M9 strap of its net that runs under it, over the pad's length, as

@@ -20,12 +20,19 @@ foreach name {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 
 read_db $::env(VIEWS_DB)
 
-# extracted parasitics of the routed block; a placed one is estimated
-if {$::env(VIEWS_SPEF) ne ""} {
-  read_spef $::env(VIEWS_SPEF)
-} else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
+# extracted parasitics of the routed block; a placed one is estimated. The early view
+# reads them again after each load that it sets, since a load set later is timed with
+# the parasitics reduced for the one before.
+proc read_view_parasitics {} {
+  if {$::env(VIEWS_SPEF) ne ""} {
+    read_spef $::env(VIEWS_SPEF)
+  } else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+  }
+}
+read_view_parasitics
+if {$::env(VIEWS_SPEF) eq ""} {
   puts "views: $corner parasitics estimated from placement"
 }
 
@@ -47,6 +54,14 @@ set_propagated_clock [all_clocks]
 
 # The clock tree's insertion stays inside every arc, and the source latency is the caller's.
 set_clock_latency -source 0 [all_clocks]
+
+# The early view, from this corner's late view and the block's early paths
+if {[info exists ::env(VIEW_EARLY)] && $::env(VIEW_EARLY) ne ""} {
+  source [file join [file dirname [info script]] views_early.tcl]
+  exit 0
+}
+
+# the late view
 write_timing_model -library_name talca_wfs_$corner -cell_name talca_wfs \
   $::env(VIEWS_DIR)/talca_wfs_$corner.lib
 

@@ -26,6 +26,10 @@ foreach corner {slow fast} {
 set_propagated_clock [all_clocks]
 
 puts [format "final: setup slack %.1f ps at slow, hold slack %.1f ps at fast" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+# Each corner reads the block's late view for max paths and its early view for min paths,
+# so hold at slow and setup at fast are read from the right view too. Sign-off reads one
+# view a corner, the late one at slow.
+puts [format "final: hold slack %.1f ps at slow, setup slack %.1f ps at fast" [worst_slack -min -corner slow] [worst_slack -max -corner fast]]
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(PAIR_REPORTS)/6_final_setup.rpt

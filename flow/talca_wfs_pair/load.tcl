@@ -1,5 +1,6 @@
 # libraries of both corners, or of the one that PAIR_CORNER names, the block by its
-# views, then the database or the netlist
+# views, then the database or the netlist. Each corner reads the block's pair of views:
+# the late view for max paths (setup), the early view for min paths (hold).
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
@@ -13,11 +14,11 @@ if {[info exists ::env(PAIR_CORNER)]} {
 } else {
   define_corners slow fast
 }
-proc read_corner_liberty {corner file} {
+proc read_corner_liberty {corner file args} {
   if {[info exists ::env(PAIR_CORNER)]} {
-    read_liberty $file
+    read_liberty {*}$args $file
   } else {
-    read_liberty -corner $corner $file
+    read_liberty -corner $corner {*}$args $file
   }
 }
 foreach {corner tag} $corners {
@@ -27,7 +28,8 @@ foreach {corner tag} $corners {
       read_corner_liberty $corner $lib
     }
   }
-  read_corner_liberty $corner $views/talca_wfs_$corner.lib
+  read_corner_liberty $corner $views/talca_wfs_$corner.lib -max
+  read_corner_liberty $corner $views/talca_wfs_${corner}_early.lib -min
 }
 
 if {[info exists ::env(INPUT_DB)]} {

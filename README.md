@@ -30,8 +30,11 @@ run 11's figures exactly (setup +5.7 ps, hold +3.5 ps), and at f6f8a19 its
 ECO stage wrote the same wires as the stage's first run in run 11's worktree,
 so the flow repeats at its pinned thread count. The ECO stage now adds and resizes cells
 on the routed block and routes the changed nets (runs/eco_r12_hold_buffers.rst).
-The project's own checks pass apart from the Liberty check, whose early
-clock-to-output misses are a limit of the view format (see Known weaknesses).
+The project's own checks pass on run 12 apart from the Liberty check, whose
+early clock-to-output misses came from the one Liberty view a corner. Each corner
+now has a late and an early view (doc/integration.rst, "Reading the Liberty
+views"), on which the Liberty check passes within 3.0 ps on the final routed block
+of a build of commit 244ebd6; run 12's block has not been checked with them.
 The RTL changed after the freeze for the Liberty check's report (every output
 from one register, commit 42ccc08).
 
@@ -64,7 +67,8 @@ runs/signoff.csv holds both levels' recorded figures.
 | pair port budgets (signoff slack) | slack >= 0 | setup +49.6 ps (coef_w_data[32]), hold +34.1 ps (ring_in_data[34]) | f6f8a19, run 12, signoff | met |
 | two abutted instances, flat timing | slack >= 0 at SS and FF, both modes | +8.8 ps setup, +7.5 ps hold (inside one instance); across the abutment +273.6 / +142.7 ps (pixel), +359.8 / +109.5 ps (result), +4,565.9 / +84.9 ps (ring) | f6f8a19, run 12, flat-timing | met |
 | static IR drop, pair, blocks' current counted | 2.5% | 1.40% VDD, 1.26% VSS (project check); signoff 0.110% / 0.123% | f6f8a19, run 12, pair-ir and signoff | met |
-| Liberty views against the routed block | within 10 ps | setup, hold and late clock-to-output within 10 ps; early clock-to-output up to 32.4 ps (SS), 25.6 (TT), 22.9 (FF) | f6f8a19, run 12, liberty-check | open (view format) |
+| Liberty views against the routed block | within 10 ps | one view a corner: setup, hold and late clock-to-output within 10 ps; early clock-to-output up to 32.4 ps (SS), 25.6 (TT), 22.9 (FF) | f6f8a19, run 12, liberty-check | open (view format) |
+| late and early Liberty views against the routed block | within 10 ps | setup 1.4, late clock-to-output 3.0, hold 1.4, early clock-to-output 2.8 ps at worst (SS; TT and FF less) | build of 244ebd6, 6_final, liberty-check | met, not yet on a signed-off run |
 | ECO stage that adds cells | converges with 0 violations | 3 cells swapped and 7 hold buffers routed to 0 router violations in 29 minutes; sign-off passes on the result, but the route also changed 516 untouched nets, the clock trunk among them | f6f8a19, run 12, runs/eco_r12_hold_buffers.rst | met, with the weakness listed |
 
 The early sign-off (`signoff run --early`) of both levels runs in CI on the stitched
@@ -72,14 +76,21 @@ database of talca_wfs and on the pair's synthesized netlist.
 
 ## Known weaknesses
 
-- The Liberty views hold one clock-to-output table an arc. The block's early paths
-  take the low end of each cell's pin capacitance range, which write_timing_model
-  leaves out, so the views' early clock-to-output is up to 32.4 ps later than the
-  routed block's at SS (136 figures over 10 ps), 25.6 ps at TT and 22.9 ps at FF
-  (run 12, as in run 11).
-  Hold at the next level read from the views is optimistic by that much. Flat
-  timing of the pair, which reads the routed netlists, is the check that stands in:
-  the hold slack across the abutment is at least +84.9 ps at FF (run 12).
+- Each corner has a late view (write_timing_model) and an early view, whose
+  clock-to-output tables are the routed block's early paths; a chip reads them
+  with read_liberty -max and -min. The late view alone is up to 32.4 ps late on
+  early clock-to-output at SS (run 12), because the block's early paths take the
+  low end of each cell's pin capacitance range, which write_timing_model leaves
+  out. Sign-off reads one file a corner, so the pair's sign-off reads the late
+  view at SS, where hold through the block's outputs is then optimistic by up to
+  that much, and the early view at TT and FF, where setup through them is
+  optimistic by up to 26 ps. Flat timing of the pair covers setup at SS and hold
+  at FF on the routed netlists (hold across the abutment at least +84.9 ps at FF,
+  run 12); hold at SS with the early view is only printed by the pair flow.
+- The views' clock-to-output tables run to 184 fF. At 92 and 184 fF the late
+  view's tables are up to 24 ps shorter than the block's late path, and the
+  early view's up to 13 ps longer than the late one. The Liberty check compares
+  the unloaded port only. The row's ports drive a few fF.
 - The ECO stage's route of the changed nets also reroutes nets that the ECO did
   not touch: in run 12, 7 hold buffers and 3 swapped cells changed the wires of
   532 nets, 516 of them untouched and 244 of them clock nets, all 25 nets of the
@@ -163,7 +174,7 @@ stage's saved database and is redone only when the content of its inputs changes
 | target | what it builds or checks |
 |---|---|
 | `make gds` | talca_wfs from synthesis to GDS, ECO stage included |
-| `make views` | the hand-off views of the routed block in build/talca_wfs/views: GDS, LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF at each corner, SDC of each mode |
+| `make views` | the hand-off views of the routed block in build/talca_wfs/views: GDS, LEF abstract, late and early Liberty at SS, TT and FF (one session a corner and view), netlist, SPEF at each corner, SDC of each mode |
 | `make pair` | talca_wfs_pair on the block's views, to GDS |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each, then the project's own checks and their bad-input tests |
 | `make port-latency` | the pair's port latency table from flat timing of the routed pair, to be committed after the block or the pair's clock taps change |
