@@ -96,21 +96,40 @@ detail_route: global_route
 fill: detail_route
 	$(call own_stage,5_3_fill,fill.tcl,5_2_detail_route.odb,5_3_fill.odb,$(ROUTED))
 
+# the router's whole-die check of an ECO database: name, round
+define eco_check
+ROUTE_CHECK_DB=$(RESULTS)/$(1).odb ROUTE_CHECK_REPORT=$(REPORTS)/5_4_eco_markers_$(2).rpt ROUTE_CHECK_THREADS=$(NUM_CORES) \
+	     $(OPENROAD) scripts/route_check.tcl 2>&1 | tee $(LOGS)/5_4_eco_check_$(2).log
+endef
+
+# the nets that the stage routed and that have markers against other nets, routed again
+# with their neighbours free: input, output, round
+define eco_reroute
+ECO_NETS=$(REPORTS)/5_4_eco_nets.txt ECO_NEIGHBOURS=$(REPORTS)/5_4_eco_neighbours.txt MARKERS=$(REPORTS)/5_4_eco_markers_$(3).rpt INPUT_DB=$(RESULTS)/$(1).odb OUTPUT_DB=$(RESULTS)/$(2).odb \
+	     $(OPENROAD) $(FLOW)/eco_reroute.tcl 2>&1 | tee $(LOGS)/5_4_eco_reroute_$(3).log
+endef
+
 # ECO on the routed block, in two passes each on a fresh extraction: the repair pass
 # (flavour swaps, resized cells, hold buffers and a route of the changed nets with
 # every other net held), then the final pass (flavour swaps only). Every net's wires
 # and pins are then compared with the stage's input.
 eco: fill
-	@$(STAGE) 5_4_eco $(RESULTS)/5_4_eco.odb $(COMMON) $(ROUTED) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/route_hold.tcl scripts/eco_wires.py $(RESULTS)/5_3_fill.odb -- \
+	@$(STAGE) 5_4_eco $(RESULTS)/5_4_eco.odb $(COMMON) $(ROUTED) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/route_hold.tcl $(FLOW)/eco_reroute.tcl scripts/route_check.tcl scripts/eco_wires.py $(RESULTS)/5_3_fill.odb -- \
 	  "INPUT_DB=$(RESULTS)/5_3_fill.odb OUTPUT_SPEF=$(RESULTS)/5_4_eco_before.spef $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log && \
 	   ECO_PASS=repair INPUT_DB=$(RESULTS)/5_3_fill.odb OUTPUT_DB=$(RESULTS)/5_4_eco_repair.odb ECO_SPEF=$(RESULTS)/5_4_eco_before.spef $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log && \
-	   INPUT_DB=$(RESULTS)/5_4_eco_repair.odb OUTPUT_SPEF=$(RESULTS)/5_4_eco_repaired.spef $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract_repaired.log && \
-	   ECO_PASS=final INPUT_DB=$(RESULTS)/5_4_eco_repair.odb OUTPUT_DB=$(RESULTS)/5_4_eco.odb ECO_SPEF=$(RESULTS)/5_4_eco_repaired.spef $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_final.log && \
-	   openroad -python -exit scripts/eco_wires.py $(RESULTS)/5_3_fill.odb $(RESULTS)/5_4_eco.odb $(REPORTS)/5_4_eco_nets.txt 2>&1 | tee $(LOGS)/5_4_eco_wires.log"
+	   $(call eco_check,5_4_eco_repair,0) && \
+	   $(call eco_reroute,5_4_eco_repair,5_4_eco_reroute_0,0) && \
+	   $(call eco_check,5_4_eco_reroute_0,1) && \
+	   $(call eco_reroute,5_4_eco_reroute_0,5_4_eco_reroute,1) && \
+	   $(call eco_check,5_4_eco_reroute,2) && \
+	   ECO_VERIFY=1 $(call eco_reroute,5_4_eco_reroute,5_4_eco_reroute,2) && \
+	   INPUT_DB=$(RESULTS)/5_4_eco_reroute.odb OUTPUT_SPEF=$(RESULTS)/5_4_eco_repaired.spef $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract_repaired.log && \
+	   ECO_PASS=final INPUT_DB=$(RESULTS)/5_4_eco_reroute.odb OUTPUT_DB=$(RESULTS)/5_4_eco.odb ECO_SPEF=$(RESULTS)/5_4_eco_repaired.spef $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_final.log && \
+	   openroad -python -exit scripts/eco_wires.py $(RESULTS)/5_3_fill.odb $(RESULTS)/5_4_eco.odb $(REPORTS)/5_4_eco_nets.txt $(REPORTS)/5_4_eco_neighbours.txt 2>&1 | tee $(LOGS)/5_4_eco_wires.log"
 
 # the wire comparison must fail on a result with one clock net's wire taken off
 eco-wires-test: eco
-	@if openroad -python -exit scripts/eco_wires.py $(RESULTS)/5_3_fill.odb $(RESULTS)/5_4_eco.odb $(REPORTS)/5_4_eco_nets.txt --damage > $(LOGS)/5_4_eco_wires_test.log 2>&1; then \
+	@if openroad -python -exit scripts/eco_wires.py $(RESULTS)/5_3_fill.odb $(RESULTS)/5_4_eco.odb $(REPORTS)/5_4_eco_nets.txt $(REPORTS)/5_4_eco_neighbours.txt --damage > $(LOGS)/5_4_eco_wires_test.log 2>&1; then \
 	  echo "eco-wires-test: a damaged clock net passed the comparison"; exit 1; \
 	elif ! grep -q 'eco_wires: FAIL .* clock nets' $(LOGS)/5_4_eco_wires_test.log; then \
 	  echo "eco-wires-test: the comparison stopped without a finding, see $(LOGS)/5_4_eco_wires_test.log"; exit 1; \

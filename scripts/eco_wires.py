@@ -1,6 +1,7 @@
 # Compares every net's wires and pins in two databases of the block, before and after
-# the ECO stage, and fails where a net that the stage did not route has changed.
-# Run by openroad -python: eco_wires.py BEFORE.odb AFTER.odb ROUTED_NETS.txt [--damage]
+# the ECO stage. It fails where a clock net has changed, or a net that the stage neither
+# routed nor freed as a neighbour at a marker. Run by openroad -python:
+#   eco_wires.py BEFORE.odb AFTER.odb ROUTED_NETS.txt NEIGHBOUR_NETS.txt [--damage]
 # --damage takes the wire off the first clock net of AFTER, for the check's own test.
 import sys
 
@@ -36,12 +37,14 @@ def read(path, damage=False):
 
 
 arguments = [argument for argument in sys.argv[1:] if not argument.startswith("--")]
-if len(arguments) != 3:
-    sys.exit("eco_wires: FAIL usage: eco_wires.py BEFORE.odb AFTER.odb ROUTED_NETS.txt [--damage]")
+if len(arguments) != 4:
+    sys.exit("eco_wires: FAIL usage: eco_wires.py BEFORE.odb AFTER.odb ROUTED_NETS.txt NEIGHBOUR_NETS.txt [--damage]")
 before, pins_before, clocks_before = read(arguments[0])
 after, pins_after, clocks_after = read(arguments[1], "--damage" in sys.argv)
 with open(arguments[2]) as handle:
     routed = {line.strip() for line in handle if line.strip()}
+with open(arguments[3]) as handle:
+    neighbours = {line.strip() for line in handle if line.strip()} - routed
 clocks = clocks_before | clocks_after
 if not clocks:
     sys.exit("eco_wires: FAIL no clock net found")
@@ -51,19 +54,23 @@ moved = sorted(name for name in common if before[name] != after[name])
 repinned = sorted(name for name in common if pins_before[name] != pins_after[name])
 added = sorted(after.keys() - before.keys())
 removed = sorted(before.keys() - after.keys())
-rerouted = [name for name in moved if name not in routed]
-rerouted_clocks = [name for name in rerouted if name in clocks]
+moved_neighbours = [name for name in moved if name in neighbours]
+rerouted = [name for name in moved if name not in routed and name not in neighbours]
+moved_clocks = [name for name in moved if name in clocks and name not in routed]
 stray = [name for name in repinned + added if name not in routed]
 
 print(f"eco_wires: {len(before)} signal nets before ({len(clocks_before)} clock nets), {len(after)} after, "
       f"{len(added)} added, {len(removed)} removed, {len(routed)} routed by the stage")
-print(f"eco_wires: {len(moved)} nets' wires changed, {len(moved) - len(rerouted)} of them routed by the stage")
-print(f"eco_wires: {len(rerouted)} nets rerouted that the stage did not route, {len(rerouted_clocks)} of them clock nets")
+print(f"eco_wires: {len(moved)} nets' wires changed, {len(moved) - len(rerouted) - len(moved_neighbours)} of them routed by the stage, "
+      f"{len(moved_neighbours)} neighbours freed at markers")
+print(f"eco_wires: {len(rerouted)} other nets rerouted, {len(moved_clocks)} clock nets rerouted")
+for name in moved_neighbours:
+    print(f"eco_wires: neighbour rerouted at a marker {name}")
 for name in rerouted:
     print(f"eco_wires: rerouted {'clock net' if name in clocks else 'net'} {name}")
 for name in stray:
     print(f"eco_wires: pins of {name} changed, but the stage did not route it")
-if rerouted or stray:
-    sys.exit(f"eco_wires: FAIL {len(rerouted)} nets rerouted ({len(rerouted_clocks)} clock nets), "
+if rerouted or stray or moved_clocks:
+    sys.exit(f"eco_wires: FAIL {len(rerouted)} other nets rerouted, {len(moved_clocks)} clock nets rerouted, "
              f"{len(stray)} nets with changed pins not routed")
-print("eco_wires: every net that the stage did not route has its wires and pins as before")
+print("eco_wires: every clock net and every net that the stage neither routed nor freed has its wires and pins as before")

@@ -11,9 +11,11 @@ if {$eco_pass ni {repair final}} {
   error "eco: ECO_PASS is '$eco_pass', not repair or final"
 }
 
-# the nets that the stage routes, compared with every net's wires after the stage
+# the nets that the stage routes, and their neighbours that it frees at a marker,
+# compared with every net's wires after the stage
 if {$eco_pass eq "repair"} {
   close [open $::env(REPORTS)/5_4_eco_nets.txt w]
+  close [open $::env(REPORTS)/5_4_eco_neighbours.txt w]
 }
 
 # hold margin that the swaps aim at

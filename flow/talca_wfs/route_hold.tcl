@@ -5,7 +5,7 @@
 # wires, which the router keeps as they are, and the router sees only the nets to route.
 # release_nets puts the wires back. Patches (RECT) are read from the raw wire, since
 # the path iterator leaves them out.
-proc hold_nets {} {
+proc hold_nets {{free {}}} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set itr [odb::dbWirePathItr]
@@ -16,7 +16,7 @@ proc hold_nets {} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
+    if {$wire eq "NULL" || [lsearch -exact $free [$net getName]] >= 0} continue
     set swire [odb::dbSWire_create $net ROUTED]
 
     $itr begin $wire
