@@ -754,8 +754,12 @@ and resized cells, and routes the changed nets after an incremental global
 route. For that route every other routed net is held: its shapes are copied
 into special wires, which the router keeps as they are, and its wire is put
 back afterwards, so the router sees only the changed nets and moves no clock
-wire. The stage then compares every net's wires and pins with its input and
-fails where a net that it did not route has changed. The final pass swaps
+wire. The router does not report every corner spacing against held metal, so
+the router's whole-die check is then read, and a changed net with a marker
+against another net is routed again with the signal nets of the cells within
+1 um left free, clock nets still held. The stage compares every net's wires
+and pins with its input and fails where a clock net, or a net that it neither
+routed nor freed, has changed. The final pass swaps
 flavours only, so that no wire moves. The margins of 8 ps cover the flow's
 extraction, which read hold 4.3 ps below sign-off at FF in run 11, and the
 route of the changed nets, which moved hold by 0.8 ps in run 12.

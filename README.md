@@ -182,10 +182,13 @@ stage's saved database and is redone only when the content of its inputs changes
 
 The project's own checks (`make checks`) are the scan shift simulation, clock
 insertion and skew from the corner pin, outline and utilization, west and east pin
-matching, SLVT share, the four-state reset simulation, the Liberty views against the
-routed block, flat timing of the pair, and the pair's IR drop with each instance's
-current drawn at its own M8-to-M9 via arrays. Each has a `-test` target that plants a
-fault and must see the check fail.
+matching, SLVT share, the router's whole-die check of the final block (with the
+flow's stock gcd design checked the same way for comparison), the four-state reset
+simulation, the late and early Liberty views against the routed block, flat timing
+of the pair, the pair's IR drop with each instance's current drawn at its own
+M8-to-M9 via arrays, the pair's bump points and instance power against the builds,
+and the ECO stage's comparison of every net's wires. Each has a `-test` target that
+plants a fault and must see the check fail.
 
 ## Test command
 
