@@ -43,8 +43,9 @@ check-slvt-test:
 	scripts/slvt_share_test.sh $(CHECK_DB)
 
 # The router's whole-die check on the final database must read no marker. The kit's
-# stock block, the flow's own gcd design built by the stock flow, is checked the same
-# way for comparison, and its markers are reported, not judged.
+# stock block, the flow's own gcd design built by the stock flow in a clean environment
+# (the project's exported settings would reach it otherwise), is checked the same way
+# for comparison, and its markers are reported, not judged.
 ROUTE_CHECK = openroad -exit -no_init -threads 8
 STOCK_BUILD := build/stock_gcd
 .PHONY: check-route check-route-test check-route-stock
@@ -66,7 +67,8 @@ check-route-test:
 
 check-route-stock:
 	@mkdir -p $(CHECK_LOGS)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	  make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
 	  WORK_HOME=$(abspath $(STOCK_BUILD)) NUM_CORES=4 > $(CHECK_LOGS)/stock_gcd_flow.log 2>&1
 	ROUTE_CHECK_DB=$(STOCK_BUILD)/results/asap7/gcd/base/6_final.odb ROUTE_CHECK_REPORT=$(CHECK_LOGS)/route_markers_stock.rpt ROUTE_CHECK_THREADS=4 \
 	  $(ROUTE_CHECK) scripts/route_check.tcl 2>&1 | tee $(CHECK_LOGS)/route_check_stock.log
