@@ -3,15 +3,15 @@
 # timing of the routed pair.
 set port_latency {
   func {
-    SS {clk_core {390.5 454.5} clk_ring {232.0 270.8}}
-    TT {clk_core {315.3 366.6} clk_ring {187.0 218.6}}
-    FF {clk_core {273.6 317.8} clk_ring {162.0 189.3}}
-    any {clk_core {273.6 454.5} clk_ring {162.0 270.8}}
+    SS {clk_core {404.1 470.5} clk_ring {231.4 270.2}}
+    TT {clk_core {323.9 376.7} clk_ring {186.5 218.0}}
+    FF {clk_core {278.2 323.4} clk_ring {161.5 188.7}}
+    any {clk_core {278.2 470.5} clk_ring {161.5 270.2}}
   }
   shift {
-    SS {clk_core {390.5 454.5} clk_ring {232.0 270.8}}
-    TT {clk_core {315.3 366.6} clk_ring {187.0 218.6}}
-    FF {clk_core {273.6 317.8} clk_ring {162.0 189.3}}
-    any {clk_core {273.6 454.5} clk_ring {162.0 270.8}}
+    SS {clk_core {404.1 470.5} clk_ring {231.4 270.2}}
+    TT {clk_core {323.9 376.7} clk_ring {186.5 218.0}}
+    FF {clk_core {278.2 323.4} clk_ring {161.5 188.7}}
+    any {clk_core {278.2 470.5} clk_ring {161.5 270.2}}
   }
 }
