@@ -832,7 +832,7 @@ with both instances' netlists and parasitics. The earlier early figure and the
 later late figure of the two instances are used. A timing session that names
 no corner takes the earliest and latest figures of all corners.
 
-.. list-table:: Virtual clock latency in ps, early to late, equal in both modes (run 12)
+.. list-table:: Virtual clock latency in ps, early to late, equal in both modes (run 13)
    :header-rows: 1
 
    * - Corner
@@ -842,43 +842,43 @@ no corner takes the earliest and latest figures of all corners.
      - Latency
    * - SS
      - clk_core
-     - 150.6 to 172.5
-     - 240.0 to 282.0
-     - 390.5 to 454.5
+     - 150.5 to 172.5
+     - 253.6 to 298.0
+     - 404.1 to 470.5
    * - TT
      - clk_core
      - 123.5 to 141.6
-     - 191.8 to 224.9
-     - 315.3 to 366.6
+     - 200.4 to 235.1
+     - 323.9 to 376.7
    * - FF
      - clk_core
-     - 107.8 to 123.6
-     - 165.8 to 194.2
-     - 273.6 to 317.8
+     - 107.8 to 123.5
+     - 170.5 to 199.8
+     - 278.2 to 323.4
    * - SS
      - clk_ring
      - 139.4 to 160.7
-     - 92.6 to 110.1
-     - 232.0 to 270.8
+     - 92.0 to 109.5
+     - 231.4 to 270.2
    * - TT
      - clk_ring
      - 113.5 to 131.1
-     - 73.5 to 87.4
-     - 187.0 to 218.6
+     - 73.0 to 86.8
+     - 186.5 to 218.0
    * - FF
      - clk_ring
      - 98.6 to 114.0
-     - 63.5 to 75.3
-     - 162.0 to 189.3
+     - 63.0 to 74.7
+     - 161.5 to 188.7
 
 The latency is set for each corner because one figure would be kind at some
 corner. The SS early figure used at FF would give every input's hold check
-116.9 ps that the registers do not have, and the FF late figure used at SS
-would do the same by 136.7 ps to input setup and output hold.
+125.9 ps that the registers do not have, and the FF late figure used at SS
+would do the same by 147.1 ps to input setup and output hold.
 
 The block insertion counts from the instance's clock pin. The block's own
-sign-off reads its mean arrival a few picoseconds later (264.7 ps against
-261.0 ps for clk_core at SS), because its constraints drive the clock pin
+sign-off reads its mean arrival a few picoseconds later (279.5 ps against
+275.8 ps for clk_core at SS), because its constraints drive the clock pin
 through a BUFx4. In the pair that buffer is the tap's leaf buffer, which the
 tap figure already contains, so adding the block's own figure would count the
 budgets from a point after the registers.
