@@ -10,6 +10,8 @@ PAIR_VIEWS_TARGET ?= views
 PAIR_COMMON = $(PAIR_FLOW)/config.mk $(PAIR_FLOW)/load.tcl $(BLOCK_VIEWS)/talca_wfs.lef \
               $(BLOCK_VIEWS)/talca_wfs_slow.lib $(BLOCK_VIEWS)/talca_wfs_slow_early.lib \
               $(BLOCK_VIEWS)/talca_wfs_fast.lib $(BLOCK_VIEWS)/talca_wfs_fast_early.lib
+# the functional constraints source the port latency table
+PAIR_CONSTRAINTS = $(PAIR_SDC) $(PAIR_FLOW)/constraints/port_latency.tcl
 PAIR_OPENROAD = PAIR_RESULTS=$(PAIR_OUT) PAIR_REPORTS=$(PAIR_REPORTS) openroad -exit -no_init -threads $(PAIR_THREADS)
 PAIR_STAGE = scripts/run_stage.sh $(PAIR_BUILD)/stamps
 
@@ -34,7 +36,7 @@ pair-clock-tap: pair-pdn
 	$(call pair_stage,clock_tap,clock_tap.tcl,2_2_pdn.odb,3_1_clock_tap.odb)
 
 pair-place: pair-clock-tap
-	$(call pair_stage,place,place.tcl,3_1_clock_tap.odb,3_2_place.odb,$(PAIR_SDC))
+	$(call pair_stage,place,place.tcl,3_1_clock_tap.odb,3_2_place.odb,$(PAIR_CONSTRAINTS))
 
 pair-route: pair-place
 	$(call pair_stage,route,route.tcl,3_2_place.odb,4_route.odb)
@@ -42,7 +44,7 @@ pair-route: pair-place
 # The final database, its parasitics and reports, then the clock taps' balance at
 # each corner, in a session of its own with that corner's views alone.
 pair-final: pair-route
-	@$(PAIR_STAGE) pair_final $(PAIR_OUT)/6_final.odb $(PAIR_COMMON) $(PAIR_FLOW)/final.tcl $(PAIR_SDC) $(PAIR_OUT)/4_route.odb -- \
+	@$(PAIR_STAGE) pair_final $(PAIR_OUT)/6_final.odb $(PAIR_COMMON) $(PAIR_FLOW)/final.tcl $(PAIR_CONSTRAINTS) $(PAIR_OUT)/4_route.odb -- \
 	  "INPUT_DB=$(PAIR_OUT)/4_route.odb $(PAIR_OPENROAD) $(PAIR_FLOW)/final.tcl 2>&1 | tee $(PAIR_LOGS)/final.log"
 	@for corner in slow fast; do \
 	  $(PAIR_STAGE) pair_tap_$$corner $(PAIR_REPORTS)/tap_$$corner.txt $(PAIR_COMMON) $(PAIR_FLOW)/tap_report.tcl $(PAIR_OUT)/6_final.odb $(PAIR_OUT)/6_final.spef -- \
