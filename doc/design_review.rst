@@ -320,10 +320,14 @@ the RTL's assertions active.
        of the clock trunk among them.
      - medium
      - From release 1.1 on, the ECO stage holds the wires of every clock net
-       and routes only the nets that it changed. The wires of every other
-       net are compared before and after the stage.
-     - The ECO stage's log of rerouted nets, with no clock net among them,
-       and ``make check-clock`` on its result.
+       and routes only the nets that it changed. Where its own route leaves a
+       marker of the router's whole-die check against another net, the signal
+       nets of the cells within 1 um are freed for one more route, clock nets
+       still held. The wires of every net are compared before and after the
+       stage, and the stage fails on any clock net rerouted.
+     - The ECO stage's log of rerouted nets (run 13: 0 of 732 clock nets,
+       10 signal nets freed at one marker), ``make eco-wires-test``, and
+       ``make check-clock`` on its result.
 
 The review found no fault in the 8-MAC and 128-bit rates, the single-port
 coefficient banks, the widths of the product sum and the accumulator, the

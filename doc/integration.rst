@@ -167,7 +167,7 @@ parasitics of both levels and times the paths between the two instances
 against the registers themselves, in both modes. The shift mode has the same
 hold slack at every group and at least 676 ps of setup slack.
 
-.. list-table:: Flat timing of the pair on the block of run 12, functional mode
+.. list-table:: Flat timing of the pair on the block of run 13, functional mode
    :header-rows: 1
    :widths: 50 25 25
 
@@ -175,27 +175,28 @@ hold slack at every group and at least 676 ps of setup slack.
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - Pixel stream, west instance to east instance
-     - +273.6
-     - +142.7
+     - +272.7
+     - +153.2
    * - Result chain, west instance to east instance
-     - +359.8
-     - +109.5
+     - +364.4
+     - +117.2
    * - Register ring, west instance to east instance
-     - +4,565.9
-     - +84.9
+     - +4,569.8
+     - +82.5
    * - Coefficient ports of either instance
-     - +19.8
-     - +24.7
+     - +6.0
+     - +24.8
    * - Scan ports of either instance
-     - +215.4
-     - +27.0
+     - +206.6
+     - +27.6
    * - Whole pair
-     - +8.8
-     - +7.5
+     - +6.0
+     - +8.4
 
 The pass-through paths between neighbours close with a wide margin at both
-corners. The worst path of the whole pair lies inside one instance and equals
-the block's own sign-off slack. The per-group figures and worst paths are in
+corners. The worst hold path of the whole pair lies inside one instance and
+equals the block's own sign-off slack. The worst setup path is a coefficient
+input at the budget of the port latency table, 6.0 ps in run 13. The per-group figures and worst paths are in
 the run record of the pair's flat timing (runs/pair_r10c_flat_timing.rst);
 ``make flat-timing`` prints them for the build at hand.
 
@@ -432,7 +433,7 @@ not bound the drop into the instances.
 The workload is the testbench run ``+test=workload``, back-to-back frames
 on a single instance with the coefficient stream always valid. The pair's
 sign-off counts each instance at the block's own sign-off figure, taken
-from its report (66.4 mW in run 12), and ``make pair-config`` fails where the
+from its report (66.4 mW in run 13), and ``make pair-config`` fails where the
 configuration and the block's report differ.
 
 Scan

@@ -25,6 +25,7 @@ run  record                               stage reached       WNS (ps)  TNS (ps)
 10d  route_r11_clock_trunk.rst            GDS, sign-off       +3.9      0.0       +4.1       0         0           5,465.5     n/a    clean build of f724c9c, twice
 11   route_r11_clock_trunk.rst            GDS, sign-off       +5.7      0.0       +3.5       0         0           5,427.7     n/a    balanced trunk, HB hold cells
 12   eco_r12_hold_buffers.rst             GDS, sign-off       +8.8      0.0       +7.5       0         0           5,428.5     n/a    ECO stage adds hold buffers
+13   route_r13_markers_eco.rst            GDS, sign-off       +11.1     0.0       +8.4       0         0           5,429.8     n/a    ECO route holds other nets
 ===  ===================================  ==================  ========  ========  =========  ========  ==========  ==========  =====  ==============================
 
 The placement of run 7 (``make place``), with macros in grey and cells coloured by

@@ -19,57 +19,56 @@ logic in the southern band.
 
 ## State
 
-Both levels are signed off at their targets. Run 12 (flow of commit
-f6f8a19, RTL of commit 42ccc08) gives SIGNOFF PASS for talca_wfs, and the
-pair built on that block's views gives SIGNOFF PASS for talca_wfs_pair, with
-the levels check finding the block's passing run. Run 12 is one `make signoff`
-in a fresh checkout, begun at commit 4655775 and carried on at f6f8a19 from
-the ECO stage, the first stage whose inputs changed; the earlier stages were
-kept by their content stamps. At 4655775 that build's block signed off with
-run 11's figures exactly (setup +5.7 ps, hold +3.5 ps), and at f6f8a19 its
-ECO stage wrote the same wires as the stage's first run in run 11's worktree,
-so the flow repeats at its pinned thread count. The ECO stage now adds and resizes cells
-on the routed block and routes the changed nets (runs/eco_r12_hold_buffers.rst).
-The project's own checks pass on run 12 apart from the Liberty check, whose
-early clock-to-output misses came from the one Liberty view a corner. Each corner
-now has a late and an early view (doc/integration.rst, "Reading the Liberty
-views"), on which the Liberty check passes within 3.0 ps on the final routed block
-of a build of commit 244ebd6; run 12's block has not been checked with them.
-The RTL changed after the freeze for the Liberty check's report (every output
-from one register, commit 42ccc08).
+Both levels are signed off at their targets in run 13 (flow of commit
+a41dd45, RTL of commit 42ccc08): SIGNOFF PASS for talca_wfs and for
+talca_wfs_pair, the pair built on that block's views. Run 13 carries the
+corrections planned for release 1.1: a late and an early Liberty view at each
+corner, an ECO stage that routes only the nets that it changed with every
+clock net held, the outline of the RTL freeze stated in the floorplan stage,
+the pair's instance power taken from the block's own sign-off, and the
+router's whole-die check as a project check (runs/route_r13_markers_eco.rst).
+The project's checks pass apart from the router's whole-die check, whose 496
+markers on the final block are listed in signoff/pending.
+
+Run 13 is not one `make` from empty. Its stages up to the filled route come
+from a build of commit 7fb16e7 on this machine, whose flow makes the same
+placement and route (the floorplan stage of a41dd45 states the outline that
+7fb16e7 derived), and the ECO stage and all later steps ran at the commits
+named in the record. Release 1.1 is that flow built from empty in one
+`make signoff`, which has not been run yet (see Release 1.1).
 
 ## Targets and measured results
 
-"signoff" is the full `signoff run` of a level in build/signoff/NAME, run 12,
-on the flow of commit f6f8a19 (runs/eco_r12_hold_buffers.rst; the clock tree
-and grid are those of run 11, runs/route_r11_clock_trunk.rst).
-runs/signoff.csv holds both levels' recorded figures.
+"signoff" is the full `signoff run` of a level in build/signoff/NAME, run 13
+(runs/route_r13_markers_eco.rst; the clock tree and grid are those of run 11,
+runs/route_r11_clock_trunk.rst). runs/signoff.csv holds both levels' recorded
+figures.
 
 | target | specification | measured | where (commit, run) | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 941 ps, slack >= 0 | +8.8 ps (all modes and corners) | f6f8a19, run 12, signoff | met |
-| hold at SS, TT and FF | slack >= 0 | +7.5 ps at FF | f6f8a19, run 12, signoff | met |
-| clock insertion from the corner pin | at most 350 ps at SS | 260.6 to 319.1 ps (clk_core, extracted) | f6f8a19, run 12, check-clock | met |
-| clock skew | at most 80 ps | 58.5 ps (check-clock), 52.1 ps (signoff) | f6f8a19, run 12 | met |
-| port registers near the mean arrival (signoff clocks) | within 47 ps | 26.4 / 21.4 / 18.3 ps at SS / TT / FF | f6f8a19, run 12, signoff | met |
-| clock pin slew at TT (signoff clocks) | at most 60 ps | 37.0 ps | f6f8a19, run 12, signoff | met |
-| hold buffers | well under 1,000 | 831 HB4xp67 delay cells (203 at placement, 484 at the tree, 137 at global route, 7 in the ECO stage) | f6f8a19, run 12, flow logs | met |
-| static IR drop, block | 0.5% | 0.445% VDD, 0.361% VSS | f6f8a19, run 12, signoff | met |
-| slew, capacitance, fanout | within limits | pass | f6f8a19, run 12, signoff electrical | met |
-| routing, DRC, LVS, equivalence, crossings, gate-level simulation | clean | pass | f6f8a19, run 12, signoff | met |
-| cells | about 39,000 planned, at most 78,000 | 38,113 synthesized, 39,456 placed | f6f8a19, run 12, signoff | met |
-| die area | at most 22,200 um2 | 22,176 um2 (169.344 x 130.950 um), core 21,532 um2 | f6f8a19, run 12, signoff goals | met |
-| SLVT share | at most 25% of the cells | 0.49% (194 of 39,456) | f6f8a19, run 12, check-slvt | met |
-| power at TT, workload | recorded | 66.4 mW (memories 54.7 mW) | f6f8a19, run 12, signoff | recorded |
-| MACs per cycle, frame latency, pass-through | 7.99, 560 cycles, 3 cycles | 8.000, 282, 2 | f6f8a19, run 12, signoff bench | met |
-| bench, coverage, mutants, block | every run; 90%; 85% and 70% | 12 of 12 tests; 99.1% lines, 97.7% branches; 100% and 100% | f6f8a19, run 12, signoff | met |
-| bench, coverage, mutants, pair | same bars | 12 of 12 tests; 99.3% lines, 98.0% branches; 90% (27 of 30) and 95% (19 of 20) | f6f8a19, run 12, signoff | met |
-| pair port budgets (signoff slack) | slack >= 0 | setup +49.6 ps (coef_w_data[32]), hold +34.1 ps (ring_in_data[34]) | f6f8a19, run 12, signoff | met |
-| two abutted instances, flat timing | slack >= 0 at SS and FF, both modes | +8.8 ps setup, +7.5 ps hold (inside one instance); across the abutment +273.6 / +142.7 ps (pixel), +359.8 / +109.5 ps (result), +4,565.9 / +84.9 ps (ring) | f6f8a19, run 12, flat-timing | met |
-| static IR drop, pair, blocks' current counted | 2.5% | 1.40% VDD, 1.26% VSS (project check); signoff 0.110% / 0.123% | f6f8a19, run 12, pair-ir and signoff | met |
-| Liberty views against the routed block | within 10 ps | one view a corner: setup, hold and late clock-to-output within 10 ps; early clock-to-output up to 32.4 ps (SS), 25.6 (TT), 22.9 (FF) | f6f8a19, run 12, liberty-check | open (view format) |
-| late and early Liberty views against the routed block | within 10 ps | setup 1.4, late clock-to-output 3.0, hold 1.4, early clock-to-output 2.8 ps at worst (SS; TT and FF less) | build of 244ebd6, 6_final, liberty-check | met, not yet on a signed-off run |
-| ECO stage that adds cells | converges with 0 violations | 3 cells swapped and 7 hold buffers routed to 0 router violations in 29 minutes; sign-off passes on the result, but the route also changed 516 untouched nets, the clock trunk among them | f6f8a19, run 12, runs/eco_r12_hold_buffers.rst | met, with the weakness listed |
+| core clock, setup at SS | 941 ps, slack >= 0 | +11.1 ps (all modes and corners) | f56ffe2, run 13, signoff | met |
+| hold at SS, TT and FF | slack >= 0 | +8.4 ps at FF | f56ffe2, run 13, signoff | met |
+| clock insertion from the corner pin | at most 350 ps at SS | 271.7 to 325.5 ps (clk_core, extracted) | f56ffe2, run 13, check-clock | met |
+| clock skew | at most 80 ps | 53.8 ps (check-clock), 47.7 ps (signoff) | f56ffe2, run 13 | met |
+| port registers near the mean arrival (signoff clocks) | within 47 ps | 22.4 ps (worst corner) | f56ffe2, run 13, signoff | met |
+| clock pin slew at TT (signoff clocks) | at most 60 ps | 37.3 ps | f56ffe2, run 13, signoff | met |
+| hold buffers | well under 1,000 | 814 (203 at placement, 484 at the tree, 118 at global route, 9 in the ECO stage) | f56ffe2, run 13, flow logs | met |
+| static IR drop, block | 0.5% | 0.445% | f56ffe2, run 13, signoff | met |
+| slew, capacitance, fanout | within limits | pass | f56ffe2, run 13, signoff electrical | met |
+| routing, DRC, LVS, equivalence, crossings, gate-level simulation | clean | pass | f56ffe2, run 13, signoff | met |
+| router's whole-die check of the final block | no marker | 496 markers, made by the detailed route (460 on one net around via enclosures, 36 corner spacings); stock gcd 5 of the same rules; 45 of three classes that gcd does not show | f250fd4, run 13, check-route | open (signoff/pending) |
+| ECO stage moves no clock wire | no clock net rerouted | 0 of 732 clock nets; 9 hold buffers and 1 resized cell routed with 40,038 nets held, 10 neighbouring signal nets rerouted to clear one corner spacing; 777 s | f56ffe2, run 13, 5_4_eco_wires.log | met |
+| cells | about 39,000 planned, at most 78,000 | 38,113 synthesized, 39,458 placed | f56ffe2, run 13, signoff | met |
+| die area | at most 22,200 um2 | 22,176 um2 (169.344 x 130.950 um, stated), core 21,532 um2 | f56ffe2, run 13, signoff goals | met |
+| SLVT share | at most 25% of the cells | 0.55% (217 of 39,458) | f56ffe2, run 13, check-slvt | met |
+| power at TT, workload | recorded | 66.4 mW (memories 54.7 mW) | f56ffe2, run 13, signoff | recorded |
+| MACs per cycle, frame latency, pass-through | 7.99, 560 cycles, 3 cycles | 8.000, 282, 2 | f56ffe2, run 13, signoff bench | met |
+| bench, coverage, mutants, block | every run; 90%; 85% and 70% | 12 of 12 tests; 99.1% lines, 97.7% branches; 100% and 100% | f56ffe2, run 13, signoff | met |
+| bench, coverage, mutants, pair | same bars | 12 of 12 tests; 99.3% lines, 98.0% branches; 90% (27 of 30) and 95% (19 of 20) | a41dd45, run 13, signoff | met |
+| pair port budgets (signoff slack) | slack >= 0 | setup +37.2 ps (coef_w_data[42]), hold +30.5 ps | a41dd45, run 13, signoff | met |
+| two abutted instances, flat timing | slack >= 0 at SS and FF, both modes | whole pair +6.0 ps setup (coef_w_data[42], at the port latency table's budget) and +8.4 ps hold (inside one instance); across the abutment +272.7 / +153.2 ps (pixel), +364.4 / +117.2 ps (result), +4,569.8 / +82.5 ps (ring) | a41dd45, run 13, flat-timing | met |
+| static IR drop, pair, blocks' current counted | 2.5% | 1.41% VDD, 1.27% VSS (project check); signoff 0.123% | f56ffe2, run 13, pair-ir and signoff | met |
+| late and early Liberty views against the routed block | within 10 ps | setup 1.4, late clock-to-output 3.0, hold 1.4, early clock-to-output 2.8 ps at worst (SS; TT and FF less); 1,624 figures of 406 ports a corner | f56ffe2, run 13, liberty-check | met |
 
 The early sign-off (`signoff run --early`) of both levels runs in CI on the stitched
 database of talca_wfs and on the pair's synthesized netlist.
@@ -91,19 +90,22 @@ database of talca_wfs and on the pair's synthesized netlist.
   view's tables are up to 24 ps shorter than the block's late path, and the
   early view's up to 13 ps longer than the late one. The Liberty check compares
   the unloaded port only. The row's ports drive a few fF.
-- The ECO stage's route of the changed nets also reroutes nets that the ECO did
-  not touch: in run 12, 7 hold buffers and 3 swapped cells changed the wires of
-  532 nets, 516 of them untouched and 244 of them clock nets, all 25 nets of the
-  clock trunk included (runs/eco_r12_hold_buffers.rst). Sign-off's clock checks
-  pass on the result, and the port registers moved 1.4 to 1.6 ps further from the
-  mean arrival. The router's whole-die check of its own rules reads 5 markers on
-  the result that its input does not have (528 against 523), on M2 at two places;
-  sign-off's drc, which checks a fifth of the die's windows, passed, and so did
-  three more draws of its windows.
-- Setup ends at +8.8 ps at SS and hold at +7.5 ps at FF in the block (run 12).
+- The router's whole-die check reads 496 markers on the final block that the
+  route's own passes do not report (runs/route_r13_markers_eco.rst). Sign-off's
+  routing check and drc sample the die and pass. Rerouting the markers' nets with
+  the rest held left 379, with more corner spacings, so the route is kept as the
+  router leaves it. The stock gcd shows four of the seven classes.
+- The ECO stage holds every clock net, but a marker of its own route against a
+  signal net frees the signal nets of the cells within 1 um, which the router may
+  move (10 in run 13). A marker against a clock net would fail the stage rather
+  than move the clock net; none occurred.
+- Setup ends at +11.1 ps at SS and hold at +8.4 ps at FF in the block (run 13).
   Hold inside a block read 4 to 6 ps worse in flat timing elsewhere, so the
   block's own hold margin covers about that much of a chip timing run that differs
   from sign-off's.
+- Builds on this machine do not repeat run 12 of the earlier machine: the flow of
+  7fb16e7 gave setup +6.7 ps and hold -3.1 ps before the ECO swaps here, against
+  -4.0 and -3.5 ps there.
 - Hold cells: the input ports hold 16 ps before the mean arrival to cover the chip
   tap's spread, so each input still needs 20 to 35 ps of delay at FF with its
   register one stage early. 460 of the 824 hold cells of run 11 are on input ports.
@@ -131,6 +133,30 @@ database of talca_wfs and on the pair's synthesized netlist.
   finding 21).
 - The coefficient stream must lead the pixel stream by about four sweeps for a core reset
   within a frame's last quads to realign to the right frame (specification, "Resets").
+
+## Release 1.1
+
+Release 1.1 is planned as the flow of commit a41dd45 or later on the frozen RTL,
+built from empty in one `make signoff` (about 4 h 20 min) and signed off anew at
+both levels; it is not an ECO on the release 1.0 database. That build has not
+been run, so release 1.1 is not yet made, and `signoff run --release` was not
+run, since signoff/pending is not empty. Its changes since release 1.0:
+
+- a late (max) and an early (min) Liberty view at SS, TT and FF, read as a pair
+  by the Liberty check, the pair flow and a chip (doc/integration.rst);
+- an ECO stage that adds hold buffers and resizes cells, routes only the nets
+  that it changed with every clock net held, clears the markers of its own route,
+  and compares every net's wires with its input;
+- the die of the RTL freeze stated in the floorplan stage and compared with the
+  derivation by the floorplan check;
+- the pair's instance power and bump points compared with the builds
+  (make pair-config);
+- the router's whole-die check as a project check, with the stock gcd beside it;
+- the start of a core reset at the coefficient port defined in the specification
+  and checked by the bench.
+
+Open, with figures of run 13: the router's whole-die check (496 markers, listed
+in signoff/pending).
 
 ## Release 1.0
 
