@@ -43,7 +43,7 @@ views of run 9 (the pair's own wires and grid, instances outlined):
 
 .. image:: route_talca_wfs_pair.png
 
-Run 12, from ``make pictures``: the routed block with cells coloured by unit
+Run 13, from ``make pictures``: the routed block with cells coloured by unit
 and the memories outlined, the clock tree of clk_core with each sink coloured
 by its insertion at SS, and the routed pair with both instances drawn by unit.
 

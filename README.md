@@ -10,9 +10,9 @@ gain of up to eight dithered probe modes and rewrites the per-mode compensation 
 frames. Eight instances abut in a row on the controller chip; the level talca_wfs_pair
 holds two of them.
 
-![talca_wfs, run 12](runs/route_talca_wfs_units.png)
+![talca_wfs, run 13](runs/route_talca_wfs_units.png)
 
-The routed block of run 12, cells coloured by unit and memories outlined:
+The routed block of run 13, cells coloured by unit and memories outlined:
 coefficient banks along the north edge as two mirrored pairs, accumulator banks
 and mode table to the east, the dot unit in the bank channels, the rest of the
 logic in the southern band.
