@@ -228,8 +228,8 @@ through global placement and scan stitching (failing on an unconstrained endpoin
 constraint that matches nothing, an illegal macro or an unconnected supply), runs
 `signoff run --early` on both levels, and holds the stitched design to the floorplan
 and scan targets with the check's own bad-input test. The bench runs and the flow go
-side by side. From a clean clone with an empty HOME it passed in 766 s on this
-machine (commit 8191b90), with no other build running.
+side by side. From a clean clone with an empty HOME it passed in 774 s on this
+machine (commit f935220).
 
 ## RTL freeze
 
