@@ -114,7 +114,7 @@ endef
 # every other net held), then the final pass (flavour swaps only). Every net's wires
 # and pins are then compared with the stage's input.
 eco: fill
-	@$(STAGE) 5_4_eco $(RESULTS)/5_4_eco.odb $(COMMON) $(ROUTED) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/route_hold.tcl $(FLOW)/eco_reroute.tcl scripts/route_check.tcl scripts/eco_wires.py $(RESULTS)/5_3_fill.odb -- \
+	@$(STAGE) 5_4_eco $(RESULTS)/5_4_eco.odb $(COMMON) $(ROUTED) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/route_hold.tcl $(FLOW)/eco_reroute.tcl $(FLOW)/eco_classes.sh scripts/route_check.tcl scripts/route_classes.py $(FLOW)/route_classes.txt scripts/eco_wires.py $(RESULTS)/5_3_fill.odb -- \
 	  "INPUT_DB=$(RESULTS)/5_3_fill.odb OUTPUT_SPEF=$(RESULTS)/5_4_eco_before.spef $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log && \
 	   ECO_PASS=repair INPUT_DB=$(RESULTS)/5_3_fill.odb OUTPUT_DB=$(RESULTS)/5_4_eco_repair.odb ECO_SPEF=$(RESULTS)/5_4_eco_before.spef $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log && \
 	   $(call eco_check,5_4_eco_repair,0) && \
@@ -123,8 +123,9 @@ eco: fill
 	   $(call eco_reroute,5_4_eco_reroute_0,5_4_eco_reroute,1) && \
 	   $(call eco_check,5_4_eco_reroute,2) && \
 	   ECO_VERIFY=1 $(call eco_reroute,5_4_eco_reroute,5_4_eco_reroute,2) && \
-	   INPUT_DB=$(RESULTS)/5_4_eco_reroute.odb OUTPUT_SPEF=$(RESULTS)/5_4_eco_repaired.spef $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract_repaired.log && \
-	   ECO_PASS=final INPUT_DB=$(RESULTS)/5_4_eco_reroute.odb OUTPUT_DB=$(RESULTS)/5_4_eco.odb ECO_SPEF=$(RESULTS)/5_4_eco_repaired.spef $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_final.log && \
+	   LOGS=$(LOGS) $(FLOW)/eco_classes.sh '$(OPENROAD)' && \
+	   INPUT_DB=$(RESULTS)/5_4_eco_routed.odb OUTPUT_SPEF=$(RESULTS)/5_4_eco_repaired.spef $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract_repaired.log && \
+	   ECO_PASS=final INPUT_DB=$(RESULTS)/5_4_eco_routed.odb OUTPUT_DB=$(RESULTS)/5_4_eco.odb ECO_SPEF=$(RESULTS)/5_4_eco_repaired.spef $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_final.log && \
 	   openroad -python -exit scripts/eco_wires.py $(RESULTS)/5_3_fill.odb $(RESULTS)/5_4_eco.odb $(REPORTS)/5_4_eco_nets.txt $(REPORTS)/5_4_eco_neighbours.txt 2>&1 | tee $(LOGS)/5_4_eco_wires.log"
 
 # the wire comparison must fail on a result with one clock net's wire taken off
@@ -207,7 +208,7 @@ signoff-pair: pair
 
 checks: gds views pair
 	@failed=0; \
-	for target in check-scan check-clock check-outline check-pins check-slvt check-route check-route-stock liberty-check flat-timing reset-xcheck pair-ir pair-config \
+	for target in check-scan check-clock check-outline check-pins check-slvt check-route-stock check-route liberty-check flat-timing reset-xcheck pair-ir pair-config \
 	              check-scan-test check-clock-test check-outline-test check-pins-test check-slvt-test check-route-test \
 	              liberty-check-test flat-timing-test reset-xcheck-test pair-ir-test pair-power-test eco-wires-test; do \
 	  $(MAKE) --no-print-directory $$target || { echo "checks: $$target failed"; failed=1; }; \

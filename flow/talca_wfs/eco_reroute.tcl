@@ -13,6 +13,92 @@ set dbu [$block getDbUnitsPerMicron]
 # with the signal nets of the cells within 1 um left free, so that the router sees them
 # and can move them too. Clock nets stay held. The freed nets are listed in
 # ECO_NEIGHBOURS, which the wire comparison reads.
+# The class round (ECO_CLASS_MARKERS set) comes after the marker rounds. It reads the
+# markers of the whole-die check whose class (rule, and one net or two) the kit's
+# stock block does not show, listed by scripts/route_classes.py select, and routes each
+# marker's signal nets again with the signal nets of the cells within 1 um left free.
+# Clock nets stay held. Its nets and freed neighbours go to ECO_CLASS_NEIGHBOURS; the
+# stage takes its database only where the check after it reads fewer such markers and
+# no more markers between nets (route_classes.py choose). A route that leaves
+# violations writes no database, and the stage keeps the one before the round.
+if {[info exists ::env(ECO_CLASS_MARKERS)]} {
+  set stream [open $::env(ECO_CLASS_MARKERS)]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  set nets {}
+  set boxes {}
+  foreach line $lines {
+    if {[llength $line] < 5} {
+      if {[string trim $line] ne ""} {
+        error "eco_reroute: a marker of $::env(ECO_CLASS_MARKERS) could not be read: $line"
+      }
+      continue
+    }
+    set names [lrange $line 5 end]
+    lappend boxes [lrange $line 0 4]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco_reroute: net $name is not in the design"
+      }
+      if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        puts "eco_reroute: class round holds [$net getSigType] net $name"
+        continue
+      }
+      if {[lsearch -exact $nets $name] < 0} {
+        lappend nets $name
+      }
+    }
+  }
+  puts "eco_reroute: class round, [llength $boxes] markers outside the stock block's classes, [llength $nets] nets to route again"
+  set stream [open $::env(ECO_CLASS_NEIGHBOURS) w]
+  if {[llength $nets] == 0} {
+    close $stream
+    write_stage_db
+    exit 0
+  }
+  set window 1.0
+  set free {}
+  foreach box $boxes {
+    lassign $box layer x1 y1 x2 y2
+    foreach inst [$block getInsts] {
+      lassign [$inst getLocation] x y
+      if {$x < ($x1 - $window) * $dbu || $x > ($x2 + $window) * $dbu || $y < ($y1 - $window) * $dbu || $y > ($y2 + $window) * $dbu} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        if {[lsearch -exact $nets $name] < 0 && [lsearch -exact $free $name] < 0} {
+          lappend free $name
+        }
+      }
+    }
+  }
+  foreach name [concat $nets $free] {
+    puts $stream $name
+  }
+  close $stream
+  puts "eco_reroute: class round, [llength $free] neighbouring signal nets left free"
+  foreach name $nets {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  set held [hold_nets $free]
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route \
+    -output_drc $::env(REPORTS)/5_4_eco_class_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -or_seed 1 \
+    -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  release_nets $held
+  if {$violations != 0 || ![design_is_routed]} {
+    puts "eco_reroute: class round left $violations violations or unrouted nets, no database written"
+    exit 0
+  }
+  write_stage_db
+  exit 0
+}
+
 set routed {}
 foreach file [list $::env(ECO_NETS) $::env(ECO_NEIGHBOURS)] {
   if {[file exists $file]} {
