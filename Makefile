@@ -189,7 +189,7 @@ ci:
 	$(MAKE) -j 2 --output-sync=target ci-verify ci-flow
 
 ci-verify:
-	python3 -m pytest -q model
+	python3 -m pytest -q model scripts/test_route_classes.py
 	python3 tests/gen_cases.py --check
 	$(MAKE) reset-xcheck reset-xcheck-test
 	signoff run signoff/talca_wfs.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_talca_wfs
