@@ -28,14 +28,17 @@ if {[info exists ::env(ECO_CLASS_MARKERS)]} {
   set nets {}
   set boxes {}
   foreach line $lines {
-    if {[llength $line] < 5} {
-      if {[string trim $line] ne ""} {
+    # fields split at white space, not read as a Tcl list, which would drop the
+    # backslashes of escaped names such as sweep_data\[4\]
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] < 5} {
+      if {[llength $fields] > 0} {
         error "eco_reroute: a marker of $::env(ECO_CLASS_MARKERS) could not be read: $line"
       }
       continue
     }
-    set names [lrange $line 5 end]
-    lappend boxes [lrange $line 0 4]
+    set names [lrange $fields 5 end]
+    lappend boxes [lrange $fields 0 4]
     foreach name $names {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
