@@ -96,34 +96,22 @@ detail_route: global_route
 fill: detail_route
 	$(call own_stage,5_3_fill,fill.tcl,5_2_detail_route.odb,5_3_fill.odb,$(ROUTED))
 
-# the router's whole-die check of an ECO database: name, round
-define eco_check
-ROUTE_CHECK_DB=$(RESULTS)/$(1).odb ROUTE_CHECK_REPORT=$(REPORTS)/5_4_eco_markers_$(2).rpt ROUTE_CHECK_THREADS=$(NUM_CORES) \
-	     $(OPENROAD) scripts/route_check.tcl 2>&1 | tee $(LOGS)/5_4_eco_check_$(2).log
-endef
-
-# the nets that the stage routed and that have markers against other nets, routed again
-# with their neighbours free: input, output, round
-define eco_reroute
-ECO_NETS=$(REPORTS)/5_4_eco_nets.txt ECO_NEIGHBOURS=$(REPORTS)/5_4_eco_neighbours.txt MARKERS=$(REPORTS)/5_4_eco_markers_$(3).rpt INPUT_DB=$(RESULTS)/$(1).odb OUTPUT_DB=$(RESULTS)/$(2).odb \
-	     $(OPENROAD) $(FLOW)/eco_reroute.tcl 2>&1 | tee $(LOGS)/5_4_eco_reroute_$(3).log
-endef
-
 # ECO on the routed block, in two passes each on a fresh extraction: the repair pass
 # (flavour swaps, resized cells, hold buffers and a route of the changed nets with
 # every other net held), then the final pass (flavour swaps only). Every net's wires
-# and pins are then compared with the stage's input.
+# and pins are then compared with the stage's input. Between them come the marker
+# rounds (eco_markers.sh) and the class rounds (eco_classes.sh). The class rounds are
+# set to none: a round frees about 1,400 nets around the 45 markers outside the stock
+# block's classes, and every route of the router that frees nets has added corner
+# spacings between nets (run 13: 36 to 137 for 192 nets rerouted; release 1.1 build:
+# 40 to 47 to 67 in two marker rounds; stock gcd: 1 to 2), which the round's choice
+# refuses. ECO_CLASS_ROUNDS=1 or more runs them.
 eco: fill
-	@$(STAGE) 5_4_eco $(RESULTS)/5_4_eco.odb $(COMMON) $(ROUTED) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/route_hold.tcl $(FLOW)/eco_reroute.tcl $(FLOW)/eco_classes.sh scripts/route_check.tcl scripts/route_classes.py $(FLOW)/route_classes.txt scripts/eco_wires.py $(RESULTS)/5_3_fill.odb -- \
+	@$(STAGE) 5_4_eco $(RESULTS)/5_4_eco.odb $(COMMON) $(ROUTED) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/route_hold.tcl $(FLOW)/eco_reroute.tcl $(FLOW)/eco_markers.sh $(FLOW)/eco_classes.sh scripts/route_check.tcl scripts/route_classes.py $(FLOW)/route_classes.txt scripts/eco_wires.py $(RESULTS)/5_3_fill.odb -- \
 	  "INPUT_DB=$(RESULTS)/5_3_fill.odb OUTPUT_SPEF=$(RESULTS)/5_4_eco_before.spef $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log && \
 	   ECO_PASS=repair INPUT_DB=$(RESULTS)/5_3_fill.odb OUTPUT_DB=$(RESULTS)/5_4_eco_repair.odb ECO_SPEF=$(RESULTS)/5_4_eco_before.spef $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log && \
-	   $(call eco_check,5_4_eco_repair,0) && \
-	   $(call eco_reroute,5_4_eco_repair,5_4_eco_reroute_0,0) && \
-	   $(call eco_check,5_4_eco_reroute_0,1) && \
-	   $(call eco_reroute,5_4_eco_reroute_0,5_4_eco_reroute,1) && \
-	   $(call eco_check,5_4_eco_reroute,2) && \
-	   ECO_VERIFY=1 $(call eco_reroute,5_4_eco_reroute,5_4_eco_reroute,2) && \
-	   LOGS=$(LOGS) $(FLOW)/eco_classes.sh '$(OPENROAD)' && \
+	   LOGS=$(LOGS) $(FLOW)/eco_markers.sh '$(OPENROAD)' && \
+	   ECO_CLASS_ROUNDS=0 LOGS=$(LOGS) $(FLOW)/eco_classes.sh '$(OPENROAD)' && \
 	   INPUT_DB=$(RESULTS)/5_4_eco_routed.odb OUTPUT_SPEF=$(RESULTS)/5_4_eco_repaired.spef $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract_repaired.log && \
 	   ECO_PASS=final INPUT_DB=$(RESULTS)/5_4_eco_routed.odb OUTPUT_DB=$(RESULTS)/5_4_eco.odb ECO_SPEF=$(RESULTS)/5_4_eco_repaired.spef $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_final.log && \
 	   openroad -python -exit scripts/eco_wires.py $(RESULTS)/5_3_fill.odb $(RESULTS)/5_4_eco.odb $(REPORTS)/5_4_eco_nets.txt $(REPORTS)/5_4_eco_neighbours.txt 2>&1 | tee $(LOGS)/5_4_eco_wires.log"

@@ -16,6 +16,9 @@ kit's stock block use different layers as much as their size differs.
   route_classes.py select REPORT STOCK_LIST
       the markers of REPORT in classes outside STOCK_LIST, one per line:
       LAYER X1 Y1 X2 Y2 NET...
+  route_classes.py against REPORT NETS...
+      the number of markers of REPORT between two nets or more, one of them listed in
+      one of the files NETS (the nets that the ECO stage routed or freed)
   route_classes.py choose BEFORE_REPORT AFTER_REPORT STOCK_LIST
       prints 'take' where AFTER has fewer markers outside the stock classes than BEFORE
       and no more markers between two nets, else 'keep'
@@ -132,6 +135,12 @@ def main(argv):
     if command == "select" and len(paths) == 2:
         for marker in outside(read(paths[0]), read_list(paths[1])):
             print(" ".join([marker["layer"], *marker["box"], *marker["nets"]]))
+        return 0
+    if command == "against" and len(paths) >= 2:
+        routed = set()
+        for path in paths[1:]:
+            routed |= read_list(path)
+        print(sum(1 for marker in read(paths[0]) if len(marker["nets"]) >= 2 and routed & set(marker["nets"])))
         return 0
     if command == "choose" and len(paths) == 3:
         stock = read_list(paths[2])

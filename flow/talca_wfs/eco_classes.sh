@@ -1,20 +1,21 @@
 #!/bin/bash
 # The ECO stage's class rounds, after its marker rounds: the markers of the whole-die
-# check (5_4_eco_markers_2.rpt) whose class the kit's stock block does not show
-# (route_classes.txt) are routed again with their neighbours free
-# (eco_reroute.tcl with ECO_CLASS_MARKERS), up to three rounds. A round is taken only
-# where the check after it reads fewer markers outside the stock classes and no more
-# markers between nets (scripts/route_classes.py choose); the first round not taken
-# ends them. Writes 5_4_eco_routed.odb, the database that the final pass reads, and
-# adds the nets of each round taken to 5_4_eco_neighbours.txt for the wire comparison.
+# check after the marker rounds (5_4_eco_markers_routed.rpt) whose class the kit's
+# stock block does not show (route_classes.txt) are routed again with their neighbours
+# free (eco_reroute.tcl with ECO_CLASS_MARKERS), up to ECO_CLASS_ROUNDS rounds. A round
+# is taken only where the check after it reads fewer markers outside the stock classes
+# and no more markers between nets (scripts/route_classes.py choose); the first round
+# not taken ends them. Writes 5_4_eco_routed.odb, the database that the final pass
+# reads, and adds the nets of each round taken to 5_4_eco_neighbours.txt for the wire
+# comparison.
 #   eco_classes.sh "OPENROAD COMMAND"
 set -euo pipefail
 openroad_command=$1
 flow=$FLOW_SCRIPTS
 list=$flow/route_classes.txt
-report=$REPORTS/5_4_eco_markers_2.rpt
+report=$REPORTS/5_4_eco_markers_routed.rpt
 cp "$RESULTS/5_4_eco_reroute.odb" "$RESULTS/5_4_eco_routed.odb"
-for round in 1 2 3; do
+for round in $(seq 1 "${ECO_CLASS_ROUNDS:-3}"); do
   markers=$REPORTS/5_4_eco_class_markers_$round.txt
   python3 scripts/route_classes.py select "$report" "$list" > "$markers"
   if [ ! -s "$markers" ]; then
