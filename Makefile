@@ -106,10 +106,16 @@ fill: detail_route
 # spacings between nets (run 13: 36 to 137 for 192 nets rerouted; release 1.1 build:
 # 40 to 47 to 67 in two marker rounds; stock gcd: 1 to 2), which the round's choice
 # refuses. ECO_CLASS_ROUNDS=1 or more runs them.
+# The repair pass swaps flavours only (ECO_ROUTE_REPAIR=0). Its resized cells and hold
+# buffers need a route of their nets with the other nets held as special wires, and in
+# run 14 that route left four corner-to-corner spacings under 20 nm between its nets
+# and held ones (sign-off's drc: M2.S.6 and M3.S.6; routing: Corner Spacing), which the
+# router does not see against held wires. The swaps alone gave setup +5.7 ps and hold
+# +3.5 ps at sign-off on the same route (run 11).
 eco: fill
 	@$(STAGE) 5_4_eco $(RESULTS)/5_4_eco.odb $(COMMON) $(ROUTED) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/route_hold.tcl $(FLOW)/eco_reroute.tcl $(FLOW)/eco_markers.sh $(FLOW)/eco_classes.sh scripts/route_check.tcl scripts/route_classes.py $(FLOW)/route_classes.txt scripts/eco_wires.py $(RESULTS)/5_3_fill.odb -- \
 	  "INPUT_DB=$(RESULTS)/5_3_fill.odb OUTPUT_SPEF=$(RESULTS)/5_4_eco_before.spef $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log && \
-	   ECO_PASS=repair INPUT_DB=$(RESULTS)/5_3_fill.odb OUTPUT_DB=$(RESULTS)/5_4_eco_repair.odb ECO_SPEF=$(RESULTS)/5_4_eco_before.spef $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log && \
+	   ECO_ROUTE_REPAIR=0 ECO_PASS=repair INPUT_DB=$(RESULTS)/5_3_fill.odb OUTPUT_DB=$(RESULTS)/5_4_eco_repair.odb ECO_SPEF=$(RESULTS)/5_4_eco_before.spef $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log && \
 	   LOGS=$(LOGS) $(FLOW)/eco_markers.sh '$(OPENROAD)' && \
 	   ECO_CLASS_ROUNDS=0 LOGS=$(LOGS) $(FLOW)/eco_classes.sh '$(OPENROAD)' && \
 	   INPUT_DB=$(RESULTS)/5_4_eco_routed.odb OUTPUT_SPEF=$(RESULTS)/5_4_eco_repaired.spef $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract_repaired.log && \

@@ -195,7 +195,13 @@ proc eco_route {} {
   }
 }
 
-if {$eco_pass eq "repair" && ([worst_slack -max -corner slow] < $eco_setup_margin || [worst_slack -min -corner fast] < $eco_buffer_margin)} {
+# ECO_ROUTE_REPAIR=0 leaves the resized cells, hold buffers and their route out, so
+# that the stage only swaps flavours and moves no wire (see the Makefile's eco target).
+set eco_route_repair [expr {![info exists ::env(ECO_ROUTE_REPAIR)] || $::env(ECO_ROUTE_REPAIR)}]
+if {!$eco_route_repair} {
+  puts "eco: resized cells and hold buffers left out (ECO_ROUTE_REPAIR=0)"
+}
+if {$eco_route_repair && $eco_pass eq "repair" && ([worst_slack -max -corner slow] < $eco_setup_margin || [worst_slack -min -corner fast] < $eco_buffer_margin)} {
   eco_time "repair on the routed block, setup margin $eco_setup_margin ps, hold margin $eco_buffer_margin ps"
   set pins_before [net_pins]
   set masters_before [dict create]
