@@ -3,15 +3,15 @@
 # timing of the routed pair.
 set port_latency {
   func {
-    SS {clk_core {404.1 470.5} clk_ring {231.4 270.2}}
-    TT {clk_core {323.9 376.7} clk_ring {186.5 218.0}}
-    FF {clk_core {278.2 323.4} clk_ring {161.5 188.7}}
-    any {clk_core {278.2 470.5} clk_ring {161.5 270.2}}
+    SS {clk_core {390.3 454.2} clk_ring {231.7 270.7}}
+    TT {clk_core {315.1 366.3} clk_ring {186.8 218.6}}
+    FF {clk_core {273.4 317.5} clk_ring {161.8 189.2}}
+    any {clk_core {273.4 454.2} clk_ring {161.8 270.7}}
   }
   shift {
-    SS {clk_core {404.1 470.5} clk_ring {231.4 270.2}}
-    TT {clk_core {323.9 376.7} clk_ring {186.5 218.0}}
-    FF {clk_core {278.2 323.4} clk_ring {161.5 188.7}}
-    any {clk_core {278.2 470.5} clk_ring {161.5 270.2}}
+    SS {clk_core {390.3 454.2} clk_ring {231.7 270.7}}
+    TT {clk_core {315.1 366.3} clk_ring {186.8 218.6}}
+    FF {clk_core {273.4 317.5} clk_ring {161.8 189.2}}
+    any {clk_core {273.4 454.2} clk_ring {161.8 270.7}}
   }
 }
