@@ -309,8 +309,10 @@ the RTL's assertions active.
      - Release 1.1 is not an ECO. It is a full build of the frozen RTL with
        the flow's corrections, signed off anew at both levels.
      - ``make signoff`` from a clean checkout at both levels, and the
-       router's whole-die check on the routed block (record
-       runs/release_1.1.rst, to be written).
+       router's whole-die check on the routed block (runs/release_1.1.rst).
+       Open: the clean build of 38b17f5 stopped in the ECO stage, and
+       run 14b, which resumed it, is not one clean build; the check reads
+       523 markers, 53 in three classes that the stock gcd does not show.
    * - 23
      - Route of the changed nets in the ECO stage. A route that may also
        change the neighbours of the changed nets reroutes clock nets with
@@ -323,11 +325,16 @@ the RTL's assertions active.
        and routes only the nets that it changed. Where its own route leaves a
        marker of the router's whole-die check against another net, the signal
        nets of the cells within 1 um are freed for one more route, clock nets
-       still held. The wires of every net are compared before and after the
-       stage, and the stage fails on any clock net rerouted.
+       still held, and the round is kept only where it lowers those markers.
+       The wires of every net are compared before and after the stage, and
+       the stage fails on any clock net rerouted. Since run 14b the repair
+       pass swaps flavours only and routes nothing, because the route of its
+       hold buffers left corner-to-corner spacings against held wires that
+       sign-off's drc failed (run 14a).
      - The ECO stage's log of rerouted nets (run 13: 0 of 732 clock nets,
-       10 signal nets freed at one marker), ``make eco-wires-test``, and
-       ``make check-clock`` on its result.
+       10 signal nets freed at one marker; run 14a: 0 of 732, 16 nets routed
+       by the stage; run 14b: no net's wires changed), ``make
+       eco-wires-test``, and ``make check-clock`` on its result.
 
 The review found no fault in the 8-MAC and 128-bit rates, the single-port
 coefficient banks, the widths of the product sum and the accumulator, the

@@ -167,7 +167,7 @@ parasitics of both levels and times the paths between the two instances
 against the registers themselves, in both modes. The shift mode has the same
 hold slack at every group and at least 676 ps of setup slack.
 
-.. list-table:: Flat timing of the pair on the block of run 13, functional mode
+.. list-table:: Flat timing of the pair on the block of run 14b, functional mode
    :header-rows: 1
    :widths: 50 25 25
 
@@ -175,28 +175,31 @@ hold slack at every group and at least 676 ps of setup slack.
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - Pixel stream, west instance to east instance
-     - +272.7
-     - +153.2
+     - +273.5
+     - +141.9
    * - Result chain, west instance to east instance
-     - +364.4
-     - +117.2
+     - +360.4
+     - +109.3
    * - Register ring, west instance to east instance
-     - +4,569.8
-     - +82.5
+     - +4,608.0
+     - +77.7
    * - Coefficient ports of either instance
-     - +6.0
-     - +24.8
+     - +19.2
+     - +25.1
    * - Scan ports of either instance
-     - +206.6
-     - +27.6
+     - +215.2
+     - +16.3
    * - Whole pair
-     - +6.0
-     - +8.4
+     - +5.7
+     - +8.3
 
 The pass-through paths between neighbours close with a wide margin at both
-corners. The worst hold path of the whole pair lies inside one instance and
-equals the block's own sign-off slack. The worst setup path is a coefficient
-input at the budget of the port latency table, 6.0 ps in run 13. The per-group figures and worst paths are in
+corners. The worst setup path of the whole pair lies inside one instance and
+equals the block's own sign-off slack (+5.7 ps). The worst hold path in flat
+timing lies inside one instance too, a scan path, at +8.3 ps, while the
+block's own sign-off reads +3.5 ps of hold at FF; which path that is and why
+the two differ was not traced. The coefficient inputs, at the budget of the port latency table, keep
++19.2 ps. The per-group figures and worst paths of run 10c are in
 the run record of the pair's flat timing (runs/pair_r10c_flat_timing.rst);
 ``make flat-timing`` prints them for the build at hand.
 
@@ -433,7 +436,7 @@ not bound the drop into the instances.
 The workload is the testbench run ``+test=workload``, back-to-back frames
 on a single instance with the coefficient stream always valid. The pair's
 sign-off counts each instance at the block's own sign-off figure, taken
-from its report (66.4 mW in run 13), and ``make pair-config`` fails where the
+from its report (66.4 mW in runs 13 and 14b), and ``make pair-config`` fails where the
 configuration and the block's report differ.
 
 Scan

@@ -832,7 +832,7 @@ with both instances' netlists and parasitics. The earlier early figure and the
 later late figure of the two instances are used. A timing session that names
 no corner takes the earliest and latest figures of all corners.
 
-.. list-table:: Virtual clock latency in ps, early to late, equal in both modes (run 13)
+.. list-table:: Virtual clock latency in ps, early to late, equal in both modes (run 14b)
    :header-rows: 1
 
    * - Corner
@@ -842,34 +842,34 @@ no corner takes the earliest and latest figures of all corners.
      - Latency
    * - SS
      - clk_core
-     - 150.5 to 172.5
-     - 253.6 to 298.0
-     - 404.1 to 470.5
+     - 150.6 to 172.5
+     - 239.7 to 281.6
+     - 390.3 to 454.2
    * - TT
      - clk_core
      - 123.5 to 141.6
-     - 200.4 to 235.1
-     - 323.9 to 376.7
+     - 191.6 to 224.6
+     - 315.1 to 366.3
    * - FF
      - clk_core
-     - 107.8 to 123.5
-     - 170.5 to 199.8
-     - 278.2 to 323.4
+     - 107.8 to 123.6
+     - 165.6 to 193.9
+     - 273.4 to 317.5
    * - SS
      - clk_ring
-     - 139.4 to 160.7
-     - 92.0 to 109.5
-     - 231.4 to 270.2
+     - 139.2 to 160.7
+     - 92.5 to 110.0
+     - 231.7 to 270.7
    * - TT
      - clk_ring
-     - 113.5 to 131.1
-     - 73.0 to 86.8
-     - 186.5 to 218.0
+     - 113.4 to 131.2
+     - 73.5 to 87.4
+     - 186.8 to 218.6
    * - FF
      - clk_ring
-     - 98.6 to 114.0
-     - 63.0 to 74.7
-     - 161.5 to 188.7
+     - 98.5 to 114.0
+     - 63.4 to 75.2
+     - 161.8 to 189.2
 
 The latency is set for each corner because one figure would be kind at some
 corner. The SS early figure used at FF would give every input's hold check

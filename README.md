@@ -10,65 +10,60 @@ gain of up to eight dithered probe modes and rewrites the per-mode compensation 
 frames. Eight instances abut in a row on the controller chip; the level talca_wfs_pair
 holds two of them.
 
-![talca_wfs, run 13](runs/route_talca_wfs_units.png)
+![talca_wfs, run 14b](runs/route_talca_wfs_units.png)
 
-The routed block of run 13, cells coloured by unit and memories outlined:
+The routed block of run 14b, cells coloured by unit and memories outlined:
 coefficient banks along the north edge as two mirrored pairs, accumulator banks
 and mode table to the east, the dot unit in the bank channels, the rest of the
 logic in the southern band.
 
 ## State
 
-Both levels are signed off at their targets in run 13 (flow of commit
-a41dd45, RTL of commit 42ccc08): SIGNOFF PASS for talca_wfs and for
-talca_wfs_pair, the pair built on that block's views. Run 13 carries the
-corrections planned for release 1.1: a late and an early Liberty view at each
-corner, an ECO stage that routes only the nets that it changed with every
-clock net held, the outline of the RTL freeze stated in the floorplan stage,
-the pair's instance power taken from the block's own sign-off, and the
-router's whole-die check as a project check (runs/route_r13_markers_eco.rst).
-The project's checks pass apart from the router's whole-die check, whose 496
-markers on the final block are listed in signoff/pending.
-
-Run 13 is not one `make` from empty. Its stages up to the filled route come
-from a build of commit 7fb16e7 on this machine, whose flow makes the same
-placement and route (the floorplan stage of a41dd45 states the outline that
-7fb16e7 derived), and the ECO stage and all later steps ran at the commits
-named in the record. Release 1.1 is that flow built from empty in one
-`make signoff`, which has not been run yet (see Release 1.1).
+Release 1.1 is not made. Its clean build (`make signoff` from an empty build
+folder, commit 38b17f5) stopped in the ECO stage after 3 h 23 min, and the
+build resumed in the same folder after the ECO stage was corrected is run 14,
+which is not a clean build (runs/release_1.1.rst). Run 14b, the flow of commit
+bf5d2aa on the frozen RTL (commit 42ccc08), signs off both levels: SIGNOFF PASS
+for talca_wfs and for talca_wfs_pair, the pair built on that block's views.
+Its stages up to the filled route are those of the clean build, which no
+commit since has changed; its ECO stage swaps cell flavours only and moves no
+wire, because the route of its hold buffers left corner-to-corner spacings
+that sign-off's drc found (run 14a). The project's checks pass apart from the
+router's whole-die check, listed in signoff/pending with its classes beside
+the stock gcd's.
 
 ## Targets and measured results
 
-"signoff" is the full `signoff run` of a level in build/signoff/NAME, run 13
-(runs/route_r13_markers_eco.rst; the clock tree and grid are those of run 11,
-runs/route_r11_clock_trunk.rst). runs/signoff.csv holds both levels' recorded
+"signoff" is the full `signoff run` of a level in build/signoff/NAME, run 14b
+(runs/release_1.1.rst; its figures before the ECO stage and after the swaps equal
+run 11's, runs/route_r11_clock_trunk.rst). runs/signoff.csv holds both levels' recorded
 figures.
 
 | target | specification | measured | where (commit, run) | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 941 ps, slack >= 0 | +11.1 ps (all modes and corners) | f56ffe2, run 13, signoff | met |
-| hold at SS, TT and FF | slack >= 0 | +8.4 ps at FF | f56ffe2, run 13, signoff | met |
-| clock insertion from the corner pin | at most 350 ps at SS | 271.7 to 325.5 ps (clk_core, extracted) | f56ffe2, run 13, check-clock | met |
-| clock skew | at most 80 ps | 53.8 ps (check-clock), 47.7 ps (signoff) | f56ffe2, run 13 | met |
-| port registers near the mean arrival (signoff clocks) | within 47 ps | 22.4 ps (worst corner) | f56ffe2, run 13, signoff | met |
-| clock pin slew at TT (signoff clocks) | at most 60 ps | 37.3 ps | f56ffe2, run 13, signoff | met |
-| hold buffers | well under 1,000 | 814 (203 at placement, 484 at the tree, 118 at global route, 9 in the ECO stage) | f56ffe2, run 13, flow logs | met |
-| static IR drop, block | 0.5% | 0.445% | f56ffe2, run 13, signoff | met |
-| slew, capacitance, fanout | within limits | pass | f56ffe2, run 13, signoff electrical | met |
-| routing, DRC, LVS, equivalence, crossings, gate-level simulation | clean | pass | f56ffe2, run 13, signoff | met |
-| router's whole-die check of the final block | no marker | 496 markers, made by the detailed route (460 on one net around via enclosures, 36 corner spacings); stock gcd 5 of the same rules; 45 of three classes that gcd does not show | f250fd4, run 13, check-route | open (signoff/pending) |
-| ECO stage moves no clock wire | no clock net rerouted | 0 of 732 clock nets; 9 hold buffers and 1 resized cell routed with 40,038 nets held, 10 neighbouring signal nets rerouted to clear one corner spacing; 777 s | f56ffe2, run 13, 5_4_eco_wires.log | met |
-| cells | about 39,000 planned, at most 78,000 | 38,113 synthesized, 39,458 placed | f56ffe2, run 13, signoff | met |
-| die area | at most 22,200 um2 | 22,176 um2 (169.344 x 130.950 um, stated), core 21,532 um2 | f56ffe2, run 13, signoff goals | met |
-| SLVT share | at most 25% of the cells | 0.55% (217 of 39,458) | f56ffe2, run 13, check-slvt | met |
-| power at TT, workload | recorded | 66.4 mW (memories 54.7 mW) | f56ffe2, run 13, signoff | recorded |
-| MACs per cycle, frame latency, pass-through | 7.99, 560 cycles, 3 cycles | 8.000, 282, 2 | f56ffe2, run 13, signoff bench | met |
-| bench, coverage, mutants, block | every run; 90%; 85% and 70% | 12 of 12 tests; 99.1% lines, 97.7% branches; 100% and 100% | f56ffe2, run 13, signoff | met |
-| bench, coverage, mutants, pair | same bars | 12 of 12 tests; 99.3% lines, 98.0% branches; 90% (27 of 30) and 95% (19 of 20) | a41dd45, run 13, signoff | met |
-| pair port budgets (signoff slack) | slack >= 0 | setup +37.2 ps (coef_w_data[42]), hold +30.5 ps | a41dd45, run 13, signoff | met |
-| two abutted instances, flat timing | slack >= 0 at SS and FF, both modes | whole pair +6.0 ps setup (coef_w_data[42], at the port latency table's budget) and +8.4 ps hold (inside one instance); across the abutment +272.7 / +153.2 ps (pixel), +364.4 / +117.2 ps (result), +4,569.8 / +82.5 ps (ring) | a41dd45, run 13, flat-timing | met |
-| static IR drop, pair, blocks' current counted | 2.5% | 1.41% VDD, 1.27% VSS (project check); signoff 0.123% | f56ffe2, run 13, pair-ir and signoff | met |
-| late and early Liberty views against the routed block | within 10 ps | setup 1.4, late clock-to-output 3.0, hold 1.4, early clock-to-output 2.8 ps at worst (SS; TT and FF less); 1,624 figures of 406 ports a corner | f56ffe2, run 13, liberty-check | met |
+| core clock, setup at SS | 941 ps, slack >= 0 | +5.7 ps (all modes and corners) | bf5d2aa, run 14b, signoff | met |
+| hold at SS, TT and FF | slack >= 0 | +3.5 ps at FF | bf5d2aa, run 14b, signoff | met |
+| clock insertion from the corner pin | at most 350 ps at SS | 260.1 to 317.5 ps (clk_core, extracted) | bf5d2aa, run 14b, check-clock | met |
+| clock skew | at most 80 ps | 57.4 ps (check-clock), 51.2 ps (signoff) | bf5d2aa, run 14b | met |
+| port registers near the mean arrival (signoff clocks) | within 47 ps | 25.0 ps (worst corner) | bf5d2aa, run 14b, signoff | met |
+| clock pin slew at TT (signoff clocks) | at most 60 ps | 37.0 ps | bf5d2aa, run 14b, signoff | met |
+| hold buffers | well under 1,000 | 824 (203 at placement, 484 at the tree, 137 at global route, none in the ECO stage) | bf5d2aa, run 14b, flow logs | met |
+| static IR drop, block | 0.5% | 0.445% | bf5d2aa, run 14b, signoff | met |
+| slew, capacitance, fanout | within limits | pass | bf5d2aa, run 14b, signoff electrical | met |
+| routing, DRC, LVS, equivalence, crossings, gate-level simulation | clean | pass | bf5d2aa, run 14b, signoff | met |
+| router's whole-die check of the final block | no marker, or only classes that the kit's stock block shows | 523 markers, all made by the detailed route; 470 of three classes that the stock gcd shows too (its 5 markers), 53 of three classes that it does not (Lef58SpacingEndOfLine 26 and Min Width 14 on one net, Lef58EolKeepOut between nets 13) | bf5d2aa, run 14b, check-route | open (signoff/pending) |
+| ECO stage moves no clock wire | no clock net rerouted | 0 of 732 clock nets, and no other net: the stage swapped 25 cells' flavours (22 to SLVT for setup, 2 clock leaf buffers and 1 driver) and added no cell; 440 s. Run 14a routed 10 new or resized cells with 40,000 nets held and moved no clock wire, but left 4 corner spacings that sign-off failed | bf5d2aa, run 14b, 5_4_eco_wires.log | met |
+| cells | about 39,000 planned, at most 78,000 | 38,113 synthesized, 39,449 placed | bf5d2aa, run 14b, signoff | met |
+| die area | at most 22,200 um2 | 22,176 um2 (169.344 x 130.950 um, stated), core 21,532 um2 | bf5d2aa, run 14b, signoff goals | met |
+| SLVT share | at most 25% of the cells | 0.48% (191 of 39,449) | bf5d2aa, run 14b, check-slvt | met |
+| power at TT, workload | recorded | 66.4 mW (memories 54.7 mW) | bf5d2aa, run 14b, signoff | recorded |
+| MACs per cycle, frame latency, pass-through | 7.99, 560 cycles, 3 cycles | 8.000, 282, 2 | bf5d2aa, run 14b, signoff bench | met |
+| bench, coverage, mutants, block | every run; 90%; 85% and 70% | 12 of 12 tests; 99.1% lines, 97.7% branches; 100% and 100% | bf5d2aa, run 14b, signoff | met |
+| bench, coverage, mutants, pair | same bars | 12 of 12 tests; 99.3% lines, 98.0% branches; 90% (27 of 30) and 95% (19 of 20) | 12d19e0, run 14b, signoff | met |
+| pair port budgets (signoff slack) | slack >= 0 | setup +49.1 ps (coef_w_data[32]), hold +22.4 ps (scan_in_w[8]) | 12d19e0, run 14b, signoff | met |
+| two abutted instances, flat timing | slack >= 0 at SS and FF, both modes | whole pair +5.7 ps setup (inside one instance, the block's own path) and +8.3 ps hold (inside one instance); coefficient inputs at the port latency table's budget +19.2 ps; across the abutment +273.5 / +141.9 ps (pixel), +360.4 / +109.3 ps (result), +4,608.0 / +77.7 ps (ring) | 12d19e0, run 14b, flat-timing | met |
+| static IR drop, pair, blocks' current counted | 2.5% | 1.42% VDD, 1.27% VSS (project check); signoff 0.123% | 12d19e0, run 14b, pair-ir and signoff | met |
+| late and early Liberty views against the routed block | within 10 ps | setup 1.2, late clock-to-output 3.0, hold 1.1, early clock-to-output 2.8 ps at worst over SS, TT and FF; 1,624 figures of 406 ports a corner | bf5d2aa, run 14b, liberty-check | met |
 
 The early sign-off (`signoff run --early`) of both levels runs in CI on the stitched
 database of talca_wfs and on the pair's synthesized netlist.
@@ -90,22 +85,28 @@ database of talca_wfs and on the pair's synthesized netlist.
   view's tables are up to 24 ps shorter than the block's late path, and the
   early view's up to 13 ps longer than the late one. The Liberty check compares
   the unloaded port only. The row's ports drive a few fF.
-- The router's whole-die check reads 496 markers on the final block that the
-  route's own passes do not report (runs/route_r13_markers_eco.rst). Sign-off's
-  routing check and drc sample the die and pass. Rerouting the markers' nets with
-  the rest held left 379, with more corner spacings, so the route is kept as the
-  router leaves it. The stock gcd shows four of the seven classes.
-- The ECO stage holds every clock net, but a marker of its own route against a
-  signal net frees the signal nets of the cells within 1 um, which the router may
-  move (10 in run 13). A marker against a clock net would fail the stage rather
-  than move the clock net; none occurred.
-- Setup ends at +11.1 ps at SS and hold at +8.4 ps at FF in the block (run 13).
+- The router's whole-die check reads 523 markers on the final block that the
+  route's own passes do not report (runs/release_1.1.rst, runs/route_r13_markers_eco.rst).
+  Sign-off's routing check and drc sample the die and pass. 53 of them are of three
+  classes (rule, and one net or two) that the stock gcd does not show. Rerouting
+  markers' nets with their neighbours free adds corner spacings between nets each
+  time, so the route is kept as the router leaves it, and check-route fails.
+- The ECO stage swaps cell flavours only and adds no cell (run 14b), so the
+  block's hold margin is what the swaps leave. Its route of resized cells and
+  hold buffers, with every other net held as special wires, moved no clock wire
+  but left four corner-to-corner spacings under 20 nm between its nets and held
+  ones (run 14a), which sign-off's drc (M2.S.6, M3.S.6) and routing check
+  failed; the router does not keep that spacing against held wires. Marker
+  rounds that free the neighbours add more of them (4, 12, 34 in the clean
+  build), and the class rounds are left out for the same reason.
+- Setup ends at +5.7 ps at SS and hold at +3.5 ps at FF in the block (run 14b).
   Hold inside a block read 4 to 6 ps worse in flat timing elsewhere, so the
-  block's own hold margin covers about that much of a chip timing run that differs
-  from sign-off's.
-- Builds on this machine do not repeat run 12 of the earlier machine: the flow of
-  7fb16e7 gave setup +6.7 ps and hold -3.1 ps before the ECO swaps here, against
-  -4.0 and -3.5 ps there.
+  block's own hold margin covers less than that of a chip timing run that
+  differs from sign-off's.
+- The clean build of 38b17f5 repeated run 12's figures before the ECO stage
+  (setup -4.0 ps, hold -3.5 ps) and run 11's after the swaps. Run 13's stages
+  came from a build of 7fb16e7 on the machine of that time, which read +6.7
+  and -3.1 ps before the ECO stage, so that build was the one that differed.
 - Hold cells: the input ports hold 16 ps before the mean arrival to cover the chip
   tap's spread, so each input still needs 20 to 35 ps of delay at FF with its
   register one stage early. 460 of the 824 hold cells of run 11 are on input ports.
@@ -136,27 +137,33 @@ database of talca_wfs and on the pair's synthesized netlist.
 
 ## Release 1.1
 
-Release 1.1 is planned as the flow of commit a41dd45 or later on the frozen RTL,
-built from empty in one `make signoff` (about 4 h 20 min) and signed off anew at
-both levels; it is not an ECO on the release 1.0 database. That build has not
-been run, so release 1.1 is not yet made, and `signoff run --release` was not
-run, since signoff/pending is not empty. Its changes since release 1.0:
+Release 1.1 is not made, and `signoff run --release` was not run on either
+level, since signoff/pending is not empty (runs/release_1.1.rst). It is the flow
+of the frozen RTL built from empty in one `make signoff` and signed off anew at
+both levels; it is not an ECO on the release 1.0 database. The clean build of
+commit 38b17f5 ran its stages to the filled route in 2 h 34 min and stopped in
+the ECO stage after 3 h 23 min, where the marker rounds left 34 markers against
+the stage's nets. Run 14b resumed that build folder with the ECO stage of commit
+bf5d2aa, and both levels pass sign-off there, but it is not one clean build.
+Its changes since release 1.0:
 
 - a late (max) and an early (min) Liberty view at SS, TT and FF, read as a pair
   by the Liberty check, the pair flow and a chip (doc/integration.rst);
-- an ECO stage that adds hold buffers and resizes cells, routes only the nets
-  that it changed with every clock net held, clears the markers of its own route,
-  and compares every net's wires with its input;
+- an ECO stage that swaps cell flavours only and moves no wire, with every net's
+  wires compared with its input (a route of hold buffers with every other net
+  held is in the flow, set off, see Known weaknesses);
 - the die of the RTL freeze stated in the floorplan stage and compared with the
   derivation by the floorplan check;
 - the pair's instance power and bump points compared with the builds
   (make pair-config);
-- the router's whole-die check as a project check, with the stock gcd beside it;
+- the router's whole-die check as a project check, its marker classes compared
+  with the stock gcd's;
 - the start of a core reset at the coefficient port defined in the specification
   and checked by the bench.
 
-Open, with figures of run 13: the router's whole-die check (496 markers, listed
-in signoff/pending).
+Open, with figures of run 14b: the router's whole-die check (523 markers, 53 of
+them in three classes that the stock gcd does not show, listed in
+signoff/pending); one clean `make signoff` of the release commit.
 
 ## Release 1.0
 
