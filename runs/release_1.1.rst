@@ -97,7 +97,8 @@ database to the fill and ran the ECO stage and everything after it:
 
 At 01:11 the make was stopped at the start of the block's sign-off, and
 ``signoff run signoff/talca_wfs.toml -j 6 --record`` ran beside ``make views
-pair``. Sign-off failed on exactly those markers::
+pair``; the figures that it recorded were not kept. Sign-off failed on
+exactly those markers::
 
     FAIL  routing      4 of 6 items passed, 924 s
         fail rules/Corner_Spacing/M2: 1 ...: sweep_data[4] and u_slope_unit/_0333_ at 36.961 81.675 um
@@ -110,7 +111,7 @@ pair``. Sign-off failed on exactly those markers::
     SIGNOFF FAIL talca_wfs (not signed off): 26 passed; failed: routing, drc
 
 All other checks passed: setup +8.6 ps, hold +8.3 ps, 66.4 mW at TT,
-278,960 um of wire. The 40 Corner Spacing markers that the detailed route
+278,960 um of wire. The 36 Corner Spacing markers that the detailed route
 leaves between nets are not among sign-off's findings, in the strips and
 windows that it checks; the four that the ECO route left are. The ECO route
 holds every other net as special wires, and the router does not keep the
@@ -121,7 +122,8 @@ Run 14b: flavour swaps only
 
 Commit bf5d2aa runs the ECO stage's repair pass with ECO_ROUTE_REPAIR=0: it
 swaps cells between the LVT and SLVT flavours and adds no cell, so no wire
-moves. On this route, run 11's swaps gave setup +5.7 ps and hold +3.5 ps at
+moves. In run 11, whose figures before the ECO stage and after the swaps
+equal this build's, the swaps alone gave setup +5.7 ps and hold +3.5 ps at
 sign-off. The ECO stage and all later steps ran again in the same folder
 from 01:33.
 
