@@ -1,6 +1,7 @@
 module talca_coef_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_port,
   input  logic         scan_mode,
 
   input  logic         coef_valid,
@@ -65,14 +66,20 @@ module talca_coef_buffer (
   assign ready_next = ~bank_full[write_bank] & (~reach[8] | ~bank_full[next_bank]);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_port) begin
       ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       coef_seen <= 1'b0;
       write_bank <= 2'd0;
       write_count <= 8'd0;
       head <= 2'd0;
     end else begin
-      ready_q <= ready_next;
       if (word_valid & word_first)
         coef_seen <= 1'b1;
       if (store)

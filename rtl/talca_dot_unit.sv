@@ -8,7 +8,8 @@ module talca_dot_unit (
   input  logic         batch_first,
   input  logic         batch_last,
   input  logic         batch_abandon,
-  input  logic [12:0]  batch_skip,
+  input  logic [47:0]  batch_skip_frames,
+  input  logic [12:0]  batch_skip_sweeps,
   output logic         batch_pop,
 
   input  logic         sweep_avail,
@@ -57,8 +58,13 @@ module talca_dot_unit (
 
   // sweep control
   logic        active;
-  logic [12:0] skip_count;
+  logic [47:0] skip_frames;
+  logic [12:0] skip_sweeps;
+  logic        frames_waiting;
+  logic        sweeps_waiting;
   logic        skipping;
+  logic        skip_pop;
+  logic        batch_discard;
   logic        pair_ready;
   logic        flags_match;
   logic        sweep_final;
@@ -68,7 +74,14 @@ module talca_dot_unit (
   logic        issue;
   logic        sweep_done;
 
-  assign skipping = skip_count != 13'd0;
+  // batches dropped behind the head batch are paired before the next one: a
+  // dropped first batch discards the stream up to and including a first
+  // sweep, and a dropped later batch discards one later sweep of its frame or
+  // gives up at a first sweep
+  assign frames_waiting = skip_frames != 48'd0;
+  assign sweeps_waiting = skip_sweeps != 13'd0;
+  assign skipping = frames_waiting | sweeps_waiting;
+  assign skip_pop = sweep_avail & (frames_waiting | (sweeps_waiting & ~sweep_first));
   assign pair_ready = batch_valid & sweep_avail & ~skipping & ~active;
   assign flags_match = batch_first == sweep_first;
   assign sweep_final = batch_last & ~batch_abandon;
@@ -82,21 +95,28 @@ module talca_dot_unit (
   assign issue = (active | (pair_ready & flags_match)) & may_issue;
   assign sweep_done = issue & (issue_mode == 8'd255);
 
-  assign sweep_pop = sweep_done | (skipping & sweep_avail) | (pair_ready & ~flags_match & batch_first);
-  assign batch_pop = sweep_done | (pair_ready & ~flags_match & ~batch_first);
+  assign batch_discard = pair_ready & ~flags_match & ~batch_first;
+  assign sweep_pop = sweep_done | skip_pop | (pair_ready & ~flags_match & batch_first);
+  assign batch_pop = sweep_done | batch_discard;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-      skip_count <= 13'd0;
+      skip_frames <= 48'd0;
+      skip_sweeps <= 13'd0;
       rd_en <= 1'b0;
     end else begin
       if (issue)
         active <= ~sweep_done;
-      if (sweep_done)
-        skip_count <= batch_skip;
-      else if (skipping & sweep_avail)
-        skip_count <= skip_count - 13'd1;
+      if (sweep_done | batch_discard) begin
+        skip_frames <= batch_skip_frames;
+        skip_sweeps <= batch_skip_sweeps;
+      end else if (frames_waiting & sweep_avail) begin
+        if (sweep_first)
+          skip_frames <= skip_frames - 48'd1;
+      end else if (sweeps_waiting & sweep_avail) begin
+        skip_sweeps <= sweep_first ? 13'd0 : skip_sweeps - 13'd1;
+      end
       rd_en <= issue;
     end
   end

@@ -92,10 +92,12 @@ module talca_mode_table (
     end
   end
 
+  // No access once the core reset has begun. The requests come from flops that
+  // the reset clears, and none of them may write the table on the way.
   talca_sram_256x64 u_mode_table (
     .clk  (clk),
-    .ce   (macro_ce),
-    .we   (macro_we),
+    .ce   (macro_ce & ~rst),
+    .we   (macro_we & ~rst),
     .addr (macro_addr),
     .wdata(macro_wdata),
     .rdata(tbl_rdata)

@@ -1,6 +1,7 @@
 module talca_pixel_port (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_port,
   input  logic        pix_in_valid,
   input  logic        pix_in_last,
   input  logic [47:0] pix_in_data,
@@ -41,7 +42,7 @@ module talca_pixel_port (
 
   // east output register
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_port) begin
       pix_out_valid <= 1'b0;
     end else begin
       pix_out_valid <= in_valid;

@@ -1,6 +1,7 @@
 module talca_result_chain (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_port,
   input  logic        res_in_valid,
   input  logic [10:0] res_in_mode,
   input  logic [23:0] res_in_value,
@@ -76,7 +77,7 @@ module talca_result_chain (
 
   // output register, upstream results first
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_port) begin
       res_out_valid <= 1'b0;
     end else begin
       res_out_valid <= in_valid || entry_valid[0];

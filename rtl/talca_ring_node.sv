@@ -1,6 +1,7 @@
 module talca_ring_node (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_port,
 
   input  logic        ring_in_valid,
   input  logic [39:0] ring_in_data,
@@ -105,24 +106,29 @@ module talca_ring_node (
 
   // output register
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_port) begin
       ring_out_valid <= 1'b0;
-      ring_out_data <= 40'd0;
     end else begin
       ring_out_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_out_data <= 40'd0;
+    end else begin
       ring_out_data <= next_data;
     end
   end
 
 
   // four-phase transfer to the core
+  // The request fields have no reset. The core can still capture them after a
+  // ring reset has cleared bus_req, so they stay put until the next request.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       bus_req <= 1'b0;
-      bus_addr <= 8'd0;
-      bus_we <= 1'b0;
-      bus_wdata <= 24'd0;
       failed <= 1'b0;
       response_waiting <= 1'b0;
       response_status <= STATUS_DONE;

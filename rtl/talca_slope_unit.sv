@@ -15,7 +15,8 @@ module talca_slope_unit (
   output logic         batch_first,
   output logic         batch_last,
   output logic         batch_abandon,
-  output logic [12:0]  batch_skip,
+  output logic [47:0]  batch_skip_frames,
+  output logic [12:0]  batch_skip_sweeps,
   input  logic         batch_pop,
   output logic         overflow_pulse,
   output logic         abandon_pulse
@@ -292,7 +293,8 @@ module talca_slope_unit (
   logic         entry_first [3];
   logic         entry_last [3];
   logic         entry_abandon [3];
-  logic [12:0]  entry_skip [3];
+  logic [47:0]  entry_skip_frames [3];
+  logic [12:0]  entry_skip_sweeps [3];
   logic [2:0]   entry_clk;
   logic         pop;
   logic         drop;
@@ -363,17 +365,26 @@ module talca_slope_unit (
     assign entry_abandon[i] = abandon;
   end
 
-  // a dropped batch skips one more sweep after the tail's own
+  // batches dropped behind the tail
+  // The dot unit pairs them with the stream by their first flags, as it pairs
+  // queued batches. A dropped first batch counts a frame and restarts the
+  // count of its frame's later batches. The frame count is wide enough that no
+  // outage within the pixel cadence fills it.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       if (rst || take_new[i]) begin
-        entry_skip[i] <= 13'd0;
+        entry_skip_frames[i] <= 48'd0;
+        entry_skip_sweeps[i] <= 13'd0;
       end else if (take_next[i]) begin
-        entry_skip[i] <= entry_skip[(i + 1) % 3];
+        entry_skip_frames[i] <= entry_skip_frames[(i + 1) % 3];
+        entry_skip_sweeps[i] <= entry_skip_sweeps[(i + 1) % 3];
       end
     end
-    if (drop && entry_skip[2] != 13'h1fff) begin
-      entry_skip[2] <= entry_skip[2] + 13'd1;
+    if (drop && first_pending) begin
+      entry_skip_frames[2] <= entry_skip_frames[2] + 48'd1;
+      entry_skip_sweeps[2] <= 13'd0;
+    end else if (drop && entry_skip_sweeps[2] != 13'h1fff) begin
+      entry_skip_sweeps[2] <= entry_skip_sweeps[2] + 13'd1;
     end
   end
 
@@ -382,7 +393,8 @@ module talca_slope_unit (
   assign batch_first = entry_first[0];
   assign batch_last = entry_last[0];
   assign batch_abandon = entry_abandon[0];
-  assign batch_skip = entry_skip[0];
+  assign batch_skip_frames = entry_skip_frames[0];
+  assign batch_skip_sweeps = entry_skip_sweeps[0];
 
   // status pulses
   always_ff @(posedge clk) begin

@@ -35,6 +35,8 @@ module talca_wfs (
 
   logic         rst_core;
   logic         rst_ring;
+  logic         rst_core_port;
+  logic         rst_ring_port;
 
   logic         coef_seen;
   logic         pixel_running;
@@ -57,7 +59,8 @@ module talca_wfs (
   logic         batch_first;
   logic         batch_last;
   logic         batch_abandon;
-  logic [12:0]  batch_skip;
+  logic [47:0]  batch_skip_frames;
+  logic [12:0]  batch_skip_sweeps;
   logic         batch_pop;
   logic         overflow_pulse;
   logic         abandon_pulse;
@@ -139,20 +142,23 @@ module talca_wfs (
     .clk      (clk_core),
     .rst_n    (rst_core_n),
     .scan_mode(scan_mode),
-    .rst      (rst_core)
+    .rst      (rst_core),
+    .rst_port (rst_core_port)
   );
 
   talca_reset_sync u_ring_reset_sync (
     .clk      (clk_ring),
     .rst_n    (rst_ring_n),
     .scan_mode(scan_mode),
-    .rst      (rst_ring)
+    .rst      (rst_ring),
+    .rst_port (rst_ring_port)
   );
 
   // pixel path
   talca_pixel_port u_pixel_port (
     .clk          (clk_core),
     .rst          (rst_core),
+    .rst_port     (rst_core_port),
     .pix_in_valid (pix_in_valid),
     .pix_in_last  (pix_in_last),
     .pix_in_data  (pix_in_data),
@@ -183,7 +189,8 @@ module talca_wfs (
     .batch_first   (batch_first),
     .batch_last    (batch_last),
     .batch_abandon (batch_abandon),
-    .batch_skip    (batch_skip),
+    .batch_skip_frames (batch_skip_frames),
+    .batch_skip_sweeps (batch_skip_sweeps),
     .batch_pop     (batch_pop),
     .overflow_pulse(overflow_pulse),
     .abandon_pulse (abandon_pulse)
@@ -207,6 +214,7 @@ module talca_wfs (
   talca_coef_buffer u_coef_buffer (
     .clk        (clk_core),
     .rst        (rst_core),
+    .rst_port   (rst_core_port),
     .scan_mode  (scan_mode),
     .coef_valid (coef_valid),
     .coef_first (coef_first),
@@ -230,7 +238,8 @@ module talca_wfs (
     .batch_first  (batch_first),
     .batch_last   (batch_last),
     .batch_abandon(batch_abandon),
-    .batch_skip   (batch_skip),
+    .batch_skip_frames (batch_skip_frames),
+    .batch_skip_sweeps (batch_skip_sweeps),
     .batch_pop    (batch_pop),
     .sweep_avail  (sweep_avail),
     .sweep_first  (sweep_first),
@@ -297,6 +306,7 @@ module talca_wfs (
   talca_result_chain u_result_chain (
     .clk           (clk_core),
     .rst           (rst_core),
+    .rst_port      (rst_core_port),
     .res_in_valid  (res_in_valid),
     .res_in_mode   (res_in_mode),
     .res_in_value  (res_in_value),
@@ -404,6 +414,7 @@ module talca_wfs (
   talca_ring_node u_ring_node (
     .clk           (clk_ring),
     .rst           (rst_ring),
+    .rst_port      (rst_ring_port),
     .ring_in_valid (ring_in_valid),
     .ring_in_data  (ring_in_data),
     .ring_out_valid(ring_out_valid),

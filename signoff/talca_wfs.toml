@@ -78,10 +78,10 @@ modes = ["func"]
 reason = "asynchronous assertion, release through the two-stage ring reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.stage2"]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.timed2"]
 modes = ["func"]
-reason = "the core reset state enters the ring domain through the ring node's own two-stage synchronizer"
+reason = "the core's timed reset enters the ring domain through the ring node's own two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -91,7 +91,7 @@ reason = "four-phase request and acknowledge of the register bus, each through a
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.bus_addr", "u_ring_node.bus_we", "u_ring_node.bus_wdata"]
-reason = "held by the ring node from the request until the acknowledge returns; captured in the core domain only on the synchronized request"
+reason = "held by the ring node from the request until its next request, through a ring reset too; captured in the core domain only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

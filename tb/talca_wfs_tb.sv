@@ -221,7 +221,8 @@ module talca_wfs_tb;
   );
 `endif
 
-  // reset models: each synchronizer releases after the second rising edge of its clock
+  // reset models: each domain leaves reset after the fourth rising edge of its clock
+  localparam int RELEASE_EDGES = 4;
   int core_release_count = 0;
   int ring_release_count = 0;
   int core_low_core_edges = 0;
@@ -229,8 +230,8 @@ module talca_wfs_tb;
   int ring_low_core_edges = 0;
   int ring_low_ring_edges = 0;
   longint core_reset_end_cycle = 0;
-  wire core_rst_internal = !rst_core_n || core_release_count < 2;
-  wire ring_rst_internal = !rst_ring_n || ring_release_count < 2;
+  wire core_rst_internal = !rst_core_n || core_release_count < RELEASE_EDGES;
+  wire ring_rst_internal = !rst_ring_n || ring_release_count < RELEASE_EDGES;
 
   // frames
   logic [47:0] quad_data [MAX_QUADS];
@@ -392,7 +393,7 @@ module talca_wfs_tb;
   always @(posedge clk_core) begin : coef_driver
     longint position;
     position = coef_pos;
-    if (core_cycle == core_reset_end_cycle + 2 && !core_rst_internal) coef_offered_after_reset <= coef_valid;
+    if (core_cycle == core_reset_end_cycle + RELEASE_EDGES && !core_rst_internal) coef_offered_after_reset <= coef_valid;
     if (coef_valid && coef_ready && !core_rst_internal && coef_taken_after_reset < 0)
       coef_taken_after_reset <= core_cycle;
     if (coef_valid && coef_ready) begin
@@ -584,7 +585,7 @@ module talca_wfs_tb;
     rst_now = core_rst_internal;
 
     if (!rst_core_n) core_release_count <= 0;
-    else if (core_release_count < 2) core_release_count <= core_release_count + 1;
+    else if (core_release_count < RELEASE_EDGES) core_release_count <= core_release_count + 1;
     core_low_core_edges <= rst_core_n ? 0 : core_low_core_edges + 1;
     ring_low_core_edges <= rst_ring_n ? 0 : ring_low_core_edges + 1;
 
@@ -809,7 +810,7 @@ module talca_wfs_tb;
                  ring_out_data[35:32] == 4'(node);
 
     if (!rst_ring_n) ring_release_count <= 0;
-    else if (ring_release_count < 2) ring_release_count <= ring_release_count + 1;
+    else if (ring_release_count < RELEASE_EDGES) ring_release_count <= ring_release_count + 1;
     core_low_ring_edges <= rst_core_n ? 0 : core_low_ring_edges + 1;
     ring_low_ring_edges <= rst_ring_n ? 0 : ring_low_ring_edges + 1;
     core_rst_history = {core_rst_history[14:0], core_rst_internal};
@@ -1402,6 +1403,7 @@ module talca_wfs_tb;
     safe_point();
     rst_ring_n = 1'b0;
     release_ring_reset_min();
+    wait (!ring_rst_internal);
   endtask
 
   task automatic both_resets_min();
@@ -1412,6 +1414,7 @@ module talca_wfs_tb;
       release_core_reset_min();
       release_ring_reset_min();
     join
+    wait (!core_rst_internal && !ring_rst_internal);
   endtask
 
   // the pins fall after time 0, so that the synchronizers see an edge from any start state
@@ -1425,6 +1428,7 @@ module talca_wfs_tb;
       release_core_reset_min();
       release_ring_reset_min();
     join
+    wait (!core_rst_internal && !ring_rst_internal);
     core_wait(4);
   endtask
 
@@ -2366,10 +2370,10 @@ module talca_wfs_tb;
 
     // a quad, an upstream result and a ring request in the first cycle after the reset ends
     if (kind != 0) begin
-      inject_quad_cycle = core_reset_end_cycle + 2;
-      inject_result_cycle = core_reset_end_cycle + 2;
+      inject_quad_cycle = core_reset_end_cycle + RELEASE_EDGES;
+      inject_result_cycle = core_reset_end_cycle + RELEASE_EDGES;
     end
-    if (kind != 1) @(posedge clk_ring);
+    if (kind != 1) repeat (RELEASE_EDGES - 1) @(posedge clk_ring);
     reg_access(KIND_READ, REG_DITHER, 24'd0, 1, status, data);
 
     // the cut transfer ends with a response or is lost with the ring reset
@@ -2383,9 +2387,9 @@ module talca_wfs_tb;
     // a word offered in the first cycle after a core reset is taken when coef_ready rises
     if (kind != 0 && coef_offered_after_reset) begin
       coef_offers_after_reset++;
-      if (coef_taken_after_reset != core_reset_end_cycle + 3)
+      if (coef_taken_after_reset != core_reset_end_cycle + RELEASE_EDGES + 1)
         fail($sformatf("resets: the word offered in the first cycle after a core reset was taken %0d cycles after it",
-                       coef_taken_after_reset - core_reset_end_cycle - 2));
+                       coef_taken_after_reset - core_reset_end_cycle - RELEASE_EDGES));
     end
 
     if (status != STATUS_DONE) reg_read(REG_DITHER, data);

@@ -89,8 +89,9 @@ set_input_delay -clock clk_ring_ports -min 0 [get_ports {scan_in_w[8] scan_in_e[
 set_output_delay -clock clk_ring_ports -max 2000 [get_ports {scan_out_w[8] scan_out_e[8]}]
 set_output_delay -clock clk_ring_ports -min 0 [get_ports {scan_out_w[8] scan_out_e[8]}]
 
-# resets: asserted asynchronously and released through each instance's reset synchronizers.
-# The bound keeps assertion within one core cycle; release is timed inside the synchronizer.
+# resets: the pins clear the asynchronous flops of each instance's reset synchronizers, and through them
+# the handshake output registers. The bound keeps that within one core cycle; every other
+# flop takes the synchronizer's registered reset on a timed path.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # resets: no hold relation with either clock, because the synchronizers own the release edge
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
