@@ -87,6 +87,8 @@ clk_core enters each instance at its south-west corner, and the chip's clock
 tree ends at that pin. The block's tree takes the clock from the pin to
 the registers and memories. clk_ring enters on the south edge and is
 asynchronous to clk_core, so the chip needs no phase relation between them.
+clk_ring may stop outside a reset. The core runs on, and a transfer in
+progress completes when the clock runs again.
 The functional periods and the uncertainties are given in the Clocking
 section of the block specification. In the shift mode both clocks run at
 10 ns (100 MHz).
@@ -322,10 +324,11 @@ Overflow
 A frame that breaks the frame rules, or a coefficient stream that falls
 behind, can fill the batch queue. The block then drops the batch, sets the
 sticky overflow bit of its status register and counts the frame in
-abandoned_frames. The frame sends no results, and each later frame is
-exact (block specification, Batch overflow). Software reads both registers
-in all instances, since an overflow in one instance leaves the others
-unaffected.
+abandoned_frames. The frame sends no results. Frames that follow without gaps
+long enough to make up the delay overflow as well, and every frame that sends
+results is exact (block specification, Batch overflow). Software reads both
+registers in all instances, since an overflow in one instance leaves the
+others unaffected.
 
 Result chain
 ------------

@@ -59,21 +59,21 @@ output comes straight from a flop through its port buffer.
    * - scan_en
      - in
      - 1
-     - clk_core
-     - shift
+     - static
+     -
      - 1 in shift mode, selects the scan input of every scan flop
    * - scan_in
      - in
      - 9
      - per bit
-     - shift
+     - 330 ps, bit 8 2.0 ns
      - Chain inputs. Bits 0 to 7 feed the clk_core chains, bit 8 the
        clk_ring chain.
    * - scan_out
      - out
      - 9
      - per bit
-     - shift
+     - 330 ps, bit 8 2.0 ns
      - Chain outputs, bits and clocks as scan_in
    * - pix_in_valid
      - in
@@ -192,10 +192,11 @@ block owns the budget and the block owns the rest of the period.
      - BUFx4_ASAP7_75t_L
      - 10 fF
 
-Port budgets apply in the functional mode. The scan ports are timed in the
-shift mode only, and the reset pins are asynchronous to both clocks. The
-clocks, their periods and the operating modes are given in the Clocking and
-Operating modes sections of the Talca-WFS block specification.
+Port budgets apply in the functional mode. In the shift mode every data port,
+scan_in and scan_out included, is timed at 3.0 ns. scan_mode and scan_en are
+held at the value of the mode, and the reset pins are asynchronous to both
+clocks. The clocks, their periods and the operating modes are given in the
+Clocking and Operating modes sections of the Talca-WFS block specification.
 
 Pixel stream
 ============
@@ -231,12 +232,14 @@ in any cycle. coef_ready comes from a register and falls before the buffer
 runs out of space, so a word that has been transferred is always stored.
 
 The coefficient stream of a frame of N quads is S sweeps of 256 words, where
-S is N/4 rounded up. Word m of sweep b carries the coefficients of local mode
-m for batch b. Lane k of the word (k = 0 to 7) multiplies slope lane k of
-the batch, which is the x slope of quad 4b + k/2 for even k and its y slope
-for odd k (k/2 rounded down). Lanes of a partial last batch without a quad
-multiply zero, so their coefficients have no effect. The block treats the
-coefficients as signed integers, and their scaling is the system's choice.
+S is N/4 rounded up. The source sends one stream for every frame that follows
+the alignment quad, in order, and never omits or repeats one. Word m of sweep
+b carries the coefficients of local mode m for batch b. Lane k of the word
+(k = 0 to 7) multiplies slope lane k of the batch, which is the x slope of
+quad 4b + k/2 for even k and its y slope for odd k (k/2 rounded down). Lanes
+of a partial last batch without a quad multiply zero, so their coefficients
+have no effect. The block treats the coefficients as signed integers, and
+their scaling is the system's choice.
 
 coef_first is 1 on word 0 of sweep 0 of every frame and 0 on every other
 word. A word with coef_first = 1 restarts the sweep being written, which
@@ -307,7 +310,7 @@ Ring word
      - register address of the request
    * - 23:0
      - write data (not used by a read)
-     - read data, or for a write the written data
+     - read data, or for a write bits 23:0 of the request as sent
 
 Kind 11 is reserved and forwarded unchanged. A request with bits 37:36 other
 than 00 is handled as a request.
@@ -357,11 +360,13 @@ The node acts on the word in its input register.
 A taken request leaves as a free slot (ring_out_valid = 0) that still carries
 the old data bits. The node is busy from the moment it takes a request until
 its response has left in a free slot. It holds at most one request. The
-response to a taken request always comes back, with status 00 once the core
-has performed the access, or with status 10 when the node saw the core in
-reset before it made the response. A write may already have taken effect
-when status 10 is given. The data field of a response with status 01 or 10
-is not defined, and the request can be sent again.
+node's own response leaves only in a free slot, so the controller must leave
+free slots while a response is outstanding. The response to a taken request
+always comes back, with status 00 once the core has performed the access, or
+with status 10 when the node saw the core in reset before it made the
+response. A write may already have taken effect when status 10 is given. The
+data field of a response with status 01 or 10 is not defined, and the
+request can be sent again.
 
 A taken request is performed in the core by a four-phase handshake between
 the clock domains. A read returns the register's value at the time of the
@@ -394,8 +399,9 @@ outside the listed fields read 0 and ignore writes.
      - control
      - RW
      - 0
-     - [0] table_init. Writing 1 starts a table init, and the bit reads 1
-       while it runs.
+     - [0] table_init. Writing 1 requests a table init, which starts when
+       gain_busy is 0. The bit reads 1 from the write until the init has
+       finished.
    * - 0x02
      - mode_base
      - RW
@@ -498,9 +504,10 @@ outside the listed fields read 0 and ignore writes.
      - table_cmd
      - WO
      -
-     - Write 1 writes entry table_addr from table_comp, table_offset_lo and
-       table_offset_hi. Write 2 reads entry table_addr into those three
-       registers. Other values have no effect. Reads return 0.
+     - [23:0] command. Writing 1 writes entry table_addr from table_comp,
+       table_offset_lo and table_offset_hi. Writing 2 reads entry table_addr
+       into those three registers. Other values have no effect. Reads
+       return 0.
 
 Access types: RO registers ignore writes. RW registers read back what was
 written. W1C bits are cleared by writing 1 and kept by writing 0. WC

@@ -239,11 +239,13 @@ Each of dx and dy (written d) is scaled and rounded as follows::
     slope = min(q, 32767)    for d >= 0
     slope = -min(q, 32768)   for d < 0
 
-The slope is d / (F/N) in Q5.11, rounded to nearest with ties away from zero
-and saturated to signed 16 bits. The unit forms the signed product d * R,
-adds 2^12 (2^12 - 1 when d < 0) and shifts right arithmetically by 13 bits,
-which gives the same result. R is 0 after a core reset, so the first frame
-after the reset has all-zero slopes.
+The slope is d * R / 2^13, that is d / (F/N) in Q5.11 computed with the
+truncated reciprocal, rounded to nearest with ties away from zero and
+saturated to signed 16 bits. It can be one LSB smaller in magnitude than
+d / (F/N) rounded. The unit forms the signed product d * R, adds 2^12
+(2^12 - 1 when d < 0) and shifts right arithmetically by 13 bits, which gives
+the same result. R is 0 after a core reset, so the first frame after the reset
+has all-zero slopes.
 
 One multiplier scales x and then y, so quads must be at least two cycles
 apart. The next frame's first quad waits inside the slope unit until R is
@@ -481,13 +483,14 @@ departs from the requirement, which places the filter state in the table.
 
 The table contents are unknown after power-up. Software writes every entry
 through the registers or starts a table init, which writes offset 0 and
-compensation 0x4000 (1.0) into all 256 entries in 256 cycles. The table
-serves one access per cycle. The output pass comes first, then the table
-init, then the gain estimator, and register accesses last. A table init
-starts only when gain_busy is 0, and the gain estimator gets no grant while
-an init runs, so the two never overlap. Register accesses wait while a gain
-update or a table init runs, because a register write that fell between the
-update's read and write of an entry would be lost.
+compensation 0x4000 (1.0) into all 256 entries in ascending order from entry
+0, one in each cycle that the output pass leaves free (256 cycles when no pass
+runs). The table serves one access per cycle. The output pass comes first,
+then the table init, then the gain estimator, and register accesses last. A
+table init starts only when gain_busy is 0, and the gain estimator gets no
+grant while an init runs, so the two never overlap. Register accesses wait
+while a gain update or a table init runs, because a register write that fell
+between the update's read and write of an entry would be lost.
 
 Gain estimator
 --------------
@@ -746,23 +749,14 @@ hold cells are on the input ports, whose budgets let the data change 16 ps
 before the mean arrival, so that each input needs about 20 to 35 ps of delay
 at FF even with its register one stage early.
 
-The routed block passes an ECO stage in two passes, each on a fresh extraction.
-The repair pass swaps cells between the LVT and SLVT flavours, which share
-footprint and pins. Where setup at SS is then under 8 ps or hold at FF under
-8 ps, it resizes cells for setup and adds hold buffers, legalizes only the new
-and resized cells, and routes the changed nets after an incremental global
-route. For that route every other routed net is held: its shapes are copied
-into special wires, which the router keeps as they are, and its wire is put
-back afterwards, so the router sees only the changed nets and moves no clock
-wire. The router does not report every corner spacing against held metal, so
-the router's whole-die check is then read, and a changed net with a marker
-against another net is routed again with the signal nets of the cells within
-1 um left free, clock nets still held. The stage compares every net's wires
-and pins with its input and fails where a clock net, or a net that it neither
-routed nor freed, has changed. The final pass swaps
-flavours only, so that no wire moves. The margins of 8 ps cover the flow's
-extraction, which read hold 4.3 ps below sign-off at FF in run 11, and the
-route of the changed nets, which moved hold by 0.8 ps in run 12.
+The routed block passes an ECO stage in two passes, each on a fresh
+extraction. Both passes only swap cells between the LVT and SLVT flavours,
+which share footprint and pins, so no cell moves and no wire changes. The
+stage then compares every net's wires and pins with its input and fails where
+one has changed. The repair pass can also resize cells, add hold buffers and
+route their nets with every other net held, but the flow sets this off
+(ECO_ROUTE_REPAIR=0), because that route left corner spacings under 20 nm
+against held wires, which the router does not see and sign-off's drc fails.
 
 The memory clock pins leave the net while the tree is built. Each then gets
 a buffer of its own one level above the nearest ungated leaf, so that it
@@ -1147,7 +1141,10 @@ which keeps every later batch paired with its own sweep. The frame's last
 batch, if it is queued, carries the abandon flag, so its sweep is not a final
 sweep and the frame has no output pass and no results. A frame whose last
 batch is dropped has no batch with the last flag, and so no final sweep
-either. Every later frame is exact, because its first sweep writes the
+either. The dropped batch's sweep still passes through the coefficient stream,
+so the delay that filled the queue remains. Frames that follow without gaps
+long enough to make up the delay overflow as well (see `Dot-product width`_).
+Every frame that sends results is exact, because its first sweep writes the
 accumulators without adding.
 
 Batch and sweep pairing
@@ -1177,7 +1174,11 @@ The dot unit compares the first flags of the head batch and the head sweep.
      - The batch belongs to a frame whose first sweep is gone. It is popped
        and discarded with its skip count, and the sweep stays.
 
-A first batch therefore always meets a first sweep. A frame whose streams
-disagree after a reset, or whose coefficient stream has a different number of
-sweeps than the frame has batches, loses at most itself, and the next frame
-starts aligned.
+A first batch therefore always meets a first sweep. A frame whose coefficient
+stream has more or fewer sweeps than the frame has batches loses at most
+itself. After a core reset this holds as long as the first word of each
+frame's stream is transferred before the last quad of the frame before it is
+on the west pins, as the interface specification requires. Because only the
+first flags are compared, a missing or repeated stream, or one that breaks
+that rule across a core reset, goes unnoticed and leaves every later frame
+paired with the coefficients of another frame.
