@@ -210,8 +210,8 @@ Resets
 
 Each domain has an active-low reset pin, rst_core_n for the core and
 rst_ring_n for the ring node. The chip drives them without synchronizing
-them, because each instance asserts its reset asynchronously and releases it
-on the domain's clock through its synchronizer. Either reset can be
+them, because each instance's synchronizer turns the pin into a reset that
+enters and leaves at a clock edge of the domain. Either reset can be
 asserted alone, or both together in any order. Each pin must stay low for the
 number of edges of both clocks given in the block specification (Resets,
 Minimum lengths), so both clocks must run while a reset is asserted. With
@@ -238,8 +238,8 @@ ports). For the row it means the following.
        west pins are lost, so every instance east of this one sees no
        pixels and no upstream results for the length of the reset. Ring
        requests for this instance are answered with status 10.
-     - The input registers take their first transfer at the third clk_core
-       edge after the pin rises, or the fourth when the synchronizer's first
+     - The input registers take their first transfer at the fifth clk_core
+       edge after the pin rises, or the sixth when the synchronizer's first
        flop resolves late. coef_ready rises in the second cycle after the
        reset ends. Requests still get status 10 until the core-in-reset flag
        has crossed to the ring node. The instance drops coefficient words up

@@ -634,8 +634,8 @@ the input registers are not reset.
 
 At the coefficient port a core reset starts at the first rising edge of
 clk_core that samples rst_core_n low. coef_ready still holds the cycle
-before at that edge, so a word offered there completes its handshake as the
-edge clears the port register. The word is discarded with every word before
+before at that edge, so a word offered there completes its handshake. The
+word is discarded with every word before
 the next coef_first (see the coefficient stream above). From the next edge
 on coef_ready is low until the reset ends, and no word is taken.
 

@@ -755,7 +755,7 @@ which share footprint and pins, so no cell moves and no wire changes. The
 stage then compares every net's wires and pins with its input and fails where
 one has changed. The repair pass can also resize cells, add hold buffers and
 route their nets with every other net held, but the flow sets this off
-(ECO_ROUTE_REPAIR=0), because that route left corner spacings under 20 nm
+(ECO_ROUTE_REPAIR=0), because that route left corner-to-corner spacings
 against held wires, which the router does not see and sign-off's drc fails.
 
 The memory clock pins leave the net while the tree is built. Each then gets
@@ -804,7 +804,7 @@ or ack and never synchronized bit by bit.
    * - core-in-reset flag
      - core to ring
      - 1
-     - the core reset synchronizer's output
+     - the core's timed reset (timed2)
 
 Port budgets of the pair
 ------------------------
@@ -979,24 +979,36 @@ Resets
 ======
 
 Each domain has an active-low reset pin (rst_core_n, rst_ring_n) and a
-talca_reset_sync. The synchronizer asserts its output asynchronously and
-releases it after two rising edges of its own clock. Every flop of the domain
-uses that output as a synchronous reset, except the synchronizer's own two
-flops, which have an asynchronous reset. With scan_mode = 1 the output is the
-inverted pin.
+talca_reset_sync. The pin clears the synchronizer's first two flops (stage1
+and stage2) asynchronously, and they release after two rising edges of the
+domain's clock. Two plain flops (timed1 and timed2) follow stage2, and timed2
+is the domain's reset. Every other flop of the domain uses it as a
+synchronous reset on a timed path, so the whole domain enters and leaves
+reset at one clock edge: from the second or third rising edge after the pin
+falls to the fourth after it rises. timed1 can go metastable when stage2
+rises asynchronously, so it feeds timed2 alone. With scan_mode = 1 the reset
+is the inverted pin.
+
+A reset that reached a unit's flops at different edges could leave part of
+its control running while the rest is cleared, and a table write made from
+such flops would land on a wrong entry or with wrong data. The timed reset
+rules this out, and the mode table's chip enable and write enable are also
+gated by the core reset, so no table access is made once the reset has
+begun.
 
 Every output port comes straight from a register through its port buffer.
 The handshake outputs (coef_ready, pix_out_valid, res_out_valid and
 ring_out_valid) are registers that the domain's reset clears at the first
 rising edge of the domain's clock that samples the reset pin low, and they
-stay low until the reset ends. No gate after the register combines them with
+stay low until the reset ends. Their reset is stage2 or timed2, so it is
+asserted asynchronously and released with the domain. No gate after the register combines them with
 the reset, because such a gate gives the output a second, faster launch path
 from the synchronizer, and the block's timing view, which keeps one
 clock-to-output arc a port, then hides that early arc from hold at the next
 instance. The valid bit of every input register is cleared by the reset.
 The data and flag bits of the input registers are not reset. After the pin
-rises, the input registers take their first transfer at the third rising
-edge, or the fourth when the synchronizer's first flop resolves late.
+rises, the input registers take their first transfer at the fifth rising
+edge, or the sixth when the synchronizer's first flop resolves late.
 coef_ready resets to 0 and rises one cycle after the reset ends.
 
 Start of a core reset at the coefficient port
@@ -1004,12 +1016,11 @@ Start of a core reset at the coefficient port
 
 At the coefficient port a core reset starts at the first rising edge of
 clk_core that samples rst_core_n low. At that edge coef_ready still holds the
-value of the cycle before, so a word offered there completes its handshake
-while the same edge clears the port register. The buffer clears the word's
-valid bit at that edge and discards the word, as it discards every word up
-to the next coef_first after a core reset, so the word never reaches a bank
-or the accumulators. From the next edge on coef_ready is low until the reset
-ends, and no word is taken.
+value of the cycle before, so a word offered there completes its handshake.
+The word can reach a bank before the timed reset, which then empties the
+buffer. The word is discarded with every word up to the next coef_first after
+the reset, so it never reaches the accumulators. From the next edge on
+coef_ready is low until the reset ends, and no word is taken.
 
 coef_ready is not gated with rst_core_n. The pin is asynchronous to clk_core,
 so no gate can order its fall against the next clock edge. A fall shortly
@@ -1116,7 +1127,10 @@ the handshake. If it had already performed the access, the write stands.
 Otherwise it sees req fall, drops the access (including one that waits for
 the mode table) and returns to idle. The core's registers are not affected.
 While the ring is in reset the valid bits of its pass-through registers are
-cleared, so the slots of the ring east of this node are empty.
+cleared, so the slots of the ring east of this node are empty. The node's
+request fields (bus_addr, bus_we and bus_wdata) are not reset. The core can
+still capture them on a request that it saw before req fell, so they hold
+until the node takes its next request.
 
 The ring side restarts with the core-in-reset flag set, so for up to two ring
 cycles after a ring reset ends, requests addressed to the node get the
@@ -1132,9 +1146,20 @@ The slope unit then:
 1. sets the sticky overflow status bit,
 2. marks the frame abandoned and, on its first drop in that frame, counts
    it in abandoned_frames,
-3. adds one to the skip count of the entry at the tail of the queue
-   (saturating at 8,191), so that the dropped batch's sweep is discarded
-   after the tail's own sweep.
+3. records the batch, with its first flag, behind the entry at the tail of
+   the queue.
+
+Each entry counts the first batches dropped behind it (48 bits) and the
+later batches dropped since the last of them, or since the entry when there
+is none (13 bits, saturating at 8,191). When the entry leaves the head of
+the queue, the dot unit pairs these batches with the stream by the first-flag
+rules that pair queued batches (see `Batch and sweep pairing`_), before the
+next queued batch. A dropped first batch discards the stream up to and
+including the next first sweep. A dropped later batch discards one later
+sweep of its frame, or nothing where the head sweep is a first sweep. A
+dropped batch's sweep is therefore discarded only where the stream holds
+one, whether the stream is short, long or late. The frame count fills only
+after 2^48 dropped frames, more than 34 years at the pixel cadence.
 
 Later batches of an abandoned frame are still queued when there is room,
 which keeps every later batch paired with its own sweep. The frame's last
@@ -1172,7 +1197,8 @@ The dot unit compares the first flags of the head batch and the head sweep.
    * - 0
      - 1
      - The batch belongs to a frame whose first sweep is gone. It is popped
-       and discarded with its skip count, and the sweep stays.
+       and discarded, and the sweep stays. The batches dropped behind it are
+       paired next.
 
 A first batch therefore always meets a first sweep. A frame whose coefficient
 stream has more or fewer sweeps than the frame has batches loses at most
