@@ -9,5 +9,5 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 export ANTENNA_ITERATIONS = 5
 
 # detailed routing
-export ROUTE_THREADS = 8
+export ROUTE_THREADS = 12
 export DETAILED_ROUTE_END_ITERATION = 64
