@@ -177,7 +177,7 @@ ci-flow: scan_stitch pair-synth
 	CHECK_DB=$(RESULTS)/3_2_scan_stitch.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	CHECK_DB=$(RESULTS)/3_2_scan_stitch.odb LOGS=$(LOGS) scripts/check_floorplan_test.sh
 
-# the README's test command: model and cases, bench and mutants of both levels, then the flow
+# the README's test command: model and cases, own benches, bench and mutants of both levels, then the flow
 # the bench runs and the flow go side by side, seven and eight threads
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-verify ci-flow
@@ -185,7 +185,7 @@ ci:
 ci-verify:
 	python3 -m pytest -q model scripts/test_route_classes.py
 	python3 tests/gen_cases.py --check
-	$(MAKE) reset-xcheck reset-xcheck-test
+	$(MAKE) reset-xcheck reset-xcheck-test stream-recovery
 	signoff run signoff/talca_wfs.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_talca_wfs
 	signoff run signoff/talca_wfs_pair.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_talca_wfs_pair
 

@@ -9,3 +9,16 @@ reset-xcheck:
 # the same check on a copy with one unreset flop must fail
 reset-xcheck-test:
 	scripts/reset_xcheck_test.sh
+
+# own benches of the block, each case a process of its own; RTL_DIR=DIR runs them
+# on the RTL files found in DIR in place of those under rtl/
+STREAM_DIR := build/verif/stream_recovery
+RTL_DIR ?=
+RTL_OPTION = $(if $(RTL_DIR),-r $(RTL_DIR))
+
+.PHONY: stream-recovery
+
+# dropped batches: a short stream, a long stream with a dropped first batch, an outage of 8,221 batches
+stream-recovery:
+	scripts/case_bench.sh $(RTL_OPTION) -o $(STREAM_DIR) stream_recovery A B C
+
