@@ -185,7 +185,7 @@ ci:
 ci-verify:
 	python3 -m pytest -q model scripts/test_route_classes.py
 	python3 tests/gen_cases.py --check
-	$(MAKE) reset-xcheck reset-xcheck-test stream-recovery
+	$(MAKE) reset-xcheck reset-xcheck-test stream-recovery reset-partial
 	signoff run signoff/talca_wfs.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_talca_wfs
 	signoff run signoff/talca_wfs_pair.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_talca_wfs_pair
 
