@@ -301,6 +301,111 @@ Icarus cannot parse. The script therefore reads copies made under build/
 with the specify block removed and with the write corrected to replace the
 old word.
 
+Stream recovery bench
+=====================
+
+The testbench stream_recovery_tb drives one talca_wfs through batch overflows
+and compares every frame that gives results with its own model. Pixels and
+coefficients are hashed from the seed, the frame and the position, so every
+frame has a coefficient stream of its own, and a frame computed with the
+stream of a neighbouring frame is reported as such. The model uses the
+reciprocal, slope and output functions of the sign-off testbench's package.
+Before the streams start, a table init runs, eight random entries are
+written and mode_base is set. The estimator is off. Frames have 64 quads, and
+the coefficient stream leads the first frame by about four sweeps.
+
+Each frame is either required, and then its results must be exact, or
+allowed to be lost, and then it is exact or gives no results. A case passes
+when every required frame is exact, the coefficient stream reached the
+planned pause before the pause ended, the first dropped batch is the planned
+one, every dropped batch belongs to a frame allowed to be lost, and
+abandoned_frames equals the number of frames with dropped batches. Dropped
+batches are counted from the slope unit's overflow pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 64 28
+
+   * - Case
+     - Stimulus
+     - Frames allowed to be lost
+   * - A
+     - Frames 0 to 3 back to back, then gaps of 4,096 cycles. The stream of
+       frame K = 3 has 10 sweeps. It stops at the first word of K's sweep 7
+       and resumes 376 cycles before K's batch 10 enters the batch queue
+       (64 x 43 + 7 cycles after K's first quad), so batch 10 is dropped
+       behind batches 7 to 9.
+     - K and K+1
+   * - B
+     - Frames 0 to 4 back to back, then gaps of 4,096 cycles. The stream of
+       frame K = 3 has 17 sweeps. It stops at the first word of K's sweep 13
+       and resumes 376 cycles before batch 0 of K+1 enters the queue, so that
+       batch is dropped behind K's batches 13 to 15. Six more batches of K+1
+       are dropped while the stream catches up.
+     - K+1
+   * - C
+     - Frames back to back. The stream stops at the first word of frame
+       F = 3 while 514 frames pass, so three batches wait and 8,221 are
+       dropped, and then sends every frame's stream. The pixel stream waits
+       until the first word of frame F+514 has been taken and 1,100 cycles
+       more (2.1 million cycles), or 2.3 million cycles at most. Four frames
+       with gaps of 2,000 cycles follow.
+     - F to F+513, and exactly 8,221 batches dropped
+
+``make stream-recovery`` runs scripts/case_bench.sh, which builds the
+testbench with Verilator (--binary --timing) and runs the three cases side
+by side. Each case ends with CASE NAME PASS or CASE NAME FAIL, and a watchdog
+stops case A or B after 200,000 cycles and case C after 5 million. The build
+takes about 70 s and case C, the longest, about 15 s.
+
+Partial reset bench
+===================
+
+The testbench reset_partial_tb checks that a core reset that reaches some
+flops one clk_core edge later than the rest leaves the mode table unchanged.
+Entry i of the table is loaded with offset 1000 + i and compensation 0x4000
+through the macro's model. At a falling edge of clk_core the testbench forces
+the core's reset net (the output of u_core_reset_sync) to 1 and pulls
+rst_core_n low. E0 is the next rising edge. The chosen flops are then forced
+to the values that they take without the reset and released before the next
+edge (E1), where they take the reset too. The reset net is released after E1,
+and the pin keeps the core in reset for 20 more edges. The table is copied
+after E0 and compared with the macro's contents after the reset has ended,
+so accesses made up to E0 count as completed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Case
+     - Access at E0
+     - Flops that take the reset at E1
+   * - estimator
+     - A gain update (one probe, after the first frame's output pass)
+       reads entry 5.
+     - The estimator's state and entry_write. Its entry and comp_out are
+       cleared at E0, so a write at E1 puts entry 5's offset with
+       compensation 0 into entry 0.
+   * - ring_update
+     - A ring write of entry 200 waits for its grant behind a gain update.
+     - The register block's transfer registers (state, addr, write and
+       wdata). table_addr and the data registers are cleared at E0, so a
+       write at E1 puts zeros into entry 0.
+   * - ring_init
+     - As ring_update, behind a table init.
+     - As ring_update, and table_addr, so a write at E1 puts zeros into
+       entry 200.
+
+The register block's command registers are held with its state because a
+cleared wdata turns the waiting write into a read, which writes nothing.
+``make reset-partial`` runs the cases in Icarus Verilog, in about 2 s.
+Verilator does not always carry a force on a flop inside the design to the
+logic that reads it, and Icarus accepts the release of the reset net only in
+a plain initial block, where the testbench makes every force.
+
+``make stream-recovery reset-partial RTL_DIR=DIR`` runs both testbenches on
+the RTL files in DIR in place of those under rtl/.
+
 Results
 =======
 
@@ -336,11 +441,23 @@ Results
        core reset
      - ``+test=resets`` and ``+test=realign`` fail at that edge
      - the check fails
+   * - Stream recovery bench, cases A, B and C
+     - 3 of 3 pass on the RTL of commit 6563de9. On the RTL of commit
+       42ccc08 all three fail, with every frame after the lost ones computed
+       with the next (A) or previous (B) frame's stream, and 8,238 batches
+       dropped in C
+     - every case passes
+   * - Partial reset bench, three cases
+     - 3 of 3 pass on the RTL of commit 6563de9. On the RTL of commit
+       42ccc08 all three fail, with entry 0 (estimator, ring_update) or
+       entry 200 (ring_init) written during the reset
+     - every case passes
 
 These figures come from sign-off's bench, coverage and mutant checks on the
-RTL, with the mutants that sign-off draws, and from the two reset-check
-targets. No line or branch is excluded from coverage. The workload figures
-above come from the same bench runs. The run that produced them is named in
+RTL, with the mutants that sign-off draws, from the two reset-check targets
+and from the stream recovery and partial reset targets. No line or branch is
+excluded from coverage. The workload figures above come from the same bench
+runs. The run that produced them is named in
 the README's results table.
 
 The check that no coefficient word is taken after the first edge of a core

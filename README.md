@@ -228,7 +228,10 @@ plants a fault and must see the check fail.
     make ci
 
 It runs the model's unit tests and those of the marker class comparison, regenerates the directed cases and compares them with
-the committed ones, runs the four-state reset check and its bad-input test, runs
+the committed ones, runs the four-state reset check and its bad-input test, the
+stream recovery bench (batch overflows, `make stream-recovery`) and the partial
+reset bench (a core reset that reaches some flops one edge late, `make
+reset-partial`), runs
 `signoff run signoff/talca_wfs.toml --only lock,design,bench,coverage,mutants` and
 `signoff run signoff/talca_wfs_pair.toml --only lock,design,bench,coverage,mutants`, takes talca_wfs
 through global placement and scan stitching (failing on an unconstrained endpoint, a
@@ -236,7 +239,8 @@ constraint that matches nothing, an illegal macro or an unconnected supply), run
 `signoff run --early` on both levels, and holds the stitched design to the floorplan
 and scan targets with the check's own bad-input test. The bench runs and the flow go
 side by side. From a clean clone with an empty HOME it passed in 1,338 s on this
-machine (commit 0f08b1a), with no other run beside it.
+machine (commit 0f08b1a), with no other run beside it. The two own benches, added later, take
+about 90 s together, most of it the Verilator build.
 
 ## RTL freeze
 
