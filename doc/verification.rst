@@ -141,14 +141,24 @@ Runs
    * - ``+test=overflow``
      - Coefficient pauses that drop the first, a middle and the last batch
        of a frame. Then a pause 200 cycles shorter, which fills the batch
-       queue with three batches and drops none.
+       queue with three batches and drops none. Then case A of the stream
+       recovery bench: a frame whose stream has 10 sweeps for 16 batches,
+       and a pause that drops its batch 10, followed by frames with gaps of
+       4,096 cycles whose neighbours take their coefficients from different
+       sources.
      - Overflow bit, abandoned_frames, clearing of both. The frame with the
        full queue is exact and is not counted as abandoned. Later frames
-       exact.
+       exact. The frame with the short stream gives no results, the next
+       one is exact or absent, and the three after it are exact.
    * - ``+test=pairing``
      - A frame with an extra sweep, one with a missing sweep and one with
-       both.
-     - Later frames exact, overflow bit clear.
+       both. Then case B of the stream recovery bench: a frame with 17
+       sweeps, the next frame right after it, and a pause that drops that
+       frame's batch 0, with the sources alternating as in the overflow
+       run.
+     - Later frames exact, overflow bit clear until case B. The frame with
+       17 sweeps and the three frames after the next one exact, the next
+       one without results, abandoned_frames 1.
    * - ``+test=capture``
      - Six probes, window of one frame. Probe 5 starts on mode 255 and is
        moved to mode 84 during the first output pass after reset, after the
@@ -441,6 +451,11 @@ Results
        core reset
      - ``+test=resets`` and ``+test=realign`` fail at that edge
      - the check fails
+   * - Testbench runs ``+test=overflow`` and ``+test=pairing`` with cases A
+       and B, block and pair
+     - pass on the RTL of commit 6563de9. On the RTL of commit 42ccc08 both
+       fail, on the first exact frame after the lost ones
+     - every run passes
    * - Stream recovery bench, cases A, B and C
      - 3 of 3 pass on the RTL of commit 6563de9. On the RTL of commit
        42ccc08 all three fail, with every frame after the lost ones computed

@@ -360,9 +360,10 @@ module talca_wfs_tb;
   // coefficient driver
   bit coef_enable = 1'b0;
   longint coef_pos = 0;
-  longint pause_pos [4] = '{-1, -1, -1, -1};
-  longint pause_until [4] = '{0, 0, 0, 0};
-  longint pause_reached [4] = '{-1, -1, -1, -1};
+  localparam int PAUSES = 5;
+  longint pause_pos [PAUSES] = '{-1, -1, -1, -1, -1};
+  longint pause_until [PAUSES] = '{0, 0, 0, 0, 0};
+  longint pause_reached [PAUSES] = '{-1, -1, -1, -1, -1};
   bit coef_watch_first = 1'b0;
   int coef_first_total = 0;
   int coef_first_index = 0;
@@ -372,7 +373,7 @@ module talca_wfs_tb;
   longint coef_first_cycle = 0;
 
   function automatic bit coef_paused(input longint position, input longint cycle);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < PAUSES; i++)
       if (position == pause_pos[i] && cycle < pause_until[i]) return 1'b1;
     return 1'b0;
   endfunction
@@ -406,7 +407,7 @@ module talca_wfs_tb;
       end
       position = position + 1;
     end
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < PAUSES; i++)
       if (position == pause_pos[i] && pause_reached[i] < 0) pause_reached[i] <= core_cycle;
     coef_pos <= position;
     if (coef_enable && position < longint'(plan_len) * 256 && !coef_paused(position, core_cycle + 1)) begin
@@ -949,6 +950,17 @@ module talca_wfs_tb;
     for (int i = 0; i < frame_len[f]; i++) quad_data[frame_first[f] + i] = random_quad(style);
     finish_frame(f);
     for (int b = 0; b < (frame_len[f] + 3) / 4; b++) plan_sweep(b, b == 0);
+    return f;
+  endfunction
+
+  // a frame with a coefficient stream of its own, sweep s from source base + s
+  function automatic int add_streamed_frame(input int gap, input int intent, input int base, input int sweeps);
+    int f;
+    f = new_frame(64, gap, intent);
+    for (int i = 0; i < frame_len[f]; i++) quad_data[frame_first[f] + i] = random_quad(0);
+    finish_frame(f);
+    for (int s = 0; s < sweeps; s++) plan_sweep(base + s, s == 0);
+    frame_source_base[f] = base;
     return f;
   endfunction
 
@@ -2475,7 +2487,8 @@ module talca_wfs_tb;
     check_counters(0);
   endtask
 
-  // overflow with the dropped batch the first, a middle and the last of a frame
+  // overflow with the dropped batch the first, a middle and the last of a frame,
+  // then a short stream
   longint schedule_start = 0;
   int schedule_frame = 0;
 
@@ -2503,9 +2516,10 @@ module talca_wfs_tb;
     int first;
     int targets [3];
     int hold;
+    int short_stream;
     logic [23:0] data;
     ring_traffic_pct = 10;
-    own_setup(16, 6);
+    own_setup(32, 6);
     coef_enable = 1'b1;
     void'(add_boundary_frame());
     first = frames_total;
@@ -2516,6 +2530,14 @@ module talca_wfs_tb;
     hold = add_frame(64, 2048, REQUIRED);
     void'(add_frame(64, 0, REQUIRED));
     void'(add_frame(64, 0, REQUIRED));
+
+    // A stream of 10 sweeps for 16 batches, followed by the next frame's stream.
+    // Batch 10 is dropped, and the source never sends its sweep. Neighbouring
+    // frames take their coefficients from different sources, so a frame paired
+    // with a neighbour's stream fails.
+    short_stream = add_streamed_frame(4096, FORBIDDEN, 16, 10);
+    void'(add_streamed_frame(4096, OPTIONAL, 0, 16));
+    for (int i = 0; i < 3; i++) void'(add_streamed_frame(4096, REQUIRED, i % 2 == 0 ? 16 : 0, 16));
     realign_requests++;
     start_pixels();
 
@@ -2526,6 +2548,7 @@ module talca_wfs_tb;
     target_drop(targets[1], 7, 1, 0);
     target_drop(targets[2], 15, 2, 0);
     target_drop(hold, 7, 3, 200);
+    target_drop(short_stream, 10, 4, 0);
 
     for (int i = 0; i < 3; i++) begin
       while (!frame_sent(targets[i])) @(posedge clk_core);
@@ -2541,6 +2564,11 @@ module talca_wfs_tb;
     if (pause_reached[3] < 0 || pause_reached[3] >= pause_until[3])
       fail($sformatf("overflow: the coefficient pause for frame %0d did not take effect", hold));
     reg_expect(REG_ABANDONED, 24'd3, "abandoned_frames after a full queue that dropped nothing");
+    while (!frame_sent(short_stream)) @(posedge clk_core);
+    core_wait(1500);
+    if (pause_reached[4] < 0 || pause_reached[4] >= pause_until[4])
+      fail($sformatf("overflow: the coefficient pause for frame %0d did not take effect", short_stream));
+    reg_expect(REG_ABANDONED, 24'd4, "abandoned_frames after the short stream");
     wait_frames_done(20000);
     reg_expect(REG_FRAME_COUNT, 24'(complete_blocks), "frame_count");
 
@@ -2552,17 +2580,19 @@ module talca_wfs_tb;
     reg_expect(REG_ABANDONED, 24'd0, "abandoned_frames after a write");
   endtask
 
-  // batch and sweep pairing with an extra and a missing sweep
+  // batch and sweep pairing with an extra and a missing sweep, then a long stream
+  // whose next frame loses its first batch
   task automatic run_pairing();
     int first;
     int f;
     int spare;
     int stream [32];
     int count;
+    int long_stream;
     logic [23:0] data;
     ring_traffic_pct = 10;
     spare = 16;
-    own_setup(17, 6);
+    own_setup(33, 6);
     void'(add_boundary_frame());
     first = frames_total;
     for (int k = 0; k < 7; k++) begin
@@ -2582,12 +2612,31 @@ module talca_wfs_tb;
       frame_custom_pairing[f] = 1'b1;
       for (int b = 0; b < 16; b++) pair_source[f][b] = b < count ? stream[b] : -1;
     end
+
+    // 17 sweeps for 16 batches, and the next frame right after it. Its batch 0 is
+    // dropped behind batches 13 to 15 of the long frame, whose extra sweep is still
+    // in the stream. Neighbouring frames take their coefficients from different sources.
+    long_stream = add_streamed_frame(0, REQUIRED, 0, 17);
+    void'(add_streamed_frame(4096, FORBIDDEN, 17, 16));
+    for (int i = 0; i < 3; i++) void'(add_streamed_frame(4096, REQUIRED, i % 2 == 0 ? 0 : 17, 16));
     realign_requests++;
     start_pixels_at_once();
-    wait_frames_done(20000);
+    wait_quad(first, 0);
+    schedule_frame = first;
+    schedule_start = quad_sample_time(first, 0);
+    target_drop(long_stream + 1, 0, 0, 0);
+
+    while (!frame_sent(long_stream - 1)) @(posedge clk_core);
+    core_wait(1000);
     reg_read(REG_STATUS, data);
     if (data[0]) fail("pairing: overflow status bit set");
     check_counters(0);
+    wait_frames_done(20000);
+    if (pause_reached[0] < 0 || pause_reached[0] >= pause_until[0])
+      fail($sformatf("pairing: the coefficient pause for frame %0d did not take effect", long_stream));
+    reg_read(REG_STATUS, data);
+    if (!data[0]) fail("pairing: overflow status bit not set by the long stream");
+    check_counters(1);
   endtask
 
   // probe 5 moved during the first output pass to a mode that the pass has
