@@ -244,10 +244,23 @@ about 90 s together, most of it the Verilator build.
 
 ## RTL freeze
 
-The RTL was frozen at commit ac65605. It changed once after the freeze, at commit
-42ccc08, because the Liberty check's report showed outputs with two launch paths:
-every output now comes from one register, which the reset clears. The bench,
-coverage and mutants were run again on it. The routed block of run 9 had a die of
-169.344 x 130.950 um (22,176 um2) and a core of 21,532 um2, and the locked goal of a
-die area of at most 22,200 um2 holds this outline from the freeze on. After the
-freeze an RTL change needs a reason from a report, a review row or a failing test.
+The RTL was frozen at commit ac65605. It changed twice after the freeze. At commit
+42ccc08 the Liberty check's report showed outputs with two launch paths: every
+output now comes from one register, which the reset clears. At commit 6563de9 two
+defects broke rules of the specification with legal input, and each has a test of
+its own that fails on the RTL before it: batches dropped by an overflow were
+discarded from the coefficient stream by count, whatever the stream held, so a
+short or long stream or a long outage left every later frame with another frame's
+coefficients (`make stream-recovery`, and cases A and B in the bench's overflow and
+pairing runs); and a core reset reached the flops through the reset tree at
+different edges, so a gain update or a register access could write the mode table
+from flops that the reset had reached in part (`make reset-partial`). Dropped
+batches are now paired with the stream by their first flags, every flop of a domain
+takes a registered reset at one edge, and the mode table takes no access once the
+core reset has begun. The bench, coverage and mutants were run again on it. The
+routed block of run 9 had a die of 169.344 x 130.950 um (22,176 um2) and a core of
+21,532 um2, and the locked goal of a die area of at most 22,200 um2 holds this
+outline. The mended RTL has 138 um2 more cell area, and the floorplan's target
+utilization is 54.4% in place of the requirement's 54% so that the derived outline
+stays within that goal (specification, Floorplan). After the freeze an RTL change
+needs a reason from a report, a review row or a failing test.
