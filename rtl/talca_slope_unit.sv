@@ -370,21 +370,51 @@ module talca_slope_unit (
   // queued batches. A dropped first batch counts a frame and restarts the
   // count of its frame's later batches. The frame count is wide enough that no
   // outage within the pixel cadence fills it.
+  // A drop reaches the tail's counts a cycle late, so that the wide increment
+  // starts from registers. No batch completes in the cycle after a drop, so the
+  // counts still belong to the same entry, now in entry 2 or, after a pop, in
+  // entry 1.
+  logic        drop_first;
+  logic        drop_later;
+  logic [47:0] tail_skip_frames;
+  logic [12:0] tail_skip_sweeps;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_first <= 1'b0;
+      drop_later <= 1'b0;
+    end else begin
+      drop_first <= drop && first_pending;
+      drop_later <= drop && !first_pending;
+    end
+  end
+
+  always_comb begin
+    tail_skip_frames = entry_skip_frames[2];
+    tail_skip_sweeps = entry_skip_sweeps[2];
+    if (drop_first) begin
+      tail_skip_frames = entry_skip_frames[2] + 48'd1;
+      tail_skip_sweeps = 13'd0;
+    end else if (drop_later && entry_skip_sweeps[2] != 13'h1fff) begin
+      tail_skip_sweeps = entry_skip_sweeps[2] + 13'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       if (rst || take_new[i]) begin
         entry_skip_frames[i] <= 48'd0;
         entry_skip_sweeps[i] <= 13'd0;
+      end else if (take_next[i] && i == 1) begin
+        entry_skip_frames[i] <= tail_skip_frames;
+        entry_skip_sweeps[i] <= tail_skip_sweeps;
       end else if (take_next[i]) begin
         entry_skip_frames[i] <= entry_skip_frames[(i + 1) % 3];
         entry_skip_sweeps[i] <= entry_skip_sweeps[(i + 1) % 3];
+      end else if (i == 2) begin
+        entry_skip_frames[i] <= tail_skip_frames;
+        entry_skip_sweeps[i] <= tail_skip_sweeps;
       end
-    end
-    if (drop && first_pending) begin
-      entry_skip_frames[2] <= entry_skip_frames[2] + 48'd1;
-      entry_skip_sweeps[2] <= 13'd0;
-    end else if (drop && entry_skip_sweeps[2] != 13'h1fff) begin
-      entry_skip_sweeps[2] <= entry_skip_sweeps[2] + 13'd1;
     end
   end
 
@@ -407,10 +437,12 @@ module talca_slope_unit (
     end
   end
 
-  // quads may only arrive while the quad register can take them
+  // quads may only arrive while the quad register can take them, and a drop
+  // is counted before the next batch completes
   always @(posedge clk) begin
     if (!rst) begin
       quad_overrun: assert (!(quad_valid && !quad_free));
+      drop_counted: assert (!((drop_first || drop_later) && batch_complete));
     end
   end
 
