@@ -643,16 +643,15 @@ word. The accumulator never does this, and an assertion checks it.
 Floorplan
 =========
 
-The synthesized netlist has 4,883 um2 of standard cells, and the macros take
+The synthesized netlist has 4,902 um2 of standard cells, and the macros take
 6,882 um2. Utilization is defined as cells plus macros over the core area.
 The requirement's starting utilization of 54% gives a die of 171.072 x
 131.490 um (22,494 um2) on this netlist, over the die goal of 22,200 um2 in
-the locked limits, so the target is 54.4%, the lowest that keeps within the
-goal (at 54.3% the die is 171.072 x 130.950 um, 22,402 um2). This departs
-from the requirement by 0.4 points, and the core is about 21,600 um2. With a
-margin of 1.08 um
-around the core and an outline aspect ratio of 1.3 (width to height), the
-block is about 170 x 130 um. The height is a whole number of rows and the
+the locked limits, so the target is 54.5%, the lowest in steps of 0.1 that
+keeps within the goal (at 54.4% the die is 171.072 x 130.950 um, 22,402 um2).
+This departs from the requirement by half a point, and the core is about
+21,600 um2. With a margin of 1.08 um around the core and an outline aspect
+ratio of 1.3 (width to height), the block is about 170 x 130 um. The height is a whole number of rows and the
 width a whole number of 1.728 um, the least common multiple of the site width
 and the M1 to M7 pitches, so that an instance abutted to the east lands on the
 same sites and tracks. The width nearest to the target core area is taken,

@@ -71,7 +71,7 @@ if {[info exists ::env(CHECK_BREAK)]} {
 }
 
 # flow settings
-foreach {name expected} {DIE_OUTLINE {169.344 130.950} CORE_UTILIZATION 54.4 OUTLINE_RATIO 1.3 MACRO_HALO 2.0 SCAN_CHAINS_CORE 8 SCAN_CHAINS_RING 1 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 NUM_CORES 8} {
+foreach {name expected} {DIE_OUTLINE {169.344 130.950} CORE_UTILIZATION 54.5 OUTLINE_RATIO 1.3 MACRO_HALO 2.0 SCAN_CHAINS_CORE 8 SCAN_CHAINS_RING 1 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 NUM_CORES 8} {
   if {$::env($name) != $expected} {
     fail "$name is $::env($name), the plan says $expected"
   }

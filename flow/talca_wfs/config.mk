@@ -44,8 +44,9 @@ export SLOW_VT = LVT SLVT
 export FAST_VT = LVT SLVT
 
 # floorplan
-# the lowest target whose derived outline keeps within the die goal (54% gives 22,494 um2)
-export CORE_UTILIZATION = 54.4
+# the lowest target in steps of 0.1 whose derived outline keeps within the die goal
+# (54% gives 22,494 um2)
+export CORE_UTILIZATION = 54.5
 export OUTLINE_RATIO = 1.3
 export CORE_MARGIN = 1.08
 # the outline of the RTL freeze, width and height in um

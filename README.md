@@ -260,7 +260,7 @@ takes a registered reset at one edge, and the mode table takes no access once th
 core reset has begun. The bench, coverage and mutants were run again on it. The
 routed block of run 9 had a die of 169.344 x 130.950 um (22,176 um2) and a core of
 21,532 um2, and the locked goal of a die area of at most 22,200 um2 holds this
-outline. The mended RTL has 138 um2 more cell area, and the floorplan's target
-utilization is 54.4% in place of the requirement's 54% so that the derived outline
+outline. The mended RTL has about 155 um2 more cell area, and the floorplan's target
+utilization is 54.5% in place of the requirement's 54% so that the derived outline
 stays within that goal (specification, Floorplan). After the freeze an RTL change
 needs a reason from a report, a review row or a failing test.
