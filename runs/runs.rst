@@ -26,8 +26,8 @@ run  record                               stage reached       WNS (ps)  TNS (ps)
 11   route_r11_clock_trunk.rst            GDS, sign-off       +5.7      0.0       +3.5       0         0           5,427.7     n/a    balanced trunk, HB hold cells
 12   eco_r12_hold_buffers.rst             GDS, sign-off       +8.8      0.0       +7.5       0         0           5,428.5     n/a    ECO stage adds hold buffers
 13   route_r13_markers_eco.rst            GDS, sign-off       +11.1     0.0       +8.4       0         0           5,429.8     n/a    ECO route holds other nets
-14a  release_1.1.rst                      GDS, sign-off       +8.6      0.0       +8.3       0         4           5,428.5     n/a    ECO route, corner spacings
-14b  release_1.1.rst                      GDS, sign-off       +5.7      0.0       +3.5       0         0           5,427.7     n/a    ECO swaps flavours only
+14a  route_r14_eco_swaps.rst                      GDS, sign-off       +8.6      0.0       +8.3       0         4           5,428.5     n/a    ECO route, corner spacings
+14b  route_r14_eco_swaps.rst                      GDS, sign-off       +5.7      0.0       +3.5       0         0           5,427.7     n/a    ECO swaps flavours only
 ===  ===================================  ==================  ========  ========  =========  ========  ==========  ==========  =====  ==============================
 
 The placement of run 7 (``make place``), with macros in grey and cells coloured by

@@ -1,10 +1,11 @@
-Release 1.1: the clean build and run 14
-=======================================
+Run 14: the first clean build of release 1.1 and the ECO stage that swaps only
+===============================================================================
 
-Release 1.1 is not made. Its clean build stopped in the ECO stage, and the
-build resumed from the same folder after the stage was corrected is run 14,
-which is not a clean build. This record gives both and compares run 14's
-figures with those of run 13 that the README held before it.
+This clean build of the frozen RTL stopped in the ECO stage, and the build
+resumed from the same folder after the stage was corrected is run 14, which
+is not a clean build. Release 1.1 was later built from the mended RTL (run
+15, release_1.1.rst). This record gives both and compares run 14's figures
+with those of run 13.
 
 The clean build
 ---------------
