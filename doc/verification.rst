@@ -429,17 +429,17 @@ Results
    * - Top-level testbench runs
      - 12 of 12 pass
      - every run passes
-   * - Line coverage
-     - 99.1% (898 of 906)
+   * - Line coverage, block and pair
+     - 99.1% and 99.4%
      - 90%
-   * - Branch coverage
-     - 97.7% (386 of 395)
+   * - Branch coverage, block and pair
+     - 97.6% and 97.8%
      - 90%
-   * - Mutants over all modules
-     - 30 of 30 caught
+   * - Mutants over all modules, block and pair
+     - 29 and 27 of 30 caught
      - 85%
-   * - Mutants in control logic
-     - 20 of 20 caught
+   * - Mutants in control logic, block and pair
+     - 20 and 19 of 20 caught
      - 70%
    * - Four-state reset check, block and pair
      - pass
@@ -467,6 +467,37 @@ Results
        42ccc08 all three fail, with entry 0 (estimator, ring_update) or
        entry 200 (ring_init) written during the reset
      - every case passes
+
+Mutants that survive the draw, by the numbers in mutants/mutants.csv:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Level, mutant
+     - Change
+     - Why no run shows it
+   * - block, 7
+     - the constant 1 in ``take_next[i] && i == 1`` of the slope unit's
+       counts of dropped batches inverted, so entry 0 takes the tail's
+       counts on a pop
+     - Only the count of dropped later batches differs. It decides which
+       sweeps the rest of an abandoned frame meets, and that frame sends no
+       results. It could show only in when the batch queue frees behind such
+       a frame, which no run times.
+   * - pair, 17
+     - the write enable of coefficient bank 2 of the east instance stuck at 1
+     - not analysed
+   * - pair, 25
+     - ``quad_go && quad_phase`` stuck at 0 in the slope unit's quad_free of
+       the west instance
+     - not analysed
+   * - pair, 26
+     - the ring node's failed flag of the east instance never set
+     - not analysed
+   * - pair, 102
+     - the output unit's draining flag of the west instance stuck at 0
+     - not analysed
 
 These figures come from sign-off's bench, coverage and mutant checks on the
 RTL, with the mutants that sign-off draws, from the two reset-check targets
