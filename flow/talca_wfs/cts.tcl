@@ -34,12 +34,15 @@ proc region_of {iterm} {
 }
 
 # Buffers go at the points of the distribution, moved off the memories and their
-# halos to the nearer side.
+# halos to the nearer side. The rows stop 2 um from a memory, and a buffer at a
+# row's end hangs on one M5 strap pair of the rails (the mode table's clock buffer
+# and a tap there read 0.57% of VSS drop), so the buffers keep 6 um away.
+set macro_clearance [expr {6 * $dbu}]
 set keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    set halo [expr {3 * $dbu}]
+    set halo $macro_clearance
     lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
@@ -436,9 +439,9 @@ foreach iterm $macro_clocks {
   $iterm connect $net
   set box [$macro getBBox]
   if {$x - [$box xMin] < [$box xMax] - $x} {
-    set x [expr {[$box xMin] - 3 * $dbu}]
+    set x [expr {[$box xMin] - $macro_clearance}]
   } else {
-    set x [expr {[$box xMax] + 3 * $dbu}]
+    set x [expr {[$box xMax] + $macro_clearance}]
   }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
