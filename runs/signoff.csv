@@ -5,7 +5,7 @@ talca_wfs,bench_passthrough_cycles,2
 talca_wfs,cell_area_um2,5427.74
 talca_wfs,core_area_um2,21531.6
 talca_wfs,die_area_um2,22175.6
-talca_wfs,excepted_endpoints,4512
+talca_wfs,excepted_endpoints,4902
 talca_wfs,exceptions,16
 talca_wfs,hold_slack_ns,0.003454
 talca_wfs,max_delays_ns,5.941
@@ -13,7 +13,7 @@ talca_wfs,period_ns,0.941
 talca_wfs,power_mw,66.4049
 talca_wfs,setup_slack_ns,0.005655
 talca_wfs,synth_cells,38113
-talca_wfs,timed_endpoints,18980
+talca_wfs,timed_endpoints,19770
 talca_wfs,wire_length_um,278952
 talca_wfs_pair,bench_frame_latency_cycles,284
 talca_wfs_pair,bench_macs_per_cycle,8
