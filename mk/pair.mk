@@ -52,22 +52,23 @@ pair-final: pair-route
 	     grep '^tap ' $(PAIR_LOGS)/tap_$$corner.log > $(PAIR_REPORTS)/tap_$$corner.txt" || exit 1; \
 	done
 
-# The cells' layouts and the block's GDS are merged into the routed DEF. KLayout finds
-# the LEFs from the DEF's folder, so the technology file is written for that folder.
+# The cells' layouts and the block's GDS are merged into the routed DEF, each cell from
+# one file (scripts/pair_gds.py). KLayout finds the LEFs from the DEF's folder, so the
+# technology file is written for that folder.
 PAIR_PLATFORM = $(FLOW_HOME)/platforms/asap7
 PAIR_GDS_FILES = $(PAIR_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(BLOCK_VIEWS)/talca_wfs.gds
 
 pair-gds: pair-final
-	@$(PAIR_STAGE) pair_gds $(PAIR_OUT)/6_final.gds $(PAIR_OUT)/6_final.def $(PAIR_GDS_FILES) $(BLOCK_VIEWS)/talca_wfs.lef -- \
+	@$(PAIR_STAGE) pair_gds $(PAIR_OUT)/6_final.gds $(PAIR_OUT)/6_final.def $(PAIR_GDS_FILES) $(BLOCK_VIEWS)/talca_wfs.lef scripts/pair_gds.py -- \
 	  "mkdir -p $(PAIR_BUILD)/objects && \
 	   cp $(PAIR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(PAIR_BUILD)/objects/klayout_tech.lef && \
 	   $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	     --template $(PAIR_PLATFORM)/KLayout/asap7.lyt --output $(PAIR_BUILD)/objects/klayout.lyt \
 	     --lef-files $(abspath $(PAIR_BUILD))/objects/klayout_tech.lef $(PAIR_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(abspath $(BLOCK_VIEWS))/talca_wfs.lef \
 	     --reference-dir $(PAIR_OUT) && \
-	   GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=talca_wfs_pair -rd in_def=$(PAIR_OUT)/6_final.def \
-	     -rd in_files='$(PAIR_GDS_FILES)' -rd seal_file= -rd out_file=$(PAIR_OUT)/6_final.gds \
-	     -rd tech_file=$(PAIR_BUILD)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PAIR_LOGS)/gds.log"
+	   klayout -zz -rd design_name=talca_wfs_pair -rd in_def=$(PAIR_OUT)/6_final.def \
+	     -rd in_files='$(PAIR_GDS_FILES)' -rd out_file=$(PAIR_OUT)/6_final.gds -rd allow_empty='fake.*' \
+	     -rd tech_file=$(PAIR_BUILD)/objects/klayout.lyt -r scripts/pair_gds.py 2>&1 | tee $(PAIR_LOGS)/gds.log"
 
 pair: pair-gds
 

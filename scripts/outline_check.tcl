@@ -2,7 +2,8 @@
 # SYNTH_DB and FLOORPLAN_DB default to 1_synth.odb and 2_1_floorplan.odb beside CHECK_DB.
 
 set target_ratio 1.3
-set target_utilization 54.0
+# the specification's target, half a point over the requirement's 54% (Floorplan)
+set target_utilization 54.5
 
 set failures 0
 proc fail {message} {

@@ -3,15 +3,15 @@
 # timing of the routed pair.
 set port_latency {
   func {
-    SS {clk_core {390.3 454.2} clk_ring {231.7 270.7}}
-    TT {clk_core {315.1 366.3} clk_ring {186.8 218.6}}
-    FF {clk_core {273.4 317.5} clk_ring {161.8 189.2}}
-    any {clk_core {273.4 454.2} clk_ring {161.8 270.7}}
+    SS {clk_core {405.5 471.8} clk_ring {226.4 263.1}}
+    TT {clk_core {325.1 378.0} clk_ring {180.6 210.0}}
+    FF {clk_core {279.2 324.4} clk_ring {154.6 179.3}}
+    any {clk_core {279.2 471.8} clk_ring {154.6 263.1}}
   }
   shift {
-    SS {clk_core {390.3 454.2} clk_ring {231.7 270.7}}
-    TT {clk_core {315.1 366.3} clk_ring {186.8 218.6}}
-    FF {clk_core {273.4 317.5} clk_ring {161.8 189.2}}
-    any {clk_core {273.4 454.2} clk_ring {161.8 270.7}}
+    SS {clk_core {405.5 471.8} clk_ring {226.4 263.1}}
+    TT {clk_core {325.1 378.0} clk_ring {180.6 210.0}}
+    FF {clk_core {279.2 324.4} clk_ring {154.6 179.3}}
+    any {clk_core {279.2 471.8} clk_ring {154.6 263.1}}
   }
 }
