@@ -56,7 +56,7 @@ lib = { slow = "$views/talca_wfs_slow.lib", typical = "$views/talca_wfs_typical_
 # found here is then that of the pair's own cells, and does not bound the drop across
 # the grid into the instances.
 [power]
-macro_mw.talca_wfs = 66.4
+macro_mw.talca_wfs = 66.8
 sources.VDD = [["M9", 6.460, 17.800], ["M9", 6.460, 19.400], ["M9", 6.460, 21.000], ["M9", 6.460, 22.600], ["M9", 6.460, 24.200], ["M9", 6.460, 25.800], ["M9", 6.460, 27.400], ["M9", 6.460, 29.000], ["M9", 6.460, 30.600], ["M9", 6.460, 32.200], ["M9", 64.414, 18.600], ["M9", 64.414, 21.800], ["M9", 64.414, 25.000], ["M9", 64.414, 28.200], ["M9", 64.414, 31.400], ["M9", 107.614, 18.600], ["M9", 107.614, 21.800], ["M9", 107.614, 25.000], ["M9", 107.614, 28.200], ["M9", 107.614, 31.400], ["M9", 118.414, 18.600], ["M9", 118.414, 21.800], ["M9", 118.414, 25.000], ["M9", 118.414, 28.200], ["M9", 118.414, 31.400], ["M9", 161.614, 18.600], ["M9", 161.614, 21.800], ["M9", 161.614, 25.000], ["M9", 161.614, 28.200], ["M9", 161.614, 31.400], ["M9", 212.158, 18.600], ["M9", 212.158, 21.800], ["M9", 212.158, 25.000], ["M9", 212.158, 28.200], ["M9", 212.158, 31.400], ["M9", 255.358, 18.600], ["M9", 255.358, 21.800], ["M9", 255.358, 25.000], ["M9", 255.358, 28.200], ["M9", 255.358, 31.400], ["M9", 266.158, 18.600], ["M9", 266.158, 21.800], ["M9", 266.158, 25.000], ["M9", 266.158, 28.200], ["M9", 266.158, 31.400], ["M9", 309.358, 18.600], ["M9", 309.358, 21.800], ["M9", 309.358, 25.000], ["M9", 309.358, 28.200], ["M9", 309.358, 31.400], ["M9", 320.158, 18.600], ["M9", 320.158, 21.800], ["M9", 320.158, 25.000], ["M9", 320.158, 28.200], ["M9", 320.158, 31.400], ["M9", 6.460, 67.800], ["M9", 6.460, 69.400], ["M9", 6.460, 71.000], ["M9", 6.460, 72.600], ["M9", 6.460, 74.200], ["M9", 6.460, 75.800], ["M9", 6.460, 77.400], ["M9", 6.460, 79.000], ["M9", 6.460, 80.600], ["M9", 6.460, 82.200], ["M9", 64.414, 68.600], ["M9", 64.414, 71.800], ["M9", 64.414, 75.000], ["M9", 64.414, 78.200], ["M9", 64.414, 81.400], ["M9", 107.614, 68.600], ["M9", 107.614, 71.800], ["M9", 107.614, 75.000], ["M9", 107.614, 78.200], ["M9", 107.614, 81.400], ["M9", 118.414, 68.600], ["M9", 118.414, 71.800], ["M9", 118.414, 75.000], ["M9", 118.414, 78.200], ["M9", 118.414, 81.400], ["M9", 161.614, 68.600], ["M9", 161.614, 71.800], ["M9", 161.614, 75.000], ["M9", 161.614, 78.200], ["M9", 161.614, 81.400], ["M9", 212.158, 68.600], ["M9", 212.158, 71.800], ["M9", 212.158, 75.000], ["M9", 212.158, 78.200], ["M9", 212.158, 81.400], ["M9", 255.358, 68.600], ["M9", 255.358, 71.800], ["M9", 255.358, 75.000], ["M9", 255.358, 78.200], ["M9", 255.358, 81.400], ["M9", 266.158, 68.600], ["M9", 266.158, 71.800], ["M9", 266.158, 75.000], ["M9", 266.158, 78.200], ["M9", 266.158, 81.400], ["M9", 309.358, 68.600], ["M9", 309.358, 71.800], ["M9", 309.358, 75.000], ["M9", 309.358, 78.200], ["M9", 309.358, 81.400], ["M9", 320.158, 68.600], ["M9", 320.158, 71.800], ["M9", 320.158, 75.000], ["M9", 320.158, 78.200], ["M9", 320.158, 81.400], ["M9", 6.460, 117.800], ["M9", 6.460, 119.400], ["M9", 6.460, 121.000], ["M9", 6.460, 122.600], ["M9", 6.460, 124.200], ["M9", 6.460, 125.800], ["M9", 6.460, 127.400], ["M9", 6.460, 129.000], ["M9", 6.460, 130.600], ["M9", 6.460, 132.200], ["M9", 64.414, 118.600], ["M9", 64.414, 121.800], ["M9", 64.414, 125.000], ["M9", 64.414, 128.200], ["M9", 64.414, 131.400], ["M9", 107.614, 118.600], ["M9", 107.614, 121.800], ["M9", 107.614, 125.000], ["M9", 107.614, 128.200], ["M9", 107.614, 131.400], ["M9", 118.414, 118.600], ["M9", 118.414, 121.800], ["M9", 118.414, 125.000], ["M9", 118.414, 128.200], ["M9", 118.414, 131.400], ["M9", 161.614, 118.600], ["M9", 161.614, 121.800], ["M9", 161.614, 125.000], ["M9", 161.614, 128.200], ["M9", 161.614, 131.400], ["M9", 212.158, 118.600], ["M9", 212.158, 121.800], ["M9", 212.158, 125.000], ["M9", 212.158, 128.200], ["M9", 212.158, 131.400], ["M9", 255.358, 118.600], ["M9", 255.358, 121.800], ["M9", 255.358, 125.000], ["M9", 255.358, 128.200], ["M9", 255.358, 131.400], ["M9", 266.158, 118.600], ["M9", 266.158, 121.800], ["M9", 266.158, 125.000], ["M9", 266.158, 128.200], ["M9", 266.158, 131.400], ["M9", 309.358, 118.600], ["M9", 309.358, 121.800], ["M9", 309.358, 125.000], ["M9", 309.358, 128.200], ["M9", 309.358, 131.400], ["M9", 320.158, 118.600], ["M9", 320.158, 121.800], ["M9", 320.158, 125.000], ["M9", 320.158, 128.200], ["M9", 320.158, 131.400]]
 sources.VSS = [["M9", 38.014, 18.600], ["M9", 38.014, 21.800], ["M9", 38.014, 25.000], ["M9", 38.014, 28.200], ["M9", 38.014, 31.400], ["M9", 81.214, 18.600], ["M9", 81.214, 21.800], ["M9", 81.214, 25.000], ["M9", 81.214, 28.200], ["M9", 81.214, 31.400], ["M9", 92.014, 18.600], ["M9", 92.014, 21.800], ["M9", 92.014, 25.000], ["M9", 92.014, 28.200], ["M9", 92.014, 31.400], ["M9", 135.214, 18.600], ["M9", 135.214, 21.800], ["M9", 135.214, 25.000], ["M9", 135.214, 28.200], ["M9", 135.214, 31.400], ["M9", 185.758, 18.600], ["M9", 185.758, 21.800], ["M9", 185.758, 25.000], ["M9", 185.758, 28.200], ["M9", 185.758, 31.400], ["M9", 239.758, 18.600], ["M9", 239.758, 21.800], ["M9", 239.758, 25.000], ["M9", 239.758, 28.200], ["M9", 239.758, 31.400], ["M9", 282.958, 18.600], ["M9", 282.958, 21.800], ["M9", 282.958, 25.000], ["M9", 282.958, 28.200], ["M9", 282.958, 31.400], ["M9", 293.758, 18.600], ["M9", 293.758, 21.800], ["M9", 293.758, 25.000], ["M9", 293.758, 28.200], ["M9", 293.758, 31.400], ["M9", 336.958, 18.600], ["M9", 336.958, 21.800], ["M9", 336.958, 25.000], ["M9", 336.958, 28.200], ["M9", 336.958, 31.400], ["M9", 38.014, 68.600], ["M9", 38.014, 71.800], ["M9", 38.014, 75.000], ["M9", 38.014, 78.200], ["M9", 38.014, 81.400], ["M9", 81.214, 68.600], ["M9", 81.214, 71.800], ["M9", 81.214, 75.000], ["M9", 81.214, 78.200], ["M9", 81.214, 81.400], ["M9", 92.014, 68.600], ["M9", 92.014, 71.800], ["M9", 92.014, 75.000], ["M9", 92.014, 78.200], ["M9", 92.014, 81.400], ["M9", 135.214, 68.600], ["M9", 135.214, 71.800], ["M9", 135.214, 75.000], ["M9", 135.214, 78.200], ["M9", 135.214, 81.400], ["M9", 185.758, 68.600], ["M9", 185.758, 71.800], ["M9", 185.758, 75.000], ["M9", 185.758, 78.200], ["M9", 185.758, 81.400], ["M9", 239.758, 68.600], ["M9", 239.758, 71.800], ["M9", 239.758, 75.000], ["M9", 239.758, 78.200], ["M9", 239.758, 81.400], ["M9", 282.958, 68.600], ["M9", 282.958, 71.800], ["M9", 282.958, 75.000], ["M9", 282.958, 78.200], ["M9", 282.958, 81.400], ["M9", 293.758, 68.600], ["M9", 293.758, 71.800], ["M9", 293.758, 75.000], ["M9", 293.758, 78.200], ["M9", 293.758, 81.400], ["M9", 336.958, 68.600], ["M9", 336.958, 71.800], ["M9", 336.958, 75.000], ["M9", 336.958, 78.200], ["M9", 336.958, 81.400], ["M9", 38.014, 118.600], ["M9", 38.014, 121.800], ["M9", 38.014, 125.000], ["M9", 38.014, 128.200], ["M9", 38.014, 131.400], ["M9", 81.214, 118.600], ["M9", 81.214, 121.800], ["M9", 81.214, 125.000], ["M9", 81.214, 128.200], ["M9", 81.214, 131.400], ["M9", 92.014, 118.600], ["M9", 92.014, 121.800], ["M9", 92.014, 125.000], ["M9", 92.014, 128.200], ["M9", 92.014, 131.400], ["M9", 135.214, 118.600], ["M9", 135.214, 121.800], ["M9", 135.214, 125.000], ["M9", 135.214, 128.200], ["M9", 135.214, 131.400], ["M9", 185.758, 118.600], ["M9", 185.758, 121.800], ["M9", 185.758, 125.000], ["M9", 185.758, 128.200], ["M9", 185.758, 131.400], ["M9", 239.758, 118.600], ["M9", 239.758, 121.800], ["M9", 239.758, 125.000], ["M9", 239.758, 128.200], ["M9", 239.758, 131.400], ["M9", 282.958, 118.600], ["M9", 282.958, 121.800], ["M9", 282.958, 125.000], ["M9", 282.958, 128.200], ["M9", 282.958, 131.400], ["M9", 293.758, 118.600], ["M9", 293.758, 121.800], ["M9", 293.758, 125.000], ["M9", 293.758, 128.200], ["M9", 293.758, 131.400], ["M9", 336.958, 118.600], ["M9", 336.958, 121.800], ["M9", 336.958, 125.000], ["M9", 336.958, 128.200], ["M9", 336.958, 131.400]]
 
