@@ -36,12 +36,8 @@ model = ["models/fakeregfile_128x64.v"]
 # through the outputs at once, but only setup at SS and hold at FF. The pair flow's STA
 # reads both views at SS and FF and prints hold at SS; hold at TT and setup at TT and FF
 # rest on the views read here (doc/integration.rst, "Reading the Liberty views").
-# Gate-level runs simulate each instance as the routed block's netlist. Its RTL's
-# assertions, evaluated from a random start before the timed reset has acted, stop
-# those runs (run 15b).
 [[macro]]
 name = "talca_wfs"
-model = ["$views/talca_wfs.v"]
 lef = "$views/talca_wfs.lef"
 gds = "$views/talca_wfs.gds"
 lib = { slow = "$views/talca_wfs_slow.lib", typical = "$views/talca_wfs_typical_early.lib", fast = "$views/talca_wfs_fast_early.lib" }
