@@ -306,13 +306,12 @@ the RTL's assertions active.
        ECO's comparison with the frozen design either fails or is made
        against a database that was never signed off.
      - high
-     - Release 1.1 is not an ECO. It is a full build of the frozen RTL with
+     - Release 1.1 is not an ECO. It is a full build of the mended RTL with
        the flow's corrections, signed off anew at both levels.
      - ``make signoff`` from a clean checkout at both levels, and the
-       router's whole-die check on the routed block (runs/route_r14_eco_swaps.rst).
-       Open: the clean build of 38b17f5 stopped in the ECO stage, and
-       run 14b, which resumed it, is not one clean build; the check reads
-       523 markers, 53 in three classes that the stock gcd does not show.
+       router's whole-die check on the routed block (runs/release_1.1.rst,
+       run 15b; the clean builds of the frozen RTL in
+       runs/route_r14_eco_swaps.rst).
    * - 23
      - Route of the changed nets in the ECO stage. A route that may also
        change the neighbours of the changed nets reroutes clock nets with

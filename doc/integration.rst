@@ -105,7 +105,7 @@ directly off the abutment slacks in `Timing across the abutment`_. The
 pair's clock tap drives both instances from one branch point over branches
 of equal length and is checked to keep them within 5 ps of each other.
 
-.. list-table:: Clock insertion from the pin (run 12)
+.. list-table:: Clock insertion from the pin (run 15b)
    :header-rows: 1
    :widths: 13 9 22 22 17 17
 
@@ -117,40 +117,40 @@ of equal length and is checked to keep them within 5 ps of each other.
      - Port register farthest from that mean, sign-off (ps)
    * - clk_core
      - SS
-     - 232.8 to 301.0
-     - 319.1
-     - 264.7
-     - 26.4
+     - 217.0 to 306.0
+     - 323.8
+     - 280.8
+     - 19.4
    * - clk_core
      - TT
-     - 187.8 to 241.5
+     - 175.4 to 246.3
      - not measured
-     - 211.0
-     - 21.4
+     - 221.5
+     - 17.7
    * - clk_core
      - FF
-     - 161.6 to 208.3
-     - 218.9
-     - 181.8
-     - 18.3
+     - 151.2 to 212.0
+     - 222.2
+     - 187.9
+     - 17.3
    * - clk_ring
      - SS
-     - 79.9 to 116.8
-     - 140.2
-     - 117.5
-     - 18.8
+     - 86.4 to 101.1
+     - 128.6
+     - 113.6
+     - 5.9
    * - clk_ring
      - TT
-     - 63.1 to 95.4
+     - 67.1 to 79.6
      - not measured
-     - 89.9
-     - 16.2
+     - 84.2
+     - 5.1
    * - clk_ring
      - FF
-     - 53.7 to 83.2
+     - 55.6 to 66.5
      - not measured
-     - 75.1
-     - 14.7
+     - 67.4
+     - 4.7
 
 The three measurements differ in what they count. The views count from the
 clock edge at the pin with a 20 ps input transition and no derate. The
@@ -158,8 +158,10 @@ project's clock check (``make check-clock``) takes the late arrival with the
 5% derate and counts through the BUFx4 driver that the constraints give the
 clock port. Sign-off's clocks check gives the mean over the port registers
 and the largest distance of one of them from it. The latest clk_core sinks
-are slope-unit registers. The coefficient input registers hang one stage
-early from the quadrant buffer and are the earliest port registers at SS.
+are coefficient input registers (word_data), although they hang one stage
+early from the quadrant buffer; why their branch is the slow one in run 15b
+was not traced. At SS other coefficient input registers are the port
+registers farthest from the mean, on the early side.
 
 Timing across the abutment
 --------------------------
@@ -167,9 +169,9 @@ Timing across the abutment
 The pair's flat timing (``make flat-timing``) reads the routed netlists and
 parasitics of both levels and times the paths between the two instances
 against the registers themselves, in both modes. The shift mode has the same
-hold slack at every group and at least 676 ps of setup slack.
+hold slack at every group and at least 683 ps of setup slack (run 15b).
 
-.. list-table:: Flat timing of the pair on the block of run 14b, functional mode
+.. list-table:: Flat timing of the pair on the block of run 15b, functional mode
    :header-rows: 1
    :widths: 50 25 25
 
@@ -177,31 +179,32 @@ hold slack at every group and at least 676 ps of setup slack.
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - Pixel stream, west instance to east instance
-     - +273.5
-     - +141.9
+     - +302.3
+     - +69.7
    * - Result chain, west instance to east instance
-     - +360.4
-     - +109.3
+     - +504.8
+     - +66.4
    * - Register ring, west instance to east instance
-     - +4,608.0
-     - +77.7
+     - +4,620.3
+     - +67.9
    * - Coefficient ports of either instance
-     - +19.2
-     - +25.1
+     - +36.6
+     - +33.9
    * - Scan ports of either instance
-     - +215.2
-     - +16.3
+     - +207.6
+     - +26.0
    * - Whole pair
-     - +5.7
-     - +8.3
+     - +3.4
+     - +7.5
 
 The pass-through paths between neighbours close with a wide margin at both
 corners. The worst setup path of the whole pair lies inside one instance and
-equals the block's own sign-off slack (+5.7 ps). The worst hold path in flat
-timing lies inside one instance too, a scan path, at +8.3 ps, while the
-block's own sign-off reads +3.5 ps of hold at FF; which path that is and why
-the two differ was not traced. The coefficient inputs, at the budget of the port latency table, keep
-+19.2 ps. The per-group figures and worst paths of run 10c are in
+equals the block's own sign-off slack (+3.4 ps). The worst hold path in flat
+timing lies inside one instance too, from a coefficient input register to a
+coefficient bank's data pin, at +7.5 ps, while the block's own sign-off reads
++3.8 ps of hold at FF on an input port, whose budget the flat run replaces
+with the neighbour's real path. The coefficient inputs, at the budget of the
+port latency table, keep +36.6 ps. The per-group figures and worst paths of run 10c are in
 the run record of the pair's flat timing (runs/pair_r10c_flat_timing.rst);
 ``make flat-timing`` prints them for the build at hand.
 

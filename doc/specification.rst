@@ -831,7 +831,7 @@ with both instances' netlists and parasitics. The earlier early figure and the
 later late figure of the two instances are used. A timing session that names
 no corner takes the earliest and latest figures of all corners.
 
-.. list-table:: Virtual clock latency in ps, early to late, equal in both modes (run 14b)
+.. list-table:: Virtual clock latency in ps, early to late, equal in both modes (run 15b)
    :header-rows: 1
 
    * - Corner
@@ -841,43 +841,43 @@ no corner takes the earliest and latest figures of all corners.
      - Latency
    * - SS
      - clk_core
-     - 150.6 to 172.5
-     - 239.7 to 281.6
-     - 390.3 to 454.2
+     - 150.5 to 172.5
+     - 255.0 to 299.3
+     - 405.5 to 471.8
    * - TT
      - clk_core
      - 123.5 to 141.6
-     - 191.6 to 224.6
-     - 315.1 to 366.3
+     - 201.6 to 236.3
+     - 325.1 to 378.0
    * - FF
      - clk_core
-     - 107.8 to 123.6
-     - 165.6 to 193.9
-     - 273.4 to 317.5
+     - 107.8 to 123.5
+     - 171.5 to 200.8
+     - 279.2 to 324.4
    * - SS
      - clk_ring
-     - 139.2 to 160.7
-     - 92.5 to 110.0
-     - 231.7 to 270.7
+     - 140.3 to 161.7
+     - 86.1 to 101.4
+     - 226.4 to 263.1
    * - TT
      - clk_ring
-     - 113.4 to 131.2
-     - 73.5 to 87.4
-     - 186.8 to 218.6
+     - 114.1 to 131.7
+     - 66.6 to 78.2
+     - 180.6 to 210.0
    * - FF
      - clk_ring
-     - 98.5 to 114.0
-     - 63.4 to 75.2
-     - 161.8 to 189.2
+     - 98.9 to 114.3
+     - 55.7 to 64.9
+     - 154.6 to 179.3
 
 The latency is set for each corner because one figure would be kind at some
 corner. The SS early figure used at FF would give every input's hold check
-125.9 ps that the registers do not have, and the FF late figure used at SS
-would do the same by 147.1 ps to input setup and output hold.
+126.3 ps that the registers do not have, and the FF late figure used at SS
+would do the same by 147.4 ps to input setup and output hold.
 
 The block insertion counts from the instance's clock pin. The block's own
-sign-off reads its mean arrival a few picoseconds later (279.5 ps against
-275.8 ps for clk_core at SS), because its constraints drive the clock pin
+sign-off reads its mean arrival a few picoseconds later (280.8 ps against
+277.1 ps for clk_core at SS, run 15b), because its constraints drive the clock pin
 through a BUFx4. In the pair that buffer is the tap's leaf buffer, which the
 tap figure already contains, so adding the block's own figure would count the
 budgets from a point after the registers.
@@ -951,7 +951,7 @@ top straps drops very little, while a grid fed from bumps drops most of the
 budget, so the larger share goes to the pair (finding 11 of the design
 review).
 
-Each talca_wfs instance draws 66.4 mW at TT (94.9 mA at 0.7 V, run 12) on
+Each talca_wfs instance draws 66.8 mW at TT (95.5 mA at 0.7 V, run 15b) on
 22,176 um2, so the pair draws 3.0 W/mm2 and each bump of a rail feeds about
 7.5 mW on the chip's 50 um grid. The bumps of each rail stand on a 50 um
 pitch, VSS half a pitch east of VDD, and each bump is a 16 um square pad that

@@ -3,8 +3,9 @@ Runs of talca_wfs
 
 Each row is one run of the flow from synthesis. Timing is at SS for setup and FF for
 hold, in the functional mode, with ideal clocks before the tree, propagated clocks
-after it, and the flow's own extraction once routed. Overflow is the
-global router's total on M2 to M7 for the placed cells. Area is the standard-cell
+after it, and the flow's own extraction once routed (run 15: at global route;
+runs 15a and 15b: sign-off's). Overflow is the global router's total on M2 to M7
+for the placed cells, n/r where the log gives none. Area is the standard-cell
 area, taps included, without the 6,882 um2 of macros.
 
 ===  ===================================  ==================  ========  ========  =========  ========  ==========  ==========  =====  ==============================
@@ -26,8 +27,11 @@ run  record                               stage reached       WNS (ps)  TNS (ps)
 11   route_r11_clock_trunk.rst            GDS, sign-off       +5.7      0.0       +3.5       0         0           5,427.7     n/a    balanced trunk, HB hold cells
 12   eco_r12_hold_buffers.rst             GDS, sign-off       +8.8      0.0       +7.5       0         0           5,428.5     n/a    ECO stage adds hold buffers
 13   route_r13_markers_eco.rst            GDS, sign-off       +11.1     0.0       +8.4       0         0           5,429.8     n/a    ECO route holds other nets
-14a  route_r14_eco_swaps.rst                      GDS, sign-off       +8.6      0.0       +8.3       0         4           5,428.5     n/a    ECO route, corner spacings
-14b  route_r14_eco_swaps.rst                      GDS, sign-off       +5.7      0.0       +3.5       0         0           5,427.7     n/a    ECO swaps flavours only
+14a  route_r14_eco_swaps.rst              GDS, sign-off       +8.6      0.0       +8.3       0         4           5,428.5     n/a    ECO route, corner spacings
+14b  route_r14_eco_swaps.rst              GDS, sign-off       +5.7      0.0       +3.5       0         0           5,427.7     n/a    ECO swaps flavours only
+15   release_1.1.rst                      global route        -20.6     -43.2     +10.0      n/r       not routed  not kept    n/a    mended RTL, drop on carry-in
+15a  release_1.1.rst                      GDS, sign-off       +10.5     0.0       +1.8       n/r       0           5,516.1     n/a    IR 0.57% at a row's end
+15b  release_1.1.rst                      GDS, sign-off       +3.4      0.0       +3.8       n/r       0           5,522.5     0.33%  release build, buffers off ends
 ===  ===================================  ==================  ========  ========  =========  ========  ==========  ==========  =====  ==============================
 
 The placement of run 7 (``make place``), with macros in grey and cells coloured by
@@ -45,7 +49,7 @@ views of run 9 (the pair's own wires and grid, instances outlined):
 
 .. image:: route_talca_wfs_pair.png
 
-Run 13, from ``make pictures``: the routed block with cells coloured by unit
+Run 15b, from ``make pictures``: the routed block with cells coloured by unit
 and the memories outlined, the clock tree of clk_core with each sink coloured
 by its insertion at SS, and the routed pair with both instances drawn by unit.
 

@@ -22,11 +22,11 @@ talca_wfs_pair,core_area_um2,52221.8
 talca_wfs_pair,die_area_um2,52765.1
 talca_wfs_pair,excepted_endpoints,16
 talca_wfs_pair,exceptions,8
-talca_wfs_pair,hold_slack_ns,0.022439
+talca_wfs_pair,hold_slack_ns,0.014547
 talca_wfs_pair,max_delays_ns,5.941
 talca_wfs_pair,period_ns,0.941
-talca_wfs_pair,power_mw,133.103
-talca_wfs_pair,setup_slack_ns,0.049069
+talca_wfs_pair,power_mw,133.898
+talca_wfs_pair,setup_slack_ns,0.066869
 talca_wfs_pair,synth_cells,556
 talca_wfs_pair,timed_endpoints,1366
-talca_wfs_pair,wire_length_um,6142.86
+talca_wfs_pair,wire_length_um,6136.57

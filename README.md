@@ -10,60 +10,63 @@ gain of up to eight dithered probe modes and rewrites the per-mode compensation 
 frames. Eight instances abut in a row on the controller chip; the level talca_wfs_pair
 holds two of them.
 
-![talca_wfs, run 14b](runs/route_talca_wfs_units.png)
+![talca_wfs, run 15b](runs/route_talca_wfs_units.png)
 
-The routed block of run 14b, cells coloured by unit and memories outlined:
+The routed block of run 15b, cells coloured by unit and memories outlined:
 coefficient banks along the north edge as two mirrored pairs, accumulator banks
 and mode table to the east, the dot unit in the bank channels, the rest of the
 logic in the southern band.
 
 ## State
 
-Release 1.1 is not made. Its clean build (`make signoff` from an empty build
-folder, commit 38b17f5) stopped in the ECO stage after 3 h 23 min, and the
-build resumed in the same folder after the ECO stage was corrected is run 14,
-which is not a clean build (runs/release_1.1.rst). Run 14b, the flow of commit
-bf5d2aa on the frozen RTL (commit 42ccc08), signs off both levels: SIGNOFF PASS
-for talca_wfs and for talca_wfs_pair, the pair built on that block's views.
-Its stages up to the filled route are those of the clean build, which no
-commit since has changed; its ECO stage swaps cell flavours only and moves no
-wire, because the route of its hold buffers left corner-to-corner spacings
-that sign-off's drc found (run 14a). The project's checks pass apart from the
-router's whole-die check, listed in signoff/pending with its classes beside
-the stock gcd's.
+The RTL was mended after the freeze for two defects (see RTL freeze), and the
+mended RTL is laid out in run 15b: SIGNOFF PASS for talca_wfs from one clean
+`make signoff` of commit fbf562e (the clone fast-forwarded to e48e3f5, whose
+only change is two recorded figures, before the block's sign-off read them).
+talca_wfs_pair, built on that block's views in the same folder after its GDS
+merge and port latency table were corrected (commit 4d89e92), reads SIGNOFF OPEN:
+every check passes apart from the gate-level runs, which stop at time 0 on an
+RTL assertion of the block from a random start (signoff/pending). With the
+routed block's netlist as the instances' model they pass 24 of 24, but that
+configuration cannot run in CI. Release 1.1 is therefore not made
+(runs/release_1.1.rst). The project's checks pass apart from the router's
+whole-die check, also listed in signoff/pending with its classes beside the
+stock gcd's.
 
 ## Targets and measured results
 
-"signoff" is the full `signoff run` of a level in build/signoff/NAME, run 14b
-(runs/release_1.1.rst; its figures before the ECO stage and after the swaps equal
-run 11's, runs/route_r11_clock_trunk.rst). runs/signoff.csv holds both levels' recorded
-figures.
+"signoff" is the full `signoff run` of a level in build/signoff/NAME, run 15b
+(runs/release_1.1.rst): the block's from `make signoff` of the clean build, the
+pair's run by hand on the pair rebuilt in the same folder. runs/signoff.csv holds
+the recorded figures.
 
 | target | specification | measured | where (commit, run) | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 941 ps, slack >= 0 | +5.7 ps (all modes and corners) | bf5d2aa, run 14b, signoff | met |
-| hold at SS, TT and FF | slack >= 0 | +3.5 ps at FF | bf5d2aa, run 14b, signoff | met |
-| clock insertion from the corner pin | at most 350 ps at SS | 260.1 to 317.5 ps (clk_core, extracted) | bf5d2aa, run 14b, check-clock | met |
-| clock skew | at most 80 ps | 57.4 ps (check-clock), 51.2 ps (signoff) | bf5d2aa, run 14b | met |
-| port registers near the mean arrival (signoff clocks) | within 47 ps | 25.0 ps (worst corner) | bf5d2aa, run 14b, signoff | met |
-| clock pin slew at TT (signoff clocks) | at most 60 ps | 37.0 ps | bf5d2aa, run 14b, signoff | met |
-| hold buffers | well under 1,000 | 824 (203 at placement, 484 at the tree, 137 at global route, none in the ECO stage) | bf5d2aa, run 14b, flow logs | met |
-| static IR drop, block | 0.5% | 0.445% | bf5d2aa, run 14b, signoff | met |
-| slew, capacitance, fanout | within limits | pass | bf5d2aa, run 14b, signoff electrical | met |
-| routing, DRC, LVS, equivalence, crossings, gate-level simulation | clean | pass | bf5d2aa, run 14b, signoff | met |
-| router's whole-die check of the final block | no marker, or only classes that the kit's stock block shows | 523 markers, all made by the detailed route; 470 of three classes that the stock gcd shows too (its 5 markers), 53 of three classes that it does not (Lef58SpacingEndOfLine 26 and Min Width 14 on one net, Lef58EolKeepOut between nets 13) | bf5d2aa, run 14b, check-route | open (signoff/pending) |
-| ECO stage moves no clock wire | no clock net rerouted | 0 of 732 clock nets, and no other net: the stage swapped 25 cells' flavours (22 to SLVT for setup, 2 clock leaf buffers and 1 driver) and added no cell; 440 s. Run 14a routed 10 new or resized cells with 40,000 nets held and moved no clock wire, but left 4 corner spacings that sign-off failed | bf5d2aa, run 14b, 5_4_eco_wires.log | met |
-| cells | about 39,000 planned, at most 78,000 | 38,113 synthesized, 39,449 placed | bf5d2aa, run 14b, signoff | met |
-| die area | at most 22,200 um2 | 22,176 um2 (169.344 x 130.950 um, stated), core 21,532 um2 | bf5d2aa, run 14b, signoff goals | met |
-| SLVT share | at most 25% of the cells | 0.48% (191 of 39,449) | bf5d2aa, run 14b, check-slvt | met |
-| power at TT, workload | recorded | 66.4 mW (memories 54.7 mW) | bf5d2aa, run 14b, signoff | recorded |
-| MACs per cycle, frame latency, pass-through | 7.99, 560 cycles, 3 cycles | 8.000, 282, 2 | bf5d2aa, run 14b, signoff bench | met |
-| bench, coverage, mutants, block | every run; 90%; 85% and 70% | 12 of 12 tests; 99.1% lines, 97.7% branches; 100% and 100% | bf5d2aa, run 14b, signoff | met |
-| bench, coverage, mutants, pair | same bars | 12 of 12 tests; 99.3% lines, 98.0% branches; 90% (27 of 30) and 95% (19 of 20) | 12d19e0, run 14b, signoff | met |
-| pair port budgets (signoff slack) | slack >= 0 | setup +49.1 ps (coef_w_data[32]), hold +22.4 ps (scan_in_w[8]) | 12d19e0, run 14b, signoff | met |
-| two abutted instances, flat timing | slack >= 0 at SS and FF, both modes | whole pair +5.7 ps setup (inside one instance, the block's own path) and +8.3 ps hold (inside one instance); coefficient inputs at the port latency table's budget +19.2 ps; across the abutment +273.5 / +141.9 ps (pixel), +360.4 / +109.3 ps (result), +4,608.0 / +77.7 ps (ring) | 12d19e0, run 14b, flat-timing | met |
-| static IR drop, pair, blocks' current counted | 2.5% | 1.42% VDD, 1.27% VSS (project check); signoff 0.123% | 12d19e0, run 14b, pair-ir and signoff | met |
-| late and early Liberty views against the routed block | within 10 ps | setup 1.2, late clock-to-output 3.0, hold 1.1, early clock-to-output 2.8 ps at worst over SS, TT and FF; 1,624 figures of 406 ports a corner | bf5d2aa, run 14b, liberty-check | met |
+| core clock, setup at SS | 941 ps, slack >= 0 | +3.4 ps (all modes and corners; u_coef_buffer/sweep_data[23] to u_dot_unit/pair_carry[1][7]) | fbf562e, run 15b, signoff | met |
+| hold at SS, TT and FF | slack >= 0 | +3.8 ps at FF (ring_in_data[38]) | fbf562e, run 15b, signoff | met |
+| clock insertion from the corner pin | at most 350 ps at SS | 244.8 to 323.8 ps (clk_core, extracted) | fbf562e, run 15b, check-clock | met |
+| clock skew | at most 80 ps | 79.0 ps (check-clock), 73.3 ps (signoff) | fbf562e, run 15b | met |
+| port registers near the mean arrival (signoff clocks) | within 47 ps | 19.4 ps (worst corner) | fbf562e, run 15b, signoff | met |
+| clock pin slew at TT (signoff clocks) | at most 60 ps | 35.6 ps | fbf562e, run 15b, signoff | met |
+| hold buffers | well under 1,000 | 741 (189 at placement, 469 at the tree, 83 at global route, none in the ECO stage) | fbf562e, run 15b, flow logs | met |
+| static IR drop, block | 0.5% | 0.366% (VDD 0.37%, VSS 0.36%) | fbf562e, run 15b, signoff | met |
+| slew, capacitance, fanout | within limits | pass | fbf562e, run 15b, signoff electrical | met |
+| routing, DRC, LVS, equivalence, crossings, gate-level simulation | clean | pass | fbf562e, run 15b, signoff | met |
+| router's whole-die check of the final block | no marker, or only classes that the kit's stock block shows | 506 markers, all made by the detailed route; 439 of three classes that the stock gcd shows too (its 5 markers), 67 of three classes that it does not (Lef58SpacingEndOfLine 32 and Min Width 18 on one net, Lef58EolKeepOut between nets 17) | fbf562e, run 15b, check-route | open (signoff/pending) |
+| ECO stage moves no clock wire | no clock net rerouted | 0 of 739 clock nets and no other net; the stage found nothing to swap (setup +3.4 ps, hold +2.9 ps in the flow's extraction) and added no cell; 347 s | fbf562e, run 15b, 5_4_eco_wires.log | met |
+| cells | about 39,000 planned, at most 78,000 | 38,665 synthesized, 39,802 placed | fbf562e, run 15b, signoff | met |
+| die area | at most 22,200 um2 | 22,176 um2 (169.344 x 130.950 um, stated and derived at 54.5%), core 21,532 um2 | fbf562e, run 15b, signoff goals | met |
+| SLVT share | at most 25% of the cells | 0.33% (131 of 39,802) | fbf562e, run 15b, check-slvt | met |
+| power at TT, workload | recorded | 66.8 mW (memories 54.7 mW) | fbf562e, run 15b, signoff | recorded |
+| MACs per cycle, frame latency, pass-through | 7.99, 560 cycles, 3 cycles | 8.000, 282, 2 | fbf562e, run 15b, signoff bench | met |
+| bench, coverage, mutants, block | every run; 90%; 85% and 70% | 12 of 12 tests; 99.1% lines, 97.6% branches; 96.7% (29 of 30) and 100% | fbf562e, run 15b, signoff | met |
+| bench, coverage, mutants, pair | same bars | 12 of 12 tests; 99.4% lines, 97.8% branches; 90% (27 of 30) and 95% (19 of 20) | 2e45eb4, run 15b, signoff | met |
+| stream recovery and partial reset benches | every case | 3 of 3 and 3 of 3 | fbf562e, run 15b, make stream-recovery reset-partial | met |
+| pair port budgets (signoff slack) | slack >= 0 | setup +66.9 ps, hold +14.5 ps (res_out_value[21]) | 2e45eb4, run 15b, signoff | met |
+| pair sign-off, gate-level simulation | every run passes | every run stops at time 0 on an assertion of the block's RTL from a random start; 24 of 24 pass with the routed block's netlist as the model | 2e45eb4, run 15b, signoff | open (signoff/pending) |
+| two abutted instances, flat timing | slack >= 0 at SS and FF, both modes | whole pair +3.4 ps setup (inside one instance, the block's own path) and +7.5 ps hold (inside one instance); coefficient inputs at the port latency table's budget +36.6 ps; across the abutment +302.3 / +69.7 ps (pixel), +504.8 / +66.4 ps (result), +4,620.3 / +67.9 ps (ring) | 2e45eb4, run 15b, flat-timing | met |
+| static IR drop, pair, blocks' current counted | 2.5% | 1.41% VDD, 1.28% VSS (project check); signoff 0.123%, 133.9 mW | 2e45eb4, run 15b, pair-ir and signoff | met |
+| late and early Liberty views against the routed block | within 10 ps | setup 1.4, late clock-to-output 3.1, hold 1.4, early clock-to-output 2.8 ps at worst over SS, TT and FF; 1,624 figures of 406 ports a corner | fbf562e, run 15b, liberty-check | met |
 
 The early sign-off (`signoff run --early`) of both levels runs in CI on the stitched
 database of talca_wfs and on the pair's synthesized netlist.
@@ -85,13 +88,14 @@ database of talca_wfs and on the pair's synthesized netlist.
   view's tables are up to 24 ps shorter than the block's late path, and the
   early view's up to 13 ps longer than the late one. The Liberty check compares
   the unloaded port only. The row's ports drive a few fF.
-- The router's whole-die check reads 523 markers on the final block that the
-  route's own passes do not report (runs/release_1.1.rst, runs/route_r13_markers_eco.rst).
-  Sign-off's routing check and drc sample the die and pass. 53 of them are of three
+- The router's whole-die check reads 506 markers on the final block that the
+  route's own passes do not report (run 15b; runs/route_r14_eco_swaps.rst,
+  runs/route_r13_markers_eco.rst). Sign-off's routing check and drc sample the die
+  and pass. 67 of them are of three
   classes (rule, and one net or two) that the stock gcd does not show. Rerouting
   markers' nets with their neighbours free adds corner spacings between nets each
   time, so the route is kept as the router leaves it, and check-route fails.
-- The ECO stage swaps cell flavours only and adds no cell (run 14b), so the
+- The ECO stage swaps cell flavours only and adds no cell (runs 14b and 15b), so the
   block's hold margin is what the swaps leave. Its route of resized cells and
   hold buffers, with every other net held as special wires, moved no clock wire
   but left four corner-to-corner spacings under 20 nm between its nets and held
@@ -99,17 +103,25 @@ database of talca_wfs and on the pair's synthesized netlist.
   failed; the router does not keep that spacing against held wires. Marker
   rounds that free the neighbours add more of them (4, 12, 34 in the clean
   build), and the class rounds are left out for the same reason.
-- Setup ends at +5.7 ps at SS and hold at +3.5 ps at FF in the block (run 14b).
-  Hold inside a block read 4 to 6 ps worse in flat timing elsewhere, so the
-  block's own hold margin covers less than that of a chip timing run that
-  differs from sign-off's.
-- The clean build of 38b17f5 repeated run 12's figures before the ECO stage
-  (setup -4.0 ps, hold -3.5 ps) and run 11's after the swaps. Run 13's stages
-  came from a build of 7fb16e7 on the machine of that time, which read +6.7
-  and -3.1 ps before the ECO stage, so that build was the one that differed.
+- Setup ends at +3.4 ps at SS and hold at +3.8 ps at FF in the block (run 15b),
+  and the clock skew at 79.0 ps in the project's check against a limit of 80 ps:
+  the coefficient input registers are now the latest clk_core sinks (323.8 ps at
+  SS). Hold inside a block read 4 to 6 ps worse in flat timing elsewhere, so the
+  block's own hold margin covers less than that of a chip timing run that differs
+  from sign-off's.
+- The pair's port latency table is written from flat timing of the routed pair,
+  and the pair's constraints read it, so a new block needs the pair built twice:
+  run 15b's clean build read the table of run 14b (up to 17.6 ps off) and its pair
+  was built again with the table of its own pair (commit 4d89e92).
+- The block's RTL assertions are checked whenever the domain's reset is low, and
+  the reset is now a register, which starts random in a gate-level run. With the
+  block's RTL as the model of each instance, every pair gate-level run stops at
+  time 0 on such an assertion (run 15b), and the pair's sign-off fails there
+  (signoff/pending). A guard that checks the assertions only after a reset
+  changes the synthesized netlist and needs a new layout.
 - Hold cells: the input ports hold 16 ps before the mean arrival to cover the chip
   tap's spread, so each input still needs 20 to 35 ps of delay at FF with its
-  register one stage early. 460 of the 824 hold cells of run 11 are on input ports.
+  register one stage early. 460 of the 824 hold cells of run 11 were on input ports.
 - Run 10c, the run of release 1.0, was not reproduced by any later build. Its tree
   database came from run 10b, and how that one database came to differ was not
   found. Two clean builds of f724c9c gave identical databases and figures.
@@ -134,36 +146,61 @@ database of talca_wfs and on the pair's synthesized netlist.
   finding 21).
 - The coefficient stream must lead the pixel stream by about four sweeps for a core reset
   within a frame's last quads to realign to the right frame (specification, "Resets").
+- Pairing compares first flags only, so a coefficient stream that is missing or sent
+  twice, or that breaks the lead rule across a core reset, leaves every later frame
+  with another frame's coefficients, and no status bit shows it (specification,
+  "Batch and sweep pairing").
+- The count of frames dropped behind a queue entry is 48 bits wide and wraps after
+  2^48 dropped frames, more than 34 years of outage at the pixel cadence.
+- The count of later batches dropped behind an entry only decides which sweeps the
+  rest of an abandoned frame meets, and no output shows it: the sign-off mutant in it
+  (block, 7) survives, and so do four mutants of the pair that were not analysed
+  (doc/verification.rst, Results).
+- A domain leaves reset at the fourth clock edge after its pin rises (fifth or sixth
+  for the first transfer), two edges later than before the reset became a timed
+  path. The handshake outputs still clear at the first edge after the pin falls; the
+  rest of the domain follows at the second or third.
+- The floorplan's target utilization is 54.5%, half a point over the requirement's
+  54%, because at 54% the mended RTL derives an outline of 22,494 um2, over the die
+  goal of 22,200 um2 (specification, Floorplan).
 
 ## Release 1.1
 
 Release 1.1 is not made, and `signoff run --release` was not run on either
-level, since signoff/pending is not empty (runs/release_1.1.rst). It is the flow
-of the frozen RTL built from empty in one `make signoff` and signed off anew at
-both levels; it is not an ECO on the release 1.0 database. The clean build of
-commit 38b17f5 ran its stages to the filled route in 2 h 34 min and stopped in
-the ECO stage after 3 h 23 min, where the marker rounds left 34 markers against
-the stage's nets. Run 14b resumed that build folder with the ECO stage of commit
-bf5d2aa, and both levels pass sign-off there, but it is not one clean build.
-Its changes since release 1.0:
+level, since signoff/pending is not empty (runs/release_1.1.rst). It is the
+mended RTL (commit 81a26f2) built from empty in one `make signoff` and signed
+off anew at both levels; it is not an ECO on an earlier database. Run 15b, the
+clean build of fbf562e, signs off the block from that one command in 1 h 29 min
+to its verdict. Its pair failed the pair's sign-off (a GDS merge that drew the
+block's cells twice, and RTL assertions from a random start) and read a stale
+port latency table; the pair built again in the same folder with commits
+4d89e92 to 8680315 passes every check but the gate-level runs. The earlier clean builds of the frozen RTL are in
+runs/route_r14_eco_swaps.rst. Its changes since release 1.0:
 
+- the RTL mends of 6563de9 and 81a26f2: dropped batches paired with the
+  coefficient stream by their first flags, a timed reset in each domain, and no
+  mode-table access once a core reset has begun, each with its own tests;
 - a late (max) and an early (min) Liberty view at SS, TT and FF, read as a pair
   by the Liberty check, the pair flow and a chip (doc/integration.rst);
 - an ECO stage that swaps cell flavours only and moves no wire, with every net's
   wires compared with its input (a route of hold buffers with every other net
   held is in the flow, set off, see Known weaknesses);
-- the die of the RTL freeze stated in the floorplan stage and compared with the
-  derivation by the floorplan check;
+- the die stated in the floorplan stage and compared with the derivation by the
+  floorplan check, at a target utilization of 54.5%;
+- clock buffers kept 6 um from the memories, off the ends of the rows beside
+  them;
 - the pair's instance power and bump points compared with the builds
-  (make pair-config);
+  (make pair-config), and its GDS merged with each cell from one file;
 - the router's whole-die check as a project check, its marker classes compared
   with the stock gcd's;
 - the start of a core reset at the coefficient port defined in the specification
   and checked by the bench.
 
-Open, with figures of run 14b: the router's whole-die check (523 markers, 53 of
-them in three classes that the stock gcd does not show, listed in
-signoff/pending); one clean `make signoff` of the release commit.
+Open, with figures of run 15b: the router's whole-die check (506 markers, 67 of
+them in three classes that the stock gcd does not show) and the pair's
+gate-level runs, both listed in signoff/pending; one clean `make signoff` of the release commit that passes at
+both levels, which needs a new build now that the pair's table, merge and model
+are corrected.
 
 ## Release 1.0
 
