@@ -623,14 +623,18 @@ Resets at the ports
 ===================
 
 Every output port is driven by one register through its port buffer, and
-the domain's reset clears the registers of the handshake outputs. The reset
+the domain's reset clears the registers of the handshake outputs. Their reset
 is asserted asynchronously inside the block, but these registers are cleared
 at the first rising edge of the domain's clock that samples the pin low.
 Until that edge an output keeps the value of the cycle before, and from the
-next edge on every handshake output is low until the reset ends. The valid
-bit of every input register is cleared by its domain's reset, so pix, res
-and ring words on the pins during reset are lost. The data and flag bits of
-the input registers are not reset.
+next edge on every handshake output is low until the reset ends. The input
+registers and the rest of the domain take the reset two edges after the
+handshake outputs (three when the synchronizer's flop resolves late; block
+specification, Resets). A ring request on the pins at the first edge after
+the pin falls, or the second when that flop resolves late, can still be
+taken: it is lost with its response, and its write may stand. From then on,
+pix, res and ring words on the pins are lost until the reset ends. The data
+and flag bits of the input registers are not reset.
 
 At the coefficient port a core reset starts at the first rising edge of
 clk_core that samples rst_core_n low. coef_ready still holds the cycle
