@@ -42,7 +42,10 @@ Every run also checks the following:
 - every quad, upstream result and ring slot leaves the east pins exactly two
   cycles of its own clock after it entered the west pins,
 - the assertions of the RTL hold, among them that no accumulator bank gets
-  two reads in one cycle.
+  two reads in one cycle. They are checked from the end of the first reset
+  of both domains on ($assertoff until then): before it the registers hold
+  their start state, random in a gate-level run, the domains' resets
+  included.
 
 When it starts the pixel stream after a reset, the testbench waits until
 coef_seen reads 1 and then sends an alignment quad (a single quad with

@@ -2698,6 +2698,24 @@ module talca_wfs_tb;
     check_counters(0);
   endtask
 
+  // Assertions are checked from the end of the first reset of both domains on. Before
+  // it the registers hold their start state, random in gate-level runs, and the
+  // domains' own resets are registers too, so nothing is defined yet.
+  initial begin : assertions_after_reset
+    $assertoff;
+    fork
+      begin
+        wait (!rst_core_n);
+        wait (!core_rst_internal);
+      end
+      begin
+        wait (!rst_ring_n);
+        wait (!ring_rst_internal);
+      end
+    join
+    $asserton;
+  end
+
   // watchdog
   initial begin : watchdog
     wait (settings_ready);
