@@ -645,29 +645,29 @@ Floorplan
 
 The synthesized netlist has 4,902 um2 of standard cells, and the macros take
 6,882 um2. Utilization is defined as cells plus macros over the core area.
-The requirement's starting utilization of 54% gives a die of 171.072 x
-131.490 um (22,494 um2) on this netlist, over the die goal of 22,200 um2 in
-the locked limits, so the target is 54.5%, the lowest in steps of 0.1 that
-keeps within the goal (at 54.4% the die is 171.072 x 130.950 um, 22,402 um2).
-This departs from the requirement by half a point, and the core is about
-21,600 um2. With a margin of 1.08 um around the core and an outline aspect
-ratio of 1.3 (width to height), the block is about 170 x 130 um. The height is a whole number of rows and the
+The requirement's starting utilization is 54%. With a margin of 1.08 um
+around the core and an outline aspect ratio of 1.3 (width to height), the
+block is about 170 x 130 um. The height is a whole number of rows and the
 width a whole number of 1.728 um, the least common multiple of the site width
 and the M1 to M7 pitches, so that an instance abutted to the east lands on the
 same sites and tracks. The width nearest to the target core area is taken,
-which moves the aspect ratio by less than one step. On the synthesized netlist
-this gives a die of 169.344 x 130.950 um (1.293) and a core of 167.184 x
-128.790 um, the outline of the RTL freeze, at 54% on the netlist of that
-freeze.
+which moves the aspect ratio by less than one step. At 54% this gave a die of
+169.344 x 130.950 um (1.293) and a core of 167.184 x 128.790 um on the
+netlist of the RTL freeze, the outline of the freeze.
 
 From the RTL freeze on, that outline is stated in the floorplan stage
 (DIE_OUTLINE in the flow settings) rather than derived, so a change of the
-netlist can't move it. The stage still derives the outline from the
-synthesized area and keeps it in the database, and the floorplan check fails
-where the database's die or core differs from the stated outline or where the
-derivation differs from it. The goal of a die area of at most 22,200 um2 in
-the locked limits holds the outline too. Each memory is moved down by whole rows, at most
-seven, until its M4 pins lie on the M4 tracks.
+netlist can't move it. On the present netlist 54% derives a die of 171.072 x
+131.490 um (22,494 um2), over the die goal of 22,200 um2 in the locked limits,
+so the block keeps the outline of the freeze, whose starting utilization is
+54.73%, and misses the requirement's 54%. The stage still derives the outline
+from the synthesized area at 54% and keeps it in the database. The floorplan
+check fails where the database's die or core differs from the stated outline,
+and the outline check fails where the derivation differs from it or the
+starting utilization is not 54%, as it does on this netlist. The goal of a
+die area of at most 22,200 um2 in the locked limits holds the outline too.
+Each memory is moved down by whole rows, at most seven, until its M4 pins lie
+on the M4 tracks.
 
 The four coefficient banks stand along the north edge as two mirrored pairs.
 Each pair faces an 18.4 um channel that carries its pins, which leaves rows of

@@ -2,8 +2,8 @@
 # SYNTH_DB and FLOORPLAN_DB default to 1_synth.odb and 2_1_floorplan.odb beside CHECK_DB.
 
 set target_ratio 1.3
-# the specification's target, half a point over the requirement's 54% (Floorplan)
-set target_utilization 54.5
+# the requirement's starting utilization
+set target_utilization 54.0
 
 set failures 0
 proc fail {message} {
@@ -81,6 +81,23 @@ set floorplan_die [$floorplan getDieArea]
 if {[$die xMin] != [$floorplan_die xMin] || [$die yMin] != [$floorplan_die yMin] || \
     [$die xMax] != [$floorplan_die xMax] || [$die yMax] != [$floorplan_die yMax]} {
   fail "the die of $check_path differs from the floorplan's"
+}
+
+# The outline that the floorplan stage derives from the synthesized area at the flow's
+# starting utilization, against the die.
+set derived_property [odb::dbStringProperty_find $floorplan derived_die]
+if {$derived_property eq "NULL"} {
+  fail "$floorplan_path holds no outline derived from the synthesized area"
+} else {
+  lassign [$derived_property getValue] derived_width derived_height
+  set die_width [expr {[$floorplan_die dx] / double($dbu)}]
+  set die_height [expr {[$floorplan_die dy] / double($dbu)}]
+  puts [format "outline_check: the synthesized area derives %.3f x %.3f um, the die is %.3f x %.3f um" \
+    $derived_width $derived_height $die_width $die_height]
+  if {abs($derived_width - $die_width) > 0.0005 || abs($derived_height - $die_height) > 0.0005} {
+    fail [format "the synthesized area derives %.3f x %.3f um, the die is %.3f x %.3f um" \
+      $derived_width $derived_height $die_width $die_height]
+  }
 }
 
 # Starting utilization: the synthesized cells and macros over the floorplan's core.

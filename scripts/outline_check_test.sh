@@ -1,7 +1,8 @@
 #!/bin/bash
 # Usage: scripts/outline_check_test.sh [database]
 # The outline check must fail on a copy with the die two sites wider, and on a copy of
-# the floorplan with its top eight rows removed. Run from the project's root.
+# the floorplan with its top eight rows removed, each time with a finding that the
+# intact database does not give. Run from the project's root.
 set -u -o pipefail
 
 database=${1:-${CHECK_DB:-build/talca_wfs/results/6_final.odb}}
@@ -38,6 +39,13 @@ switch $::env(FAULT) {
 write_db $::env(TARGET_DB)
 EOF
 
+# the intact database: the check must get through, and its findings are those of the design
+intact=$work/intact.log
+CHECK_DB=$database openroad -exit -no_init -threads 1 scripts/outline_check.tcl > "$intact" 2>&1
+grep -q '^outline_check: utilization ' "$intact" || fail "the check did not finish on $database, see $intact"
+grep '^outline_check: FAIL' "$intact" | grep -v 'failures$' > "$work/intact_findings.txt"
+echo "outline_check_test: the intact database gives $(wc -l < "$work/intact_findings.txt") findings"
+
 status=0
 for plan in "die_wide $database" "core_short $floorplan"; do
   set -- $plan
@@ -55,11 +63,11 @@ for plan in "die_wide $database" "core_short $floorplan"; do
   if [ $? -eq 0 ]; then
     echo "outline_check_test: $fault passed the check, see $log"
     status=1
-  elif ! grep -q '^outline_check: FAIL' "$log"; then
-    echo "outline_check_test: $fault stopped the check without a finding, see $log"
+  elif ! grep '^outline_check: FAIL' "$log" | grep -v 'failures$' | grep -qvxF -f "$work/intact_findings.txt"; then
+    echo "outline_check_test: $fault stopped the check without a finding of its own, see $log"
     status=1
   else
-    echo "outline_check_test: $fault: $(grep -m1 '^outline_check: FAIL' "$log")"
+    echo "outline_check_test: $fault: $(grep '^outline_check: FAIL' "$log" | grep -v 'failures$' | grep -m1 -vxF -f "$work/intact_findings.txt")"
   fi
 done
 [ $status -eq 0 ] && echo "outline_check_test: PASS"

@@ -44,9 +44,9 @@ export SLOW_VT = LVT SLVT
 export FAST_VT = LVT SLVT
 
 # floorplan
-# the lowest target in steps of 0.1 whose derived outline keeps within the die goal
-# (54% gives 22,494 um2)
-export CORE_UTILIZATION = 54.5
+# the requirement's starting utilization, from which the floorplan stage derives an
+# outline beside the stated one; the stated outline holds more (the outline check)
+export CORE_UTILIZATION = 54
 export OUTLINE_RATIO = 1.3
 export CORE_MARGIN = 1.08
 # the outline of the RTL freeze, width and height in um

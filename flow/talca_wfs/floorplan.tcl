@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 }
 
 # The outline of the RTL freeze is stated. The derivation from the synthesized area is
-# kept beside it as a block property, which the floorplan check compares with the die.
+# kept beside it as a block property, which the outline check compares with the die.
 set ratio $::env(OUTLINE_RATIO)
 set margin $::env(CORE_MARGIN)
 set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
