@@ -215,3 +215,18 @@ The checks, each target of ``make checks`` run by name on this folder:
        power and bump points as the builds give them
    * - every -test target
      - each check failed on its planted fault
+
+The pair's gate-level runs with the assertions held off until the first reset
+--------------------------------------------------------------------------------
+
+Commit c513e52 holds the design's assertions off in the bench ($assertoff)
+from time 0 until the first reset of both domains has ended, and leaves the
+RTL and the layout unchanged. On the routed pair of run 15b, ``signoff run
+signoff/talca_wfs_pair.toml --only gatesim -j 8`` with the bench of that
+commit (its own output folder, the build's results read in place)::
+
+    FAIL  gatesim      24 of 25 items passed, 39 s
+        fail pending/*: nothing fails under the pending row talca_wfs_pair:gatesim: remove the row
+
+Each of the 24 runs (12 on the synthesized netlist, 12 on the final one)
+passes from three random starts and from all ones. The commit removes the row.

@@ -55,7 +55,8 @@ the recorded figures.
 | router's whole-die check of the final block | no marker, or only classes that the kit's stock block shows | 506 markers, all made by the detailed route; 439 of three classes that the stock gcd shows too (its 5 markers), 67 of three classes that it does not (Lef58SpacingEndOfLine 32 and Min Width 18 on one net, Lef58EolKeepOut between nets 17) | fbf562e, run 15b, check-route | open (signoff/pending) |
 | ECO stage moves no clock wire | no clock net rerouted | 0 of 739 clock nets and no other net; the stage found nothing to swap (setup +3.4 ps, hold +2.9 ps in the flow's extraction) and added no cell; 347 s | fbf562e, run 15b, 5_4_eco_wires.log | met |
 | cells | about 39,000 planned, at most 78,000 | 38,665 synthesized, 39,802 placed | fbf562e, run 15b, signoff | met |
-| die area | at most 22,200 um2 | 22,176 um2 (169.344 x 130.950 um, stated and derived at 54.5%), core 21,532 um2 | fbf562e, run 15b, signoff goals | met |
+| die area | at most 22,200 um2 | 22,176 um2 (169.344 x 130.950 um, the outline of the RTL freeze, stated), core 21,532 um2 | fbf562e, run 15b, signoff goals | met |
+| starting utilization | 54% (requirements) | 54.73% (11,783 um2 of cells and macros in the core of 21,532 um2); 54% derives 171.072 x 131.490 um, over the die goal | fbf562e, run 15b, check-outline | missed (signoff/pending) |
 | SLVT share | at most 25% of the cells | 0.33% (131 of 39,802) | fbf562e, run 15b, check-slvt | met |
 | power at TT, workload | recorded | 66.8 mW (memories 54.7 mW) | fbf562e, run 15b, signoff | recorded |
 | MACs per cycle, frame latency, pass-through | 7.99, 560 cycles, 3 cycles | 8.000, 282, 2 | fbf562e, run 15b, signoff bench | met |
@@ -63,7 +64,7 @@ the recorded figures.
 | bench, coverage, mutants, pair | same bars | 12 of 12 tests; 99.4% lines, 97.8% branches; 90% (27 of 30) and 95% (19 of 20) | 2e45eb4, run 15b, signoff | met |
 | stream recovery and partial reset benches | every case | 3 of 3 and 3 of 3 | fbf562e, run 15b, make stream-recovery reset-partial | met |
 | pair port budgets (signoff slack) | slack >= 0 | setup +66.9 ps, hold +14.5 ps (res_out_value[21]) | 2e45eb4, run 15b, signoff | met |
-| pair sign-off, gate-level simulation | every run passes | every run stops at time 0 on an assertion of the block's RTL from a random start; 24 of 24 pass with the routed block's netlist as the model | 2e45eb4, run 15b, signoff | open (signoff/pending) |
+| pair sign-off, gate-level simulation | every run passes | 24 of 24, the block's RTL modelling each instance, with the bench's assertions checked from the end of the first reset (on run 15b's routed pair: run 15b read 0 of 24 before that change) | c513e52, run 15b pair, signoff --only gatesim | met |
 | two abutted instances, flat timing | slack >= 0 at SS and FF, both modes | whole pair +3.4 ps setup (inside one instance, the block's own path) and +7.5 ps hold (inside one instance); coefficient inputs at the port latency table's budget +36.6 ps; across the abutment +302.3 / +69.7 ps (pixel), +504.8 / +66.4 ps (result), +4,620.3 / +67.9 ps (ring) | 2e45eb4, run 15b, flat-timing | met |
 | static IR drop, pair, blocks' current counted | 2.5% | 1.41% VDD, 1.28% VSS (project check); signoff 0.123%, 133.9 mW | 2e45eb4, run 15b, pair-ir and signoff | met |
 | late and early Liberty views against the routed block | within 10 ps | setup 1.4, late clock-to-output 3.1, hold 1.4, early clock-to-output 2.8 ps at worst over SS, TT and FF; 1,624 figures of 406 ports a corner | fbf562e, run 15b, liberty-check | met |
@@ -113,12 +114,6 @@ database of talca_wfs and on the pair's synthesized netlist.
   and the pair's constraints read it, so a new block needs the pair built twice:
   run 15b's clean build read the table of run 14b (up to 17.6 ps off) and its pair
   was built again with the table of its own pair (commit 4d89e92).
-- The block's RTL assertions are checked whenever the domain's reset is low, and
-  the reset is now a register, which starts random in a gate-level run. With the
-  block's RTL as the model of each instance, every pair gate-level run stops at
-  time 0 on such an assertion (run 15b), and the pair's sign-off fails there
-  (signoff/pending). A guard that checks the assertions only after a reset
-  changes the synthesized netlist and needs a new layout.
 - Hold cells: the input ports hold 16 ps before the mean arrival to cover the chip
   tap's spread, so each input still needs 20 to 35 ps of delay at FF with its
   register one stage early. 460 of the 824 hold cells of run 11 were on input ports.
@@ -160,9 +155,10 @@ database of talca_wfs and on the pair's synthesized netlist.
   for the first transfer), two edges later than before the reset became a timed
   path. The handshake outputs still clear at the first edge after the pin falls; the
   rest of the domain follows at the second or third.
-- The floorplan's target utilization is 54.5%, half a point over the requirement's
-  54%, because at 54% the mended RTL derives an outline of 22,494 um2, over the die
-  goal of 22,200 um2 (specification, Floorplan).
+- The block misses the requirement's starting utilization of 54%: on the outline of
+  the RTL freeze the mended RTL starts at 54.73%, and at 54% it derives an outline of
+  22,494 um2, over the die goal of 22,200 um2, so the outline of the freeze is kept
+  and the outline check fails (signoff/pending; specification, Floorplan).
 
 ## Release 1.1
 
@@ -185,8 +181,8 @@ runs/route_r14_eco_swaps.rst. Its changes since release 1.0:
 - an ECO stage that swaps cell flavours only and moves no wire, with every net's
   wires compared with its input (a route of hold buffers with every other net
   held is in the flow, set off, see Known weaknesses);
-- the die stated in the floorplan stage and compared with the derivation by the
-  floorplan check, at a target utilization of 54.5%;
+- the die stated in the floorplan stage and compared with the derivation at the
+  requirement's 54% by the outline check, which fails on the mended RTL;
 - clock buffers kept 6 um from the memories, off the ends of the rows beside
   them;
 - the pair's instance power and bump points compared with the builds
@@ -297,7 +293,7 @@ takes a registered reset at one edge, and the mode table takes no access once th
 core reset has begun. The bench, coverage and mutants were run again on it. The
 routed block of run 9 had a die of 169.344 x 130.950 um (22,176 um2) and a core of
 21,532 um2, and the locked goal of a die area of at most 22,200 um2 holds this
-outline. The mended RTL has about 155 um2 more cell area, and the floorplan's target
-utilization is 54.5% in place of the requirement's 54% so that the derived outline
-stays within that goal (specification, Floorplan). After the freeze an RTL change
+outline. The mended RTL has about 155 um2 more cell area, and on this outline its
+starting utilization is 54.73%, over the requirement's 54%, whose derived outline
+would exceed that goal (specification, Floorplan). After the freeze an RTL change
 needs a reason from a report, a review row or a failing test.
