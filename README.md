@@ -24,14 +24,14 @@ mended RTL is laid out in run 15b: SIGNOFF PASS for talca_wfs from one clean
 `make signoff` of commit fbf562e (the clone fast-forwarded to e48e3f5, whose
 only change is two recorded figures, before the block's sign-off read them).
 talca_wfs_pair, built on that block's views in the same folder after its GDS
-merge and port latency table were corrected (commit 4d89e92), reads SIGNOFF OPEN:
-every check passes apart from the gate-level runs, which stop at time 0 on an
-RTL assertion of the block from a random start (signoff/pending). With the
-routed block's netlist as the instances' model they pass 24 of 24, but that
-configuration cannot run in CI. Release 1.1 is therefore not made
-(runs/release_1.1.rst). The project's checks pass apart from the router's
-whole-die check, also listed in signoff/pending with its classes beside the
-stock gcd's.
+merge and port latency table were corrected (commit 4d89e92), read SIGNOFF OPEN
+there: every check passed apart from the gate-level runs, which stopped at time 0
+on an RTL assertion of the block from a random start. With the bench's
+assertions held off until the first reset ends (commit c513e52, RTL and layout
+unchanged) they pass 24 of 24 on that pair (`signoff run --only gatesim`). The
+project's checks pass apart from the router's whole-die check and the outline
+check, which finds the requirement's starting utilization of 54% missed; both are
+listed in signoff/pending, so release 1.1 is not made (runs/release_1.1.rst).
 
 ## Targets and measured results
 
