@@ -109,9 +109,13 @@ Runs
        back. Every register in the map is read twice after its write, and
        the pair testbench also checks the map of the other instance.
    * - ``+test=cases``
-     - Cases n33 (with the partial-batch gap) and basic.
+     - Cases n33 (with the partial-batch gap) and basic. The quads of basic
+       come in groups of four, one batch, two cycles apart, the slope unit's
+       limit in the block specification (Slope unit), and the first quad of
+       each group keeps its time at the pixel cadence.
      - Results exact, latency within 560 cycles in every frame, mode_base
-       wrap (basic).
+       wrap (basic). The run fails when no quad follows the one before it
+       by two cycles.
    * - ``+test=corners``
      - Cases offsets and slope_corners.
      - Offsets near plus and minus 2^46, output ties and saturation, slope

@@ -237,6 +237,7 @@ module talca_wfs_tb;
   logic [47:0] quad_data [MAX_QUADS];
   logic        quad_last [MAX_QUADS];
   int          quad_gap [MAX_QUADS];
+  int          quad_slot [MAX_QUADS];
   longint      quad_time [MAX_QUADS];
   int frames_total = 0;
   int quads_total = 0;
@@ -327,6 +328,19 @@ module talca_wfs_tb;
   int next_quad = 0;
   longint next_quad_cycle = 0;
   longint inject_quad_cycle = -1;
+  // quads in groups of four, one batch, two cycles apart
+  bit pix_grouped = 1'b0;
+  int grouped_quads = 0;
+
+  // cycles from quad q on the pins to the next quad: the pixel cadence, or the slope
+  // unit's limit of two cycles within a group, whose first quad keeps its cadence time
+  function automatic int quad_spacing(input int q);
+    int spacing;
+    spacing = 64;
+    if (pix_grouped) spacing = (quad_slot[q] == 3 || quad_last[q]) ? 64 + 62 * quad_slot[q] : 2;
+    if (quad_last[q]) spacing += quad_gap[q];
+    return spacing;
+  endfunction
 
   bit align_on_first = 1'b0;
 
@@ -345,7 +359,8 @@ module talca_wfs_tb;
       pix_in_last <= quad_last[next_quad];
       pix_in_data <= quad_data[next_quad];
       quad_time[next_quad] <= core_cycle + 1;
-      next_quad_cycle <= core_cycle + 65 + (quad_last[next_quad] ? quad_gap[next_quad] : 0);
+      next_quad_cycle <= core_cycle + 1 + quad_spacing(next_quad);
+      if (next_quad > 0 && quad_time[next_quad - 1] == core_cycle - 1) grouped_quads <= grouped_quads + 1;
       next_quad <= next_quad + 1;
     end else if (inject_quad_cycle == core_cycle + 1) begin
       pix_in_valid <= 1'b1;
@@ -909,6 +924,7 @@ module talca_wfs_tb;
     for (int i = 0; i < frame_len[f]; i++) begin
       quad_last[quads_total + i] = (i == frame_len[f] - 1);
       quad_gap[quads_total + i] = gap;
+      quad_slot[quads_total + i] = i % 4;
     end
     frames_total++;
     return f;
@@ -2000,12 +2016,19 @@ module talca_wfs_tb;
     else $display("pass-through of the pair: %0d cycles", passthrough);
   endtask
 
-  task automatic run_cases(input string first_case, input string second_case);
+  // with grouped set, the second case's quads come in groups of four two cycles apart,
+  // the slope unit's limit, at the cadence's rate: every quad must still be scaled
+  task automatic run_cases(input string first_case, input string second_case, input bit grouped);
     latency_check = 1'b1;
     ring_traffic_pct = 10;
     run_case(first_case, 1'b0);
     pix_enable = 1'b0;
+    pix_grouped = grouped;
     run_case(second_case, 1'b1);
+    if (grouped) begin
+      note($sformatf("cases: %0d quads two cycles after the previous one", grouped_quads));
+      if (grouped_quads == 0) fail("cases: no quad came two cycles after the previous one");
+    end
   endtask
 
   // upstream results: 1,792 a frame, first with the gap of a row of eight, then without
@@ -2814,7 +2837,7 @@ module talca_wfs_tb;
   initial begin
     wait (settings_ready);
     if (test_name == "cases") begin
-      run_cases("n33", "basic");
+      run_cases("n33", "basic", 1'b1);
       end_run();
     end
   end
@@ -2822,7 +2845,7 @@ module talca_wfs_tb;
   initial begin
     wait (settings_ready);
     if (test_name == "corners") begin
-      run_cases("offsets", "slope_corners");
+      run_cases("offsets", "slope_corners", 1'b0);
       end_run();
     end
   end
@@ -2830,7 +2853,7 @@ module talca_wfs_tb;
   initial begin
     wait (settings_ready);
     if (test_name == "gain") begin
-      run_cases("gain", "gain_window2");
+      run_cases("gain", "gain_window2", 1'b0);
       end_run();
     end
   end
