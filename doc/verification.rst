@@ -92,8 +92,21 @@ Runs
    * - ``+test=stalls``
      - Frames of N = 64 to 67 with gaps of 1,024 cycles plus the
        partial-batch gap. Upstream bursts at random phases during the final
-       sweep and near the end of the output pass.
-     - Results exact, overflow bit clear.
+       sweep and near the end of the output pass. Two probes with a window
+       of one frame, so that a gain update follows every output pass. Then
+       a frame of N = 64 after the 2,048-cycle gap, whose output pass runs
+       while upstream results fill seven slots of every eight; once the pass
+       has read mode 255 and before its pass_done, upstream results fill
+       every slot until the next frame's final sweep has begun, so that
+       frame's output pass is requested while the tail of the one before is
+       held.
+     - Results exact, overflow bit clear. The held frame's successor starts
+       its pass only after the gain update raised by the held pass's
+       pass_done (block specification, Output unit), so it uses the new
+       compensations and gain_late reads 1. Probe gains and compensations
+       read back. A hold that starts too early loses the next frame to an
+       overflow, and one that starts too late leaves gain_late at 0, so a
+       mistimed hold fails the run.
    * - ``+test=ring``
      - Register map. Eight probes with gains updated from the frames. Table
        writes during two gain updates. Requests at a busy node. Table init

@@ -494,9 +494,14 @@ module talca_wfs_tb;
   int upstream_hole_pct = 0;
   int upstream_background_pct = 0;
   longint inject_result_cycle = -1;
-  // a steady pattern that leaves every fourth slot free
+  // a steady pattern that leaves one slot of every pattern_period free
   longint pattern_from = -1;
   longint pattern_to = -1;
+  int pattern_period = 4;
+  longint pattern_phase = 0;
+  // a window in which every slot holds an upstream result
+  longint hold_from = -1;
+  longint hold_to = -1;
 
   always @(posedge clk_core) begin : upstream_driver
     int remaining;
@@ -515,7 +520,9 @@ module talca_wfs_tb;
     end else if (inject_result_cycle == core_cycle + 1) begin
       send = 1'b1;
     end else if (core_cycle + 1 >= pattern_from && core_cycle + 1 < pattern_to &&
-                 (core_cycle + 1) % 4 != 0) begin
+                 (core_cycle + 1 - pattern_phase) % pattern_period != 0) begin
+      send = 1'b1;
+    end else if (core_cycle + 1 >= hold_from && core_cycle + 1 < hold_to) begin
       send = 1'b1;
     end else if (upstream_background_pct > 0 && random_range(0, 99) < upstream_background_pct) begin
       send = 1'b1;
@@ -2063,32 +2070,94 @@ module talca_wfs_tb;
     check_counters(abandoned);
   endtask
 
-  // upstream bursts stall the output pass at random phases
+  // The output pass of frame f runs while upstream results fill seven slots of every eight.
+  // Once the pass has read its last mode, and before that mode reaches the end of the
+  // pass (pass_done), every slot is filled until the next frame's final sweep has begun.
+  // That frame's pass is then requested while the tail of frame f's pass is held, with no
+  // gain update running yet. It may start only one cycle after frame f's pass_done, when
+  // the gain update raised there shows on gain_busy, so it uses the new compensations and
+  // counts once in gain_late.
+  // The pattern's free slots keep one phase to the frame's last quad, which makes the
+  // pass's timing the same in every run: the pass reads mode 255 about when the 244th
+  // result of the frame leaves the instance, and two free slots later it ends. The hold
+  // starts HOLD_DELAY cycles after that result leaves, in the middle of that window. A
+  // hold that starts too early keeps the pass from reading mode 255, and the next frame
+  // overflows the batch queue. One that starts too late finds the gain update already
+  // run, and gain_late stays 0. Either fails the run.
+  localparam int HOLD_AFTER_RESULTS = 244;
+  localparam int HOLD_DELAY = 13;
+
+  task automatic hold_pass_tail(input int f);
+    wait_quad(f, frame_len[f] - 1);
+    if (block_pos != 0) fail($sformatf("stalls: results of another frame still out when frame %0d ended", f));
+    pattern_period = 8;
+    pattern_phase = quad_sample_time(f, frame_len[f] - 1);
+    pattern_from = core_cycle + 16;
+    pattern_to = 64'h7FFFFFFFFFFF;
+    while (block_pos < HOLD_AFTER_RESULTS) @(posedge clk_core);
+    // results reach the bench two cycles later through each instance after this one
+    hold_from = core_cycle + HOLD_DELAY - 2 * trail_nodes;
+    hold_to = 64'h7FFFFFFFFFFF;
+    pattern_to = hold_from;
+    wait_quad(f + 1, frame_len[f + 1] - 1);
+    core_wait(300);
+    hold_to = core_cycle + 1;
+    if (frame_full[f] || block_pos < HOLD_AFTER_RESULTS)
+      fail($sformatf("stalls: the hold did not keep the last results of frame %0d (%0d out)", f, block_pos));
+  endtask
+
+  // upstream bursts stall the output pass at random phases, and a hold of the end of
+  // one pass, with a gain update after every pass
   task automatic run_stalls();
     int first;
+    int held;
     int length;
     longint last_time;
+    logic [47:0] offset;
+    logic [7:0] probe_mode;
     logic [23:0] data;
     ring_traffic_pct = 10;
     own_setup(17, 6);
+
+    // two probes on modes with small coefficients, so that the offsets set their captures,
+    // and a window of one frame
+    for (int p = 0; p < 2; p++) begin
+      probe_mode = p == 0 ? 8'd28 : 8'd112;
+      offset = -((48'd1 << 27) + 48'(random32() % 32'h01000000));
+      write_entry(probe_mode, offset, 16'(random_range(16'h3000, 16'h5000)));
+      reg_write(REG_PROBE_MODE + 8'(p), {16'd0, probe_mode});
+      reg_write(REG_PROBE_SCALE + 8'(p), 24'(random_range(16'h2000, 16'h4000)));
+    end
+    reg_write(REG_DITHER, 24'hFFFFFF);
+    reg_write(REG_ALPHA_SHIFT, 24'd1);
+    reg_write(REG_GAIN_SHIFT, 24'd28);
+    reg_write(REG_PROBE_COUNT, 24'd2);
+
     void'(add_boundary_frame());
     first = frames_total;
     for (int i = 0; i < 4; i++) begin
       length = random_range(64, 67);
       void'(add_frame(length, 1024 + 64 * ((4 - length % 4) % 4), REQUIRED));
     end
+    // the gap of a row of eight, then a frame whose final sweep finds the held tail
+    held = add_frame(64, 2048, REQUIRED);
+    void'(add_frame(64, 1024, REQUIRED));
     realign_requests++;
     start_pixels_at_once();
-    for (int f = first; f < frames_total; f++) begin
+    for (int f = first; f < held; f++) begin
       wait_quad(f, frame_len[f] - 2);
       last_time = quad_sample_time(f, frame_len[f] - 2) + 64;
       for (int b = 0; b < 8; b++) add_burst(last_time + 40 * b + random_range(-20, 40), random_range(1, 40));
       add_burst(last_time + 240 + random_range(0, 60), random_range(8, 40));
     end
+    hold_pass_tail(held);
     wait_frames_done(20000);
+    wait_gain_idle();
+    check_gain_registers();
     reg_read(REG_STATUS, data);
     if (data[0]) fail("stalls: overflow status bit set");
     check_counters(0);
+    reg_expect(REG_GAIN_LATE, 24'd1, "gain_late after a pass requested while the previous one was held");
   endtask
 
   // register map: reset values, then address, value written and value read back
