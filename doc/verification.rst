@@ -456,10 +456,10 @@ Results
      - 97.6% and 97.8%
      - 90%
    * - Mutants over all modules, block and pair
-     - 29 and 27 of 30 caught
+     - 29 and 28 of 30 caught
      - 85%
    * - Mutants in control logic, block and pair
-     - 20 and 19 of 20 caught
+     - 20 and 20 of 20 caught
      - 70%
    * - Four-state reset check, block and pair
      - pass
@@ -492,7 +492,7 @@ Mutants that survive the draw, by the numbers in mutants/mutants.csv:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 12 30 58
 
    * - Level, mutant
      - Change
@@ -506,18 +506,63 @@ Mutants that survive the draw, by the numbers in mutants/mutants.csv:
        results. It could show only in when the batch queue frees behind such
        a frame, which no run times.
    * - pair, 17
-     - the write enable of coefficient bank 2 of the east instance stuck at 1
-     - not analysed
-   * - pair, 25
-     - ``quad_go && quad_phase`` stuck at 0 in the slope unit's quad_free of
-       the west instance
-     - not analysed
+     - the write enable of coefficient bank 2 of the east instance stuck at
+       1 at the macro's pin
+     - No input shows it. The pin differs only in a cycle that reads the
+       bank and writes none (bank_ce 1, writing 0). The macro's model then
+       returns the word stored before that cycle, as without the mutant,
+       and writes the pin register's word over it. That word is never read: the dot unit
+       reads each address of the head bank once in a sweep (one rd_en pulse
+       for each mode issued, modes 0 to 255 in order) and pops the bank
+       with the issue of mode 255. The bank is read again only once it is
+       full again, and it becomes full only with a store to address 255
+       that ends stores to addresses 0 to 255 in order, because a store
+       goes to address 0 on a coef_first word and otherwise to the address
+       after the last one, and the write bank moves on only after address
+       255. A core reset clears the full flags, the write bank and the
+       address, so the same holds after it. Every word that the mutant
+       writes is stored over before the next read of its address.
    * - pair, 26
-     - the ring node's failed flag of the east instance never set
-     - not analysed
-   * - pair, 102
-     - the output unit's draining flag of the west instance stuck at 0
-     - not analysed
+     - the ring node's failed flag of the east instance written with 0 in
+       place of 1 in ACK_LOW while core_in_reset is 1
+     - No input within the minimum reset lengths shows it. failed is read
+       only in the SETTLE cycle, as failed or core_in_reset, and the
+       mutant changes it only in an ACK_LOW cycle with core_in_reset 1. The
+       SETTLE cycle after such a cycle always has core_in_reset 1 as well.
+       A core reset holds rst_core_n low for at least 4 clk_ring edges
+       (block specification, Resets, Minimum lengths), and the core's
+       timed reset rises at most three clk_core edges after the pin falls
+       and falls after the pin rises, so the ring samples it high at three
+       edges in a row and core_in_reset is 1 for at least three ring
+       cycles, a to a + 2. The timed reset clears bus_ack at the next
+       clk_core edge, less than a ring period after the ring first sampled
+       the reset, so ack_sync is 0 from cycle a + 1. The node takes no
+       request while core_in_reset is 1, it enters ACK_LOW only from
+       REQUEST and it leaves ACK_LOW for SETTLE after a cycle with ack_sync
+       0, so within the pulse it is in ACK_LOW only in cycles a and a + 1,
+       and the SETTLE cycle that follows is a + 1 or a + 2, still within
+       the pulse. A ring reset returns the node to IDLE with core_in_reset
+       at 1. Only a core reset that the ring samples at one
+       or two edges, shorter than the minimum, lets the status differ.
+
+Two earlier survivors of the pair are caught now. Mutant 25 (``quad_go &&
+quad_phase`` stuck at 0 in the slope unit's quad_free of the west instance)
+holds the quad register one cycle longer, so of quads two cycles apart, the
+slope unit's limit (block specification, Slope unit), every second one is
+dropped. ``+test=cases +seed=5 +node=0`` sends the quads of case basic that
+way and fails with it: case basic's frames give no results. Quads at least 64
+cycles apart, the cadence that the interface specification (Pixel stream)
+states, always find the register empty, because a quad leaves it two cycles
+after it entered, or for a frame's first quad once R is ready, at most 54
+cycles after the frame before ended, and the mutant would not show.
+Mutant 102 (the output unit's draining flag of the west instance stuck at 0)
+lets a pass start before the previous pass_done. ``+test=stalls +seed=3
++node=0`` requests a pass while the tail of the pass before is held and fails
+with it: that frame's results carry the compensations before the gain update
+(172 of 256 wrong) and gain_late reads 0. With frames of 64 quads or more
+this needs upstream results in every slot for about 4,000 cycles, more than
+a row of eight sends in a frame. The interface specification (Result chain)
+sets no limit on upstream results.
 
 These figures come from sign-off's bench, coverage and mutant checks on the
 RTL, with the mutants that sign-off draws, from the two reset-check targets
