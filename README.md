@@ -61,7 +61,7 @@ the recorded figures.
 | power at TT, workload | recorded | 66.8 mW (memories 54.7 mW) | fbf562e, run 15b, signoff | recorded |
 | MACs per cycle, frame latency, pass-through | 7.99, 560 cycles, 3 cycles | 8.000, 282, 2 | fbf562e, run 15b, signoff bench | met |
 | bench, coverage, mutants, block | every run; 90%; 85% and 70% | 12 of 12 tests; 99.1% lines, 97.6% branches; 96.7% (29 of 30) and 100% | fbf562e, run 15b, signoff | met |
-| bench, coverage, mutants, pair | same bars | 12 of 12 tests; 99.4% lines, 97.8% branches; 90% (27 of 30) and 95% (19 of 20) | 2e45eb4, run 15b, signoff | met |
+| bench, coverage, mutants, pair | same bars | 12 of 12 tests; 99.4% lines, 97.8% branches; 93.3% (28 of 30) and 100% (20 of 20) | e4a74fd, signoff --only design,bench,coverage,mutants | met |
 | stream recovery and partial reset benches | every case | 3 of 3 and 3 of 3 | fbf562e, run 15b, make stream-recovery reset-partial | met |
 | pair port budgets (signoff slack) | slack >= 0 | setup +66.9 ps, hold +14.5 ps (res_out_value[21]) | 2e45eb4, run 15b, signoff | met |
 | pair sign-off, gate-level simulation | every run passes | 24 of 24, the block's RTL modelling each instance, with the bench's assertions checked from the end of the first reset (on run 15b's routed pair: run 15b read 0 of 24 before that change) | c513e52, run 15b pair, signoff --only gatesim | met |
@@ -149,8 +149,10 @@ database of talca_wfs and on the pair's synthesized netlist.
   2^48 dropped frames, more than 34 years of outage at the pixel cadence.
 - The count of later batches dropped behind an entry only decides which sweeps the
   rest of an abandoned frame meets, and no output shows it: the sign-off mutant in it
-  (block, 7) survives, and so do four mutants of the pair that were not analysed
-  (doc/verification.rst, Results).
+  (block, 7) survives. Two mutants of the pair survive that no input within the
+  specifications shows: a coefficient bank's write enable stuck at 1, which only
+  writes over words already read, and the ring node's failed flag, which differs only
+  after a core reset shorter than the minimum (verification, "Results").
 - A domain leaves reset at the fourth clock edge after its pin rises (fifth or sixth
   for the first transfer), two edges later than before the reset became a timed
   path. The handshake outputs still clear at the first edge after the pin falls; the
