@@ -1,12 +1,14 @@
-Release 1.1: the mended RTL, runs 15 to 15b
-============================================
+Release 1.1: the mended RTL, runs 15 to 16
+==========================================
 
 Release 1.1 is the layout of the RTL of commit 81a26f2, which mends two
 defects of the frozen RTL (README, RTL freeze), built by one ``make signoff``
-from an empty build folder. Three clean builds were started. The first two
-found a timing path and an IR drop that the next commit fixed. Each ran on a
-fresh clone of main with an empty build folder, alone on the machine apart
-from the short runs named below, with the detailed route on 12 threads.
+from an empty build folder. Four clean builds were started. The first two
+found a timing path and an IR drop that the next commit fixed, the third
+(run 15b) signed off the block but not the pair, and the fourth (run 16)
+signs off both levels. Each ran on a fresh clone of main with an empty build
+folder, with the detailed route on 12 threads, alone on the machine apart
+from the short runs named below.
 
 Run 15: clean build of 7ff2200, stopped at global route
 -------------------------------------------------------
@@ -230,3 +232,95 @@ commit (its own output folder, the build's results read in place)::
 
 Each of the 24 runs (12 on the synthesized netlist, 12 on the final one)
 passes from three random starts and from all ones. The commit removes the row.
+
+Run 16: clean build of c39a2ad
+------------------------------
+
+``make signoff`` started at 19:08:50 UTC on a fresh clone of c39a2ad with an
+empty build folder. Since run 15b the commits changed the bench's assertion
+control (c513e52), the floorplan's utilization setting, which feeds only the
+outline kept beside the stated one, and the outline and floorplan checks
+(c39a2ad). The RTL, the constraints and every stage's settings that shape
+the layout are those of run 15b. CI ran beside it for 14 minutes, and the
+gate-level runs of the next commits for 4 minutes after the pair's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 120 s
+     - 38,665 cells, the netlist of run 15b byte for byte
+   * - floorplan to grid
+     - 69 s
+     - die 169.344 x 130.950 um as stated; 54% derives 171.072 x 131.490 um
+   * - placement, scan, repair
+     - 399 s
+     - 189 hold buffers, HPWL as in run 15b
+   * - clock tree
+     - 70 s
+     - 469 hold buffers
+   * - global route
+     - 328 s
+     - 83 hold buffers
+   * - detailed route
+     - 2,198 s
+     - 0 violations
+   * - fill, ECO stage, final, GDS
+     - 302 s
+     - nothing to swap, no wire changed (0 of 739 clock nets)
+   * - block sign-off
+     - 11 min
+     - SIGNOFF PASS at 20:17:46, 1 h 09 min after the start
+   * - views, pair to GDS
+     - 11 min
+     - the port latency table of run 15b, committed in 4d89e92
+   * - pair sign-off
+     - 12 min
+     - SIGNOFF PASS at 20:41:11
+   * - project checks and their tests
+     - 19 min
+     - two fail, both listed in signoff/pending; the command ended at
+       20:59:50
+
+The two sign-off verdicts::
+
+    SIGNOFF PASS talca_wfs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS talca_wfs_pair: 29 passed; not applicable: frozen, antenna, rebuilt, goals, faults
+
+Every figure that both levels' sign-off prints equals run 15b's (block: setup
++3.4 ps, hold +3.8 ps, 66.822 mW, 5,522.5 um2 of cells, 2.8111e5 um of wire;
+pair: setup +66.9 ps, hold +14.5 ps, 133.9 mW), and so do the checks' figures
+(clock insertion 244.8 to 323.8 ps with 79.0 ps of skew, 506 router markers
+in the same classes, flat timing +3.4 ps setup and +7.5 ps hold, pair IR drop
+1.41% and 1.28%, the Liberty views within 3.1 ps). The layout pictures made
+by ``make pictures`` from this build are byte for byte those of run 15b.
+The pair's gate-level runs pass 24 of 24, and its mutants are 27 of 30 and 19
+of 20 with the bench of c39a2ad.
+
+The project's checks that fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check-outline
+     - fails: starting utilization 54.73% against the requirement's 54.0%
+       (within 0.34 points), and 54% derives 171.072 x 131.490 um against
+       the die of 169.344 x 130.950 um
+   * - check-route
+     - fails: 506 markers, 67 of them in three classes that the stock gcd
+       does not show
+
+The outline check's own test passed: each planted fault gave a finding that
+the intact database does not give. Every other check and -test target
+passed.
+
+With the bench of 9c51760, whose +test=cases and +test=stalls catch pair
+mutants 25 and 102, ``signoff run --only gatesim`` on this build (own output
+folders) passed 24 of 24 at each level (49 s for the pair, 174 s for the
+block), and CI on a clean clone of 9c51760 passed in 794 s, with the pair's
+mutants at 28 of 30 and 20 of 20.
