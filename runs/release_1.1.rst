@@ -1,12 +1,13 @@
-Release 1.1: the mended RTL, runs 15 to 16
+Release 1.1: the mended RTL, runs 15 to 17
 ==========================================
 
 Release 1.1 is the layout of the RTL of commit 81a26f2, which mends two
 defects of the frozen RTL (README, RTL freeze), built by one ``make signoff``
-from an empty build folder. Four clean builds were started. The first two
+from an empty build folder. Five clean builds were started. The first two
 found a timing path and an IR drop that the next commit fixed, the third
-(run 15b) signed off the block but not the pair, and the fourth (run 16)
-signs off both levels. Each ran on a fresh clone of main with an empty build
+(run 15b) signed off the block but not the pair, and the fourth and fifth
+(runs 16 and 17) sign off both levels, run 17 on the bench of the last
+commit. Each ran on a fresh clone of main with an empty build
 folder, with the detailed route on 12 threads, alone on the machine apart
 from the short runs named below.
 
@@ -324,3 +325,57 @@ mutants 25 and 102, ``signoff run --only gatesim`` on this build (own output
 folders) passed 24 of 24 at each level (49 s for the pair, 174 s for the
 block), and CI on a clean clone of 9c51760 passed in 794 s, with the pair's
 mutants at 28 of 30 and 20 of 20.
+
+Run 17: clean build of 1672440
+------------------------------
+
+``make signoff`` started at 21:09:08 UTC on a fresh clone of 1672440, alone on
+the machine, with an empty build folder. Since c39a2ad only the bench
+(+test=cases and +test=stalls, commits e3043ab and e4a74fd) and documents
+changed. The routed block's 6_final.def is byte for byte that of runs 15b and
+16. The GDS files of runs 16 and 17 differ in 954 bytes, which were not
+examined; GDS records each structure's time of writing. The stage times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 16
+     - Run 17
+   * - synthesis
+     - 120 s
+     - 121 s
+   * - placement, scan, repair
+     - 399 s
+     - 453 s
+   * - global route
+     - 328 s
+     - 428 s
+   * - detailed route
+     - 2,198 s
+     - 2,454 s
+   * - fill, ECO stage, final, GDS
+     - 302 s
+     - 393 s
+   * - block SIGNOFF PASS after the start
+     - 1 h 09 min
+     - 1 h 19 min
+   * - pair SIGNOFF PASS after the start
+     - 1 h 32 min
+     - 1 h 45 min
+   * - the command's end
+     - 1 h 51 min
+     - 2 h 03 min
+
+::
+
+    SIGNOFF PASS talca_wfs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS talca_wfs_pair: 29 passed; not applicable: frozen, antenna, rebuilt, goals, faults
+
+The figures that both sign-off runs print are those of run 16. The pair's
+mutants are 28 of 30 and 20 of 20 (survivors 17 and 26), the block's 29 of
+30 and 20 of 20 (survivor 7). The project's checks give run 16's results:
+check-outline fails (54.73% against 54.0%, and the derived outline
+171.072 x 131.490 um), check-route fails (506 markers), and every other
+check and -test target passes (clock insertion 244.8 to 323.8 ps with 79.0
+ps of skew, pair IR drop 1.41% and 1.28%).
