@@ -111,13 +111,17 @@ Runs
      - Register map. Eight probes with gains updated from the frames. Table
        writes during two gain updates. Requests at a busy node. Table init
        during an output pass and just before a final sweep. Ring reset while
-       a table write waits for a table init. Core reset with a transfer
+       a table write waits for a table init, at eight points of the wait,
+       3 to 10 ring cycles after the node took the write. Core reset with a transfer
        outstanding and a request during a core reset. Forwarded traffic with
        changing hop fields.
      - Reset values, field widths, read-only and unlisted addresses. Table
        writes read back and used by the next frame. Retry in the request's
        own slot. gain_late counted when the init holds the pass. The waiting
-       write lost with the ring reset. Status 10 for the outstanding transfer
+       write lost with the ring reset: the entry reads the init's value.
+       The ring reset falls less than 247 cycles after the init was
+       requested and no request follows until the init has ended, or the
+       run fails. Status 10 for the outstanding transfer
        and for the request in reset. Probe gains and compensations read
        back. Every register in the map is read twice after its write, and
        the pair testbench also checks the map of the other instance.
@@ -563,6 +567,24 @@ with it: that frame's results carry the compensations before the gain update
 this needs upstream results in every slot for about 4,000 cycles, more than
 a row of eight sends in a frame. The interface specification (Result chain)
 sets no limit on upstream results.
+
+A fault in the register unit, the condition ``!req_sync``
+in the TABLE state of talca_regs inverted, so that the unit leaves the wait
+for the mode table while req stays high and waits on when req falls, is
+caught at the ports of talca_wfs by ``+test=ring +seed=4``. With req high
+the unit goes round IDLE, EXECUTE and TABLE and takes the grant on a later
+pass, so only the cut write shows it: once req has fallen in the TABLE
+state, the unit writes the entry when the init ends. A new request also
+ends that wait, so the run sends none until the init has ended, and the
+unit sees req fall in the TABLE state at only some of the eight points.
+With the fault, the run fails at two of the eight, where the entry reads
+compensation 0xABCD and offset 0x000789123456 in place of the init's 0x4000
+and 0. ``+test=ring +seed=4 +node=1`` of the pair testbench fails the same
+way at two of its eight points. The two checks that guard the test were
+each seen to fail once on a bad input: a ring reset 60 ring cycles after
+the node took the write (415 cycles after the init request) failed the
+timing check, and a wait of one cycle in place of 512 failed the check
+that the init has ended.
 
 These figures come from sign-off's bench, coverage and mutant checks on the
 RTL, with the mutants that sign-off draws, from the two reset-check targets

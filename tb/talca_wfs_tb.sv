@@ -2273,6 +2273,47 @@ module talca_wfs_tb;
     reg_expect(REG_MODE_BASE, {13'd0, mode_base_now}, "mode_base after refused writes");
   endtask
 
+  // A ring reset drops a table write that waits for a table init. The init
+  // writes the 256 entries one in each cycle (no output pass runs here), so it
+  // ends no earlier than 256 cycles after its request reached the node. The
+  // ring reset must cut the write before that, and no request may reach the
+  // core until the init has ended, since a new request also ends the wait.
+  task automatic ring_reset_cuts_table_write(input int delay);
+    logic [23:0] data;
+    logic [31:0] event_word;
+    logic [7:0] entry;
+    longint init_cycle;
+    longint reset_cycle;
+    int tag;
+    entry = 8'(random_range(0, 255));
+    reg_write(REG_TABLE_ADDR, {16'd0, entry});
+    reg_write(REG_TABLE_COMP, 24'h00ABCD);
+    reg_write(REG_TABLE_LO, 24'h123456);
+    reg_write(REG_TABLE_HI, 24'h000789);
+    init_cycle = core_cycle;
+    reg_write(REG_CONTROL, 24'd1);
+    ring_request({KIND_WRITE, 2'b00, 4'd0, REG_TABLE_CMD, 24'd1}, tag);
+    next_own_event(tag, event_word, 64);
+    if (event_word[31:30] != 2'(EVENT_TAKEN)) fail("ring: table write during a table init was not taken");
+    ring_wait(delay);
+    safe_point();
+    reset_cycle = core_cycle;
+    rst_ring_n = 1'b0;
+    release_ring_reset_min();
+    wait (!ring_rst_internal);
+    next_own_event(tag, event_word, 64);
+    if (event_word[31:30] != 2'(EVENT_LOST)) fail("ring: a transfer taken before a ring reset was answered");
+    // the core sees req fall within a ring period and three core edges of the pin
+    if (reset_cycle + 9 >= init_cycle + 256)
+      fail($sformatf("ring: the ring reset came %0d cycles after the table init was requested, too late to cut a waiting write",
+                     reset_cycle - init_cycle));
+    core_wait(512);
+    reg_read(REG_CONTROL, data);
+    if (data[0]) fail("ring: table init still running 512 cycles after a ring reset, so the cut write was not shown to be dropped");
+    check_entry(entry);
+    note($sformatf("ring: table write cut by a ring reset %0d cycles after the table init was requested", reset_cycle - init_cycle));
+  endtask
+
   task automatic run_ring();
     int first;
     int f;
@@ -2283,7 +2324,6 @@ module talca_wfs_tb;
     logic [7:0] probe_modes [8];
     logic [47:0] offset;
     logic [15:0] scale;
-    logic [7:0] entry;
     int count;
     ring_traffic_pct = 25;
     power_on_reset();
@@ -2355,22 +2395,9 @@ module talca_wfs_tb;
     reg_expect(REG_GAIN_LATE, 24'd0, "gain_late after a write");
     check_counters(0);
 
-    // a ring reset drops a table write that waits for a table init
-    entry = 8'(random_range(0, 255));
-    reg_write(REG_TABLE_ADDR, {16'd0, entry});
-    reg_write(REG_TABLE_COMP, 24'h00ABCD);
-    reg_write(REG_TABLE_LO, 24'h123456);
-    reg_write(REG_TABLE_HI, 24'h000789);
-    reg_write(REG_CONTROL, 24'd1);
-    ring_request({KIND_WRITE, 2'b00, 4'd0, REG_TABLE_CMD, 24'd1}, tag);
-    next_own_event(tag, event_word, 64);
-    if (event_word[31:30] != 2'(EVENT_TAKEN)) fail("ring: table write during a table init was not taken");
-    ring_wait(3);
-    ring_reset_min();
-    next_own_event(tag, event_word, 64);
-    if (event_word[31:30] != 2'(EVENT_LOST)) fail("ring: a transfer taken before a ring reset was answered");
-    wait_control_idle();
-    check_entry(entry);
+    // a ring reset drops a table write that waits for a table init, at eight
+    // points of the wait
+    for (int delay = 3; delay <= 10; delay++) ring_reset_cuts_table_write(delay);
 
     // a transfer outstanding when the core enters reset comes back with the core-in-reset status
     reg_write(REG_CONTROL, 24'd1);
