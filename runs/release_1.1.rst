@@ -379,3 +379,34 @@ check-outline fails (54.73% against 54.0%, and the derived outline
 171.072 x 131.490 um), check-route fails (506 markers), and every other
 check and -test target passes (clock insertion 244.8 to 323.8 ps with 79.0
 ps of skew, pair IR drop 1.41% and 1.28%).
+
+Run 18: clean build of 91e810f
+------------------------------
+
+``make signoff`` started at 12:32:00 UTC on a fresh clone of 91e810f with an
+empty build folder, beside a CI run of the same commit for its first 15
+minutes. Since 1672440 only the ring run of the bench (a ring reset cutting a
+waiting table write at eight points) and documents changed. The DEF of run 17
+was not kept, so the layouts were not compared byte for byte; every figure that
+both sign-off runs print equals run 17's, and the three pictures of ``make
+pictures`` on run 18 are byte for byte the committed ones of runs 15b and 16.
+The stage times: synthesis 132 s; floorplan to detailed placement 525 s
+(global placement 346 s); clock tree 70 s; global route 387 s; detailed route
+2,332 s; fill, ECO stage, final report and GDS 389 s (ECO stage 286 s). The
+block's verdict came 1 h 16 min after the start, the pair's 1 h 40 min, and
+the command ended after 2 h 00 min.
+
+::
+
+    SIGNOFF PASS talca_wfs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS talca_wfs_pair: 28 passed; not applicable: lock, frozen, antenna, rebuilt, goals, faults
+
+Sign-off found no locked limits beside this clone, so its lock item reads not
+applicable. ``signoff run --only lock,design`` of 91e810f in the main
+checkout, where they lie, passed lock (2 of 2 items) at both levels. The
+pair's mutants are 28 of 30 and 20 of 20 (survivors 17 and 26), the block's
+29 of 30 and 20 of 20 (survivor 7), as in run 17. The project's checks give
+run 17's results: check-outline fails (54.73% against 54.0%, and the derived
+outline 171.072 x 131.490 um), check-route fails (506 markers), and every
+other check and -test target passes (clock insertion 244.8 to 323.8 ps with
+79.0 ps of skew, pair IR drop 1.41% and 1.28%).

@@ -4,7 +4,7 @@ Runs of talca_wfs
 Each row is one run of the flow from synthesis. Timing is at SS for setup and FF for
 hold, in the functional mode, with ideal clocks before the tree, propagated clocks
 after it, and the flow's own extraction once routed (run 15: at global route;
-runs 15a to 17: sign-off's). Overflow is the global router's total on M2 to M7
+runs 15a to 18: sign-off's). Overflow is the global router's total on M2 to M7
 for the placed cells, n/r where the log gives none. Area is the standard-cell
 area, taps included, without the 6,882 um2 of macros.
 
@@ -34,6 +34,7 @@ run  record                               stage reached       WNS (ps)  TNS (ps)
 15b  release_1.1.rst                      GDS, sign-off       +3.4      0.0       +3.8       n/r       0           5,522.5     0.33%  release build, buffers off ends
 16   release_1.1.rst                      GDS, sign-off       +3.4      0.0       +3.8       n/r       0           5,522.5     0.33%  clean build, both levels pass
 17   release_1.1.rst                      GDS, sign-off       +3.4      0.0       +3.8       n/r       0           5,522.5     0.33%  run 16 repeated, last bench
+18   release_1.1.rst                      GDS, sign-off       +3.4      0.0       +3.8       n/r       0           5,522.5     0.33%  run 16 repeated, ring bench
 ===  ===================================  ==================  ========  ========  =========  ========  ==========  ==========  =====  ==============================
 
 The placement of run 7 (``make place``), with macros in grey and cells coloured by
@@ -51,7 +52,7 @@ views of run 9 (the pair's own wires and grid, instances outlined):
 
 .. image:: route_talca_wfs_pair.png
 
-Runs 15b, 16 and 17 (the same layout; the pictures of runs 15b and 16 are byte for byte the same), from ``make pictures``: the routed block with cells coloured by unit
+Runs 15b to 18 (the same layout; their pictures are byte for byte the same), from ``make pictures``: the routed block with cells coloured by unit
 and the memories outlined, the clock tree of clk_core with each sink coloured
 by its insertion at SS, and the routed pair with both instances drawn by unit.
 

@@ -10,17 +10,17 @@ gain of up to eight dithered probe modes and rewrites the per-mode compensation 
 frames. Eight instances abut in a row on the controller chip; the level talca_wfs_pair
 holds two of them.
 
-![talca_wfs, runs 16 and 17](runs/route_talca_wfs_units.png)
+![talca_wfs, runs 16 to 18](runs/route_talca_wfs_units.png)
 
-The routed block of run 16 (run 17's is the same layout), cells coloured by unit and memories outlined:
+The routed block of run 16 (runs 17 and 18 give the same picture, byte for byte), cells coloured by unit and memories outlined:
 coefficient banks along the north edge as two mirrored pairs, accumulator banks
 and mode table to the east, the dot unit in the bank channels, the rest of the
 logic in the southern band.
 
 ## State
 
-The RTL was mended after the freeze for two defects (see RTL freeze). Run 17,
-one `make signoff` of commit 1672440 from an empty build folder, gives SIGNOFF
+The RTL was mended after the freeze for two defects (see RTL freeze). Run 18,
+one `make signoff` of commit 91e810f from an empty build folder, gives SIGNOFF
 PASS for talca_wfs and for talca_wfs_pair, with the block laid out as in runs
 15b and 16, figure for figure. The project's checks pass apart from two, both
 listed in signoff/pending: the router's whole-die check (markers of three
@@ -30,40 +30,40 @@ therefore not made (runs/release_1.1.rst).
 
 ## Targets and measured results
 
-"signoff" is the full `signoff run` of a level in build/signoff/NAME, run 17
-(runs/release_1.1.rst), both from `make signoff` of the clean build of 1672440.
-Run 16, the clean build of c39a2ad, gave the same figures apart from the pair's
-mutants. runs/signoff.csv holds
+"signoff" is the full `signoff run` of a level in build/signoff/NAME, run 18
+(runs/release_1.1.rst), both from `make signoff` of the clean build of 91e810f.
+Runs 17 (1672440) and 16 (c39a2ad) gave the same figures, apart from the pair's
+mutants in run 16. runs/signoff.csv holds
 the recorded figures.
 
 | target | specification | measured | where (commit, run) | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 941 ps, slack >= 0 | +3.4 ps (all modes and corners; u_coef_buffer/sweep_data[23] to u_dot_unit/pair_carry[1][7]) | 1672440, run 17, signoff | met |
-| hold at SS, TT and FF | slack >= 0 | +3.8 ps at FF (ring_in_data[38]) | 1672440, run 17, signoff | met |
-| clock insertion from the corner pin | at most 350 ps at SS | 244.8 to 323.8 ps (clk_core, extracted) | 1672440, run 17, check-clock | met |
-| clock skew | at most 80 ps | 79.0 ps (check-clock), 73.3 ps (signoff) | 1672440, run 17 | met |
-| port registers near the mean arrival (signoff clocks) | within 47 ps | 19.4 ps (worst corner) | 1672440, run 17, signoff | met |
-| clock pin slew at TT (signoff clocks) | at most 60 ps | 35.6 ps | 1672440, run 17, signoff | met |
-| hold buffers | well under 1,000 | 741 (189 at placement, 469 at the tree, 83 at global route, none in the ECO stage) | 1672440, run 17, flow logs | met |
-| static IR drop, block | 0.5% | 0.366% (VDD 0.37%, VSS 0.36%) | 1672440, run 17, signoff | met |
-| slew, capacitance, fanout | within limits | pass | 1672440, run 17, signoff electrical | met |
-| routing, DRC, LVS, equivalence, crossings, gate-level simulation | clean | pass | 1672440, run 17, signoff | met |
-| router's whole-die check of the final block | no marker, or only classes that the kit's stock block shows | 506 markers, all made by the detailed route; 439 of three classes that the stock gcd shows too (its 5 markers), 67 of three classes that it does not (Lef58SpacingEndOfLine 32 and Min Width 18 on one net, Lef58EolKeepOut between nets 17) | 1672440, run 17, check-route | open (signoff/pending) |
-| ECO stage moves no clock wire | no clock net rerouted | 0 of 739 clock nets and no other net; the stage found nothing to swap (setup +3.4 ps, hold +2.9 ps in the flow's extraction) and added no cell; 286 s | 1672440, run 17, 5_4_eco_wires.log | met |
-| cells | about 39,000 planned, at most 78,000 | 38,665 synthesized, 39,802 placed | 1672440, run 17, signoff | met |
-| die area | at most 22,200 um2 | 22,176 um2 (169.344 x 130.950 um, the outline of the RTL freeze, stated), core 21,532 um2 | 1672440, run 17, signoff goals | met |
-| starting utilization | 54% (requirements) | 54.73% (11,783 um2 of cells and macros in the core of 21,532 um2); 54% derives 171.072 x 131.490 um, over the die goal | 1672440, run 17, check-outline | missed (signoff/pending) |
-| SLVT share | at most 25% of the cells | 0.33% (131 of 39,802) | 1672440, run 17, check-slvt | met |
-| power at TT, workload | recorded | 66.8 mW (memories 54.7 mW) | 1672440, run 17, signoff | recorded |
-| MACs per cycle, frame latency, pass-through | 7.99, 560 cycles, 3 cycles | 8.000, 282, 2 | 1672440, run 17, signoff bench | met |
-| bench, coverage, mutants, block | every run; 90%; 85% and 70% | 12 of 12 tests; 99.1% lines, 97.6% branches; 96.7% (29 of 30) and 100% | 1672440, run 17, signoff | met |
-| bench, coverage, mutants, pair | same bars | 12 of 12 tests; 99.4% lines, 97.8% branches; 93.3% (28 of 30) and 100% (20 of 20) | 1672440, run 17, signoff | met |
-| stream recovery and partial reset benches | every case | 3 of 3 and 3 of 3 | 9c51760, CI (make stream-recovery reset-partial) | met |
-| pair port budgets (signoff slack) | slack >= 0 | setup +66.9 ps, hold +14.5 ps (res_out_value[21]) | 1672440, run 17, signoff | met |
-| pair sign-off, gate-level simulation | every run passes | 24 of 24, the block's RTL modelling each instance, with the bench's assertions checked from the end of the first reset (run 15b, before that change: 0 of 24) | 1672440, run 17, signoff | met |
-| two abutted instances, flat timing | slack >= 0 at SS and FF, both modes | whole pair +3.4 ps setup (inside one instance, the block's own path) and +7.5 ps hold (inside one instance); coefficient inputs at the port latency table's budget +36.6 ps; across the abutment +302.3 / +69.7 ps (pixel), +504.8 / +66.4 ps (result), +4,620.3 / +67.9 ps (ring) | 1672440, run 17, flat-timing | met |
-| static IR drop, pair, blocks' current counted | 2.5% | 1.41% VDD, 1.28% VSS (project check); signoff 0.123%, 133.9 mW | 1672440, run 17, pair-ir and signoff | met |
-| late and early Liberty views against the routed block | within 10 ps | setup 1.4, late clock-to-output 3.1, hold 1.4, early clock-to-output 2.8 ps at worst over SS, TT and FF; 1,624 figures of 406 ports a corner | 1672440, run 17, liberty-check | met |
+| core clock, setup at SS | 941 ps, slack >= 0 | +3.4 ps (all modes and corners; u_coef_buffer/sweep_data[23] to u_dot_unit/pair_carry[1][7]) | 91e810f, run 18, signoff | met |
+| hold at SS, TT and FF | slack >= 0 | +3.8 ps at FF (ring_in_data[38]) | 91e810f, run 18, signoff | met |
+| clock insertion from the corner pin | at most 350 ps at SS | 244.8 to 323.8 ps (clk_core, extracted) | 91e810f, run 18, check-clock | met |
+| clock skew | at most 80 ps | 79.0 ps (check-clock), 73.3 ps (signoff) | 91e810f, run 18 | met |
+| port registers near the mean arrival (signoff clocks) | within 47 ps | 19.4 ps (worst corner) | 91e810f, run 18, signoff | met |
+| clock pin slew at TT (signoff clocks) | at most 60 ps | 35.6 ps | 91e810f, run 18, signoff | met |
+| hold buffers | well under 1,000 | 741 (189 at placement, 469 at the tree, 83 at global route, none in the ECO stage) | 91e810f, run 18, flow logs | met |
+| static IR drop, block | 0.5% | 0.366% (VDD 0.37%, VSS 0.36%) | 91e810f, run 18, signoff | met |
+| slew, capacitance, fanout | within limits | pass | 91e810f, run 18, signoff electrical | met |
+| routing, DRC, LVS, equivalence, crossings, gate-level simulation | clean | pass | 91e810f, run 18, signoff | met |
+| router's whole-die check of the final block | no marker, or only classes that the kit's stock block shows | 506 markers, all made by the detailed route; 439 of three classes that the stock gcd shows too (its 5 markers), 67 of three classes that it does not (Lef58SpacingEndOfLine 32 and Min Width 18 on one net, Lef58EolKeepOut between nets 17) | 91e810f, run 18, check-route | open (signoff/pending) |
+| ECO stage moves no clock wire | no clock net rerouted | 0 of 739 clock nets and no other net; the stage found nothing to swap (setup +3.4 ps, hold +2.9 ps in the flow's extraction) and added no cell; 286 s | 91e810f, run 18, 5_4_eco_wires.log | met |
+| cells | about 39,000 planned, at most 78,000 | 38,665 synthesized, 39,802 placed | 91e810f, run 18, signoff | met |
+| die area | at most 22,200 um2 | 22,176 um2 (169.344 x 130.950 um, the outline of the RTL freeze, stated), core 21,532 um2 | 91e810f, run 18, signoff goals | met |
+| starting utilization | 54% (requirements) | 54.73% (11,783 um2 of cells and macros in the core of 21,532 um2); 54% derives 171.072 x 131.490 um, over the die goal | 91e810f, run 18, check-outline | missed (signoff/pending) |
+| SLVT share | at most 25% of the cells | 0.33% (131 of 39,802) | 91e810f, run 18, check-slvt | met |
+| power at TT, workload | recorded | 66.8 mW (memories 54.7 mW) | 91e810f, run 18, signoff | recorded |
+| MACs per cycle, frame latency, pass-through | 7.99, 560 cycles, 3 cycles | 8.000, 282, 2 | 91e810f, run 18, signoff bench | met |
+| bench, coverage, mutants, block | every run; 90%; 85% and 70% | 12 of 12 tests; 99.1% lines, 97.6% branches; 96.7% (29 of 30) and 100% | 91e810f, run 18, signoff | met |
+| bench, coverage, mutants, pair | same bars | 12 of 12 tests; 99.4% lines, 97.8% branches; 93.3% (28 of 30) and 100% (20 of 20) | 91e810f, run 18, signoff | met |
+| stream recovery and partial reset benches | every case | 3 of 3 and 3 of 3 | 91e810f, CI (make stream-recovery reset-partial) | met |
+| pair port budgets (signoff slack) | slack >= 0 | setup +66.9 ps, hold +14.5 ps (res_out_value[21]) | 91e810f, run 18, signoff | met |
+| pair sign-off, gate-level simulation | every run passes | 24 of 24, the block's RTL modelling each instance, with the bench's assertions checked from the end of the first reset (run 15b, before that change: 0 of 24) | 91e810f, run 18, signoff | met |
+| two abutted instances, flat timing | slack >= 0 at SS and FF, both modes | whole pair +3.4 ps setup (inside one instance, the block's own path) and +7.5 ps hold (inside one instance); coefficient inputs at the port latency table's budget +36.6 ps; across the abutment +302.3 / +69.7 ps (pixel), +504.8 / +66.4 ps (result), +4,620.3 / +67.9 ps (ring) | 91e810f, run 18, flat-timing | met |
+| static IR drop, pair, blocks' current counted | 2.5% | 1.41% VDD, 1.28% VSS (project check); signoff 0.123%, 133.9 mW | 91e810f, run 18, pair-ir and signoff | met |
+| late and early Liberty views against the routed block | within 10 ps | setup 1.4, late clock-to-output 3.1, hold 1.4, early clock-to-output 2.8 ps at worst over SS, TT and FF; 1,624 figures of 406 ports a corner | 91e810f, run 18, liberty-check | met |
 
 The early sign-off (`signoff run --early`) of both levels runs in CI on the stitched
 database of talca_wfs and on the pair's synthesized netlist.
@@ -86,13 +86,13 @@ database of talca_wfs and on the pair's synthesized netlist.
   early view's up to 13 ps longer than the late one. The Liberty check compares
   the unloaded port only. The row's ports drive a few fF.
 - The router's whole-die check reads 506 markers on the final block that the
-  route's own passes do not report (runs 15b to 17; runs/route_r14_eco_swaps.rst,
+  route's own passes do not report (runs 15b to 18; runs/route_r14_eco_swaps.rst,
   runs/route_r13_markers_eco.rst). Sign-off's routing check and drc sample the die
   and pass. 67 of them are of three
   classes (rule, and one net or two) that the stock gcd does not show. Rerouting
   markers' nets with their neighbours free adds corner spacings between nets each
   time, so the route is kept as the router leaves it, and check-route fails.
-- The ECO stage swaps cell flavours only and adds no cell (runs 14b to 17), so the
+- The ECO stage swaps cell flavours only and adds no cell (runs 14b to 18), so the
   block's hold margin is what the swaps leave. Its route of resized cells and
   hold buffers, with every other net held as special wires, moved no clock wire
   but left four corner-to-corner spacings under 20 nm between its nets and held
@@ -100,7 +100,7 @@ database of talca_wfs and on the pair's synthesized netlist.
   failed; the router does not keep that spacing against held wires. Marker
   rounds that free the neighbours add more of them (4, 12, 34 in the clean
   build), and the class rounds are left out for the same reason.
-- Setup ends at +3.4 ps at SS and hold at +3.8 ps at FF in the block (run 17),
+- Setup ends at +3.4 ps at SS and hold at +3.8 ps at FF in the block (run 18),
   and the clock skew at 79.0 ps in the project's check against a limit of 80 ps:
   the coefficient input registers are now the latest clk_core sinks (323.8 ps at
   SS). Hold inside a block read 4 to 6 ps worse in flat timing elsewhere, so the
@@ -110,7 +110,7 @@ database of talca_wfs and on the pair's synthesized netlist.
   and the pair's constraints read it, so a new block needs the pair built twice:
   run 15b's clean build read the table of run 14b (up to 17.6 ps off) and its pair
   was built again with the table of its own pair (commit 4d89e92), which runs 16
-  and 17, the same layout, read in one build.
+  to 18, the same layout, read in one build.
 - Hold cells: the input ports hold 16 ps before the mean arrival to cover the chip
   tap's spread, so each input still needs 20 to 35 ps of delay at FF with its
   register one stage early. 460 of the 824 hold cells of run 11 were on input ports.
@@ -168,7 +168,8 @@ off anew at both levels; it is not an ECO on an earlier database. Run 17, the
 clean build of 1672440, signs off the block in 1 h 19 min and the pair in 1 h 45
 min from that one command, and the command ends after the project's checks in
 2 h 03 min; run 16, of c39a2ad with the bench before two mutant tests, took
-1 h 51 min. Run 15b, the clean build of fbf562e with the same layout, signed off
+1 h 51 min, and run 18, of 91e810f with the ring run's eight cut table writes,
+2 h 00 min (block 1 h 16 min, pair 1 h 40 min). Run 15b, the clean build of fbf562e with the same layout, signed off
 the block but not the pair, whose GDS merge drew the block's cells twice, whose
 port latency table was stale and whose gate-level runs stopped on the block's RTL
 assertions from a random start. The earlier clean builds of the frozen RTL are in
@@ -193,7 +194,7 @@ runs/route_r14_eco_swaps.rst. Its changes since release 1.0:
 - the start of a core reset at the coefficient port defined in the specification
   and checked by the bench.
 
-Open, with figures of run 17: the router's whole-die check (506 markers, 67 of
+Open, with figures of run 18: the router's whole-die check (506 markers, 67 of
 them in three classes that the stock gcd does not show) and the outline check
 (starting utilization 54.73% against the requirement's 54%), both listed in
 signoff/pending.
@@ -271,8 +272,8 @@ through global placement and scan stitching (failing on an unconstrained endpoin
 constraint that matches nothing, an illegal macro or an unconnected supply), runs
 `signoff run --early` on both levels, and holds the stitched design to the floorplan
 and scan targets with the check's own bad-input test. The bench runs and the flow go
-side by side. From a clean clone with an empty HOME it passed in 794 s on this
-machine (commit 9c51760), beside the sign-off stage of a release build.
+side by side. From a clean clone with an empty HOME it passed in 916 s on this
+machine (commit 91e810f), beside the synthesis and placement of a release build.
 
 ## RTL freeze
 
